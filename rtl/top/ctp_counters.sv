@@ -63,7 +63,8 @@ module ctp_counters
 
   // COUNT
   // The clear request spans two core cycles. Acting only in the first one, after
-  // the register edge of the write, keeps the counts of the second.
+  // the register edge of the write, keeps the counts of the second. The clear
+  // selects after the adder, so the register-clock phase does not pass the carry chain.
   assign clear = clear_request & ~reg_phase;
 
   assign increment[0] = 6'(trigger);
@@ -82,7 +83,7 @@ module ctp_counters
       counter <= '0;
     end else begin
       for (int c = 0; c < 10; c++) begin
-        counter[c] <= (clear ? 32'd0 : counter[c]) + 32'(increment[c]);
+        counter[c] <= clear ? 32'(increment[c]) : counter[c] + 32'(increment[c]);
       end
     end
   end
