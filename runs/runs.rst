@@ -62,7 +62,20 @@ after global and detailed routing.
      - not run
      - 473,252 (standard cells only)
 
+   * - `ctp_top-d4-place-counters`_
+     - a050211
+     - ctp_top, D = 4
+     - placement
+     - -0.01
+     - -0.01
+     - +0.003
+     - not run
+     - not run
+     - 464,466 (standard cells only)
+
+
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
 .. _ctp_top-d4-place: ctp_top-d4-place.rst
 .. _ctp_top-d4-place-staging: ctp_top-d4-place-staging.rst
+.. _ctp_top-d4-place-counters: ctp_top-d4-place-counters.rst

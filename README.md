@@ -21,19 +21,19 @@ uncertainty, before the clock tree. Each figure names the run (records in
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock | 7.5 ns | partition placed with +0.062 ns worst slack | ctp_quad-d4-place, 256ad9e |
-| core clock at the top | 7.5 ns, within 5% (-0.375 ns) at placement | -0.82 ns (open) | ctp_top-d4-place-staging, acb32e0 |
+| core clock at the top | 7.5 ns, within 5% (-0.375 ns) at placement | -0.01 ns | ctp_top-d4-place-counters, a050211 |
 | trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload`, f2129f6 |
 | stored hits per cycle per quadrant | 1.0 | 1.0 | bench `+test=workload`, f2129f6 |
 | columns per cycle | 1.0 | 1.0 | bench `+test=workload`, f2129f6 |
 | readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 | bench `+test=workload`, f2129f6 |
-| cells as placed, in all | about 84,000 | 116,133 at D = 4 (4 x 23,224 and 23,237 at the top) | ctp_quad-d4-place, ctp_top-d4-place-staging |
+| cells as placed, in all | about 84,000 | 115,537 at D = 4 (4 x 23,224 and 22,641 at the top) | ctp_quad-d4-place, ctp_top-d4-place-counters |
 | ring depth | 4 to 12, nearest 84,000 cells | D = 4 | ctp_quad-d8-place, ctp_quad-d4-place |
 | partition utilization at the start of placement | 52% | 52.0% (54.0% after timing repair) | ctp_quad-d4-place |
 | partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um | ctp_quad-d4-place |
 | die outline | strip about five times as long as tall | 5,850.72 x 1,220.94 um | ctp_top-d4-place |
 | channels between partitions | at most 40 um | 39.84 um | ctp_top-d4-place |
 | band cut over an event buffer (R8) | routable | 96% of tracks at slice 1, 80% at slice 2 | ctp_top-d4-place |
-| hold (fast corner) | no negative slack | +0.044 ns partition, +0.005 ns top | ctp_quad-d4-place, ctp_top-d4-place-staging |
+| hold (fast corner) | no negative slack | +0.044 ns partition, +0.003 ns top | ctp_quad-d4-place, ctp_top-d4-place-counters |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff `--only mutants`, ctp_top |
 | coverage | 90% of lines and branches | passed | signoff `--only coverage`, ctp_top |
 | static IR drop | 1.5% partition, 1.0% top | not run | |
@@ -52,16 +52,12 @@ Closed:
   runs for R1 to R6 and R9 and for resets. `signoff run --only
   lock,design,bench` passes on both levels, and coverage and mutants pass on
   the top.
-- The partition through placement at 7.5 ns within the target, on its designed
-  floorplan; the ring depth set to 4 with its figures recorded.
+- Both levels through placement at 7.5 ns within the target, on their designed
+  floorplans; the ring depth set to 4 with its figures recorded.
 - `signoff run --early` passes (lock, sdc, constrained, exceptions) on the
   placed partition and on the top's synthesized netlist.
 
 Open:
-- The top misses the placement target: -0.82 ns against -0.375 ns. The event
-  builder and alignment paths were closed by a staging register; what is left
-  is the counters' clear from the register clock, where the timing repair built
-  a 5.5 ns buffer chain, and the AXI read data path (-0.17 ns on reg_clk).
 - The band over slice 1's event buffer uses 96% of its tracks before the clock
   tree (R8). After the tree the global route ends with an overflow of 122
   tracks, 103 on Metal5, over the buffers of slices 1 and 2; with non-default
