@@ -10,6 +10,7 @@ all: sim
 include model/Makefile.inc
 include tb/sim.mk
 include flow/flow.mk
+include flow/checks.mk
 
 # DESIGN DESCRIPTIONS
 designs:

@@ -1,0 +1,79 @@
+CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(CHECKS_PROJECT)/build
+QUAD_RESULTS ?= $(FLOW_BUILD)/ctp_quad/results/ihp-sg13g2/ctp_quad/base
+TOP_RESULTS ?= $(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/base
+PYTHON_EXE ?= python3
+CHECKS_DIR = $(FLOW_BUILD)/checks
+CHECKS_OPENROAD = openroad -exit -no_init -threads 4
+
+# INPUTS
+UTILIZATION_ODB ?= $(QUAD_RESULTS)/3_1_place_gp_skip_io.odb
+CHANNELS_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
+QUAD_GDS ?= $(QUAD_RESULTS)/6_final.gds
+TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
+TOP_FLOORPLAN_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
+TM2_LAYER_MAP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef) \
+	$(FLOW_BUILD)/ctp_top/abstract/ctp_quad.lef
+
+check_tm2 = $(PYTHON_EXE) scripts/check_tm2_spacing.py --layer-map $(TM2_LAYER_MAP)
+
+.PHONY: check-utilization check-channels check-tm2-ctp_quad check-tm2-ctp_top check-tm2-ctp_top-floorplan
+check-utilization:
+	cd $(CHECKS_PROJECT) && QUAD_ODB=$(UTILIZATION_ODB) $(CHECKS_OPENROAD) scripts/check_utilization.tcl
+
+check-channels:
+	cd $(CHECKS_PROJECT) && TOP_ODB=$(CHANNELS_ODB) $(CHECKS_OPENROAD) scripts/check_channels.tcl
+
+# The partition has no TopMetal2 of its own, so an empty layer passes there and fails at the top.
+check-tm2-ctp_quad:
+	cd $(CHECKS_PROJECT) && $(check_tm2) --top ctp_quad $(QUAD_GDS)
+
+check-tm2-ctp_top:
+	cd $(CHECKS_PROJECT) && $(check_tm2) --top ctp_top --require-metal $(TOP_GDS)
+
+# Until the top is routed, its supply grid is checked on a GDS written from the floorplan database.
+check-tm2-ctp_top-floorplan:
+	mkdir -p $(CHECKS_DIR)
+	cd $(CHECKS_PROJECT) && ODB=$(TOP_FLOORPLAN_ODB) DEF=$(CHECKS_DIR)/top_floorplan.def \
+	  $(CHECKS_OPENROAD) scripts/write_def.tcl > $(CHECKS_DIR)/top_floorplan_def.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/top_floorplan_def.log; exit 1; }
+	cd $(CHECKS_PROJECT) && $(PYTHON_EXE) scripts/floorplan_gds.py $(CHECKS_DIR)/top_floorplan.def \
+	  $(TM2_LAYER_MAP) $(CHECKS_DIR)/top_floorplan.gds $(TOP_LEFS)
+	cd $(CHECKS_PROJECT) && $(check_tm2) --top ctp_top --require-metal $(CHECKS_DIR)/top_floorplan.gds
+
+# BAD-INPUT PROOFS
+# A proof passes only when the check exits non-zero with its own failure line, so that a crash
+# does not count as a caught defect.
+expect_failure = cd $(CHECKS_PROJECT) && if $(2) > $(3) 2>&1; then \
+	  cat $(3); echo "check_$(1) passed a bad input"; exit 1; fi; \
+	cat $(3); grep -q '^check_$(1): fail' $(3) || { echo "check_$(1) stopped without its failure line"; exit 1; }
+
+.PHONY: checks-test checks-test-utilization checks-test-channels checks-test-tm2 checks-test-missing
+checks-test: checks-test-utilization checks-test-channels checks-test-tm2 checks-test-missing
+
+checks-test-utilization:
+	mkdir -p $(CHECKS_DIR)
+	cd $(CHECKS_PROJECT) && QUAD_ODB=$(UTILIZATION_ODB) BROKEN_ODB=$(CHECKS_DIR)/shrunk_core.odb \
+	  $(CHECKS_OPENROAD) tests/cases/shrink_core.tcl
+	$(call expect_failure,utilization,QUAD_ODB=$(CHECKS_DIR)/shrunk_core.odb $(CHECKS_OPENROAD) scripts/check_utilization.tcl,$(CHECKS_DIR)/shrunk_core.log)
+
+checks-test-channels:
+	mkdir -p $(CHECKS_DIR)
+	cd $(CHECKS_PROJECT) && TOP_ODB=$(CHANNELS_ODB) BROKEN_ODB=$(CHECKS_DIR)/wide_channel.odb \
+	  $(CHECKS_OPENROAD) tests/cases/widen_channel.tcl
+	$(call expect_failure,channels,TOP_ODB=$(CHECKS_DIR)/wide_channel.odb $(CHECKS_OPENROAD) scripts/check_channels.tcl,$(CHECKS_DIR)/wide_channel.log)
+
+# Every failing layout must fail on its own, and the passing one, with lines at each limit, must pass.
+TM2_CASES = wide_beside_thin limits ring hierarchy
+checks-test-tm2:
+	cd $(CHECKS_PROJECT) && $(PYTHON_EXE) tests/cases/tm2_lines.py $(CHECKS_DIR)/tm2
+	cd $(CHECKS_PROJECT) && $(check_tm2) --require-metal $(CHECKS_DIR)/tm2/tm2_pass.gds
+	$(foreach case,$(TM2_CASES),$(call expect_failure,tm2_spacing,$(check_tm2) $(CHECKS_DIR)/tm2/tm2_fail_$(case).gds,$(CHECKS_DIR)/tm2/tm2_fail_$(case).log);)
+
+checks-test-missing:
+	mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,utilization,QUAD_ODB=$(CHECKS_DIR)/missing.odb $(CHECKS_OPENROAD) scripts/check_utilization.tcl,$(CHECKS_DIR)/missing_utilization.log)
+	$(call expect_failure,channels,TOP_ODB=$(CHECKS_DIR)/missing.odb $(CHECKS_OPENROAD) scripts/check_channels.tcl,$(CHECKS_DIR)/missing_channels.log)
+	$(call expect_failure,tm2_spacing,$(check_tm2) $(CHECKS_DIR)/missing.gds,$(CHECKS_DIR)/missing_tm2.log)

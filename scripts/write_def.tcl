@@ -1,0 +1,3 @@
+read_db $::env(ODB)
+file mkdir [file dirname $::env(DEF)]
+write_def $::env(DEF)
