@@ -9,6 +9,7 @@ all: sim
 
 include model/Makefile.inc
 include tb/sim.mk
+include tb/fourstate.mk
 include flow/flow.mk
 include flow/checks.mk
 
