@@ -37,6 +37,12 @@ module ctp_timebase
   logic [QUADS-1:0][BIN_BITS-1:0] candidate;            // bin plus offset
   logic                           west_valid;
   logic                           east_valid;
+  logic                           ahead_01;
+  logic                           ahead_23;
+  logic                           ahead_02;
+  logic                           ahead_03;
+  logic                           ahead_12;
+  logic                           ahead_13;
   logic                           west_first;
   logic                           east_first;
   logic                           west_ahead;
@@ -73,18 +79,26 @@ module ctp_timebase
 
   // LEAST LATE CANDIDATE
   // The ring order is not transitive, so all four west-east comparisons are made
-  // and the pair winners pick the one that decides
+  // and the pair winners pick the one that decides. All six subtractions run side
+  // by side, so only one of them lies on the path to the choice.
+  assign ahead_01 = not_behind(candidate[0], candidate[1]);
+  assign ahead_23 = not_behind(candidate[2], candidate[3]);
+  assign ahead_02 = not_behind(candidate[0], candidate[2]);
+  assign ahead_03 = not_behind(candidate[0], candidate[3]);
+  assign ahead_12 = not_behind(candidate[1], candidate[2]);
+  assign ahead_13 = not_behind(candidate[1], candidate[3]);
+
   always_comb begin
     west_valid = candidate_valid[0] | candidate_valid[1];
-    west_first = candidate_valid[0] & (~candidate_valid[1] | not_behind(candidate[0], candidate[1]));
+    west_first = candidate_valid[0] & (~candidate_valid[1] | ahead_01);
     east_valid = candidate_valid[2] | candidate_valid[3];
-    east_first = candidate_valid[2] & (~candidate_valid[3] | not_behind(candidate[2], candidate[3]));
+    east_first = candidate_valid[2] & (~candidate_valid[3] | ahead_23);
 
     case ({west_first, east_first})
-      2'b11: west_ahead = not_behind(candidate[0], candidate[2]);
-      2'b10: west_ahead = not_behind(candidate[0], candidate[3]);
-      2'b01: west_ahead = not_behind(candidate[1], candidate[2]);
-      default: west_ahead = not_behind(candidate[1], candidate[3]);
+      2'b11: west_ahead = ahead_02;
+      2'b10: west_ahead = ahead_03;
+      2'b01: west_ahead = ahead_12;
+      default: west_ahead = ahead_13;
     endcase
 
     west_chosen = west_valid & (~east_valid | west_ahead);
