@@ -3,7 +3,7 @@ export DESIGN_NAME = ctp_top
 export DESIGN_NICKNAME = ctp_top
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-PROJECT_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export PROJECT_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 TOP_SCRIPTS = $(PROJECT_DIR)/flow/ctp_top
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_VIEWS = $(PROJECT_DIR)/build/sram_views
@@ -15,6 +15,7 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT_DIR)/rtl/quad/*.sv)) \
                        $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/constraints/ctp_top.sdc
+export PROJECT_SDC = $(SDC_FILE)
 export SYNTH_BLACKBOXES = $(PARTITION)
 export SCAN_ENABLE_FREE = 1
 
@@ -76,11 +77,19 @@ export PLACE_DENSITY = 0.60
 export SLEW_MARGIN = 60
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/read_registers.tcl
 export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/test_mode.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_SCRIPTS)/buffer_chains.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_SCRIPTS)/post_cts.tcl
 
 # GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/route_adjustment.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/band_cut.tcl
+
+# FILL
+# Fill cells only: the kit's decap cells are left out of the fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
