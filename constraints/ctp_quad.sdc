@@ -67,11 +67,13 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 if {$mode eq "shift"} {
   set reset_bound 10.0
 } else {
-  set reset_bound 2.0
+  set reset_bound 3.0
 }
 
 # rst_n asserts asynchronously and is released by the top's synchronizer. Its path to the local
 # synchronizer (to every register in shift, through the bypass) is bounded, not timed against the clock.
+# The bound counts from the tree's mean arrival at the registers (about 1.9 ns), which leaves about
+# 1 ns for the wire from the pin.
 set_max_delay -ignore_clock_latency $reset_bound -from $reset
 
 # The asynchronous reset has no hold check.

@@ -33,10 +33,22 @@ flow_make = mkdir -p $(FLOW_BUILD)/$(1) && \
 	$(MAKE) --no-print-directory -C $(FLOW_BUILD)/$(1) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES) $(2)
 
+# The flow's clock tree step reads 3_place.odb, the placement before timing repair. It gets the
+# repaired placement instead.
+flow_after_place = cp -p $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_6_place_repair_timing.odb \
+	$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_place.odb
+
+# The top's database holds the partition's abstract as read at synthesis, so a newer abstract
+# makes the flow build that database again.
+flow_before_synth = $(if $(filter ctp_top,$(1)),database=$(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/base/1_synth.odb; \
+	if [ -f $$database ] && [ $(FLOW_BUILD)/ctp_top/abstract/ctp_quad.lef -nt $$database ]; then rm $$database; fi,true)
+
 define flow_stage
 .PHONY: $(1)-$(2)
 $(1)-$(2): sram-views
+	$$(call flow_before_$(2),$(1))
 	$$(call flow_make,$(1),$$(flow_targets_$(2)))
+	$$(call flow_after_$(2),$(1))
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))

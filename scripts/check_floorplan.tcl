@@ -130,7 +130,7 @@ foreach inst $macros orientation $orientations {
     pass "$name fixed on the manufacturing grid at ([microns [$box xMin]], [microns [$box yMin]])"
   }
 
-  # The pin side gets the pin halo and faces away from the other bank.
+  # The pin side gets the pin halo and faces the other bank.
   set pin_y {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {

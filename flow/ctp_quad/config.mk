@@ -3,13 +3,14 @@ export DESIGN_NAME = ctp_quad
 export DESIGN_NICKNAME = ctp_quad
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-PROJECT_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export PROJECT_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_VIEWS = $(PROJECT_DIR)/build/sram_views
 
 # DESIGN
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT_DIR)/rtl/quad/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/constraints/ctp_quad.sdc
+export PROJECT_SDC = $(SDC_FILE)
 export SCAN_ENABLE_FREE = 1
 
 # LIBRARIES AND CORNERS
@@ -44,8 +45,8 @@ export POST_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/scan_replace.tcl
 
 # MACROS AND PINS
 export MACRO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/quad_macros.tcl
-export SRAM_ORIENTATIONS = R0 MX                  # lower bank, upper bank
-export SRAM_CHANNEL = 45.36                       # rows under the lower bank, which faces south
+export SRAM_ORIENTATIONS = MX R0                  # lower bank, upper bank: pins face each other
+export SRAM_CHANNEL = 60.48                       # rows between the banks' pin edges
 export SRAM_HALO = 7.56 3.78 5.04                 # pin side, back side, ends
 export POST_MACRO_PLACE_TCL = $(PROJECT_SCRIPTS)/quad_pins.tcl
 export PIN_LAYER = Metal4
@@ -60,4 +61,16 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.65
 export HOLD_SLACK_MARGIN = 0.05
 export POST_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/global_connect.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_SCRIPTS)/global_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_SCRIPTS)/buffer_chains.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_SCRIPTS)/post_cts.tcl
+
+# ROUTING AND FILL
+# Fill cells only: the kit's decap cells are left out of the fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/route_adjustment.tcl

@@ -42,7 +42,12 @@ read_sdc $view_sdc
 if {![regexp {^(\d)_} [file tail $database] match stage] || $stage < 3} {
   utl::error FLW 921 "The timing view needs a placed partition database, not $database."
 }
-estimate_parasitics -placement
+set parasitics [file rootname $database].spef
+if {$stage >= 6 && [file exists $parasitics]} {
+  read_spef $parasitics
+} else {
+  estimate_parasitics -placement
+}
 if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }

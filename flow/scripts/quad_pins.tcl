@@ -34,8 +34,9 @@ for {set link 0} {$link < 9} {incr link} {
   place_row $pins $x $die_y1 $link_pitch
 }
 
-# SOUTH EDGE WEST OF THE SRAM STACK
-# The window sums end next to the clock, which stands just clear of the SRAM stack's west halo.
+# SOUTH EDGE
+# Every south pin lies west of the SRAM stack, since no signal may cross it. The readout port is at
+# the west end, the window sums end next to the clock, which stands just clear of the stack's west halo.
 set stack_x $die_x1
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -44,17 +45,12 @@ foreach inst [$block getInsts] {
 }
 set clock_x [expr {floor(($stack_x - $::env(CLOCK_PIN_GAP)) / $track) * $track}]
 set south [concat \
+  {rdo_req_valid} [bus rdo_req_start 16] [bus rdo_req_end 16] {rdo_ready rdo_valid rdo_last} [bus rdo_data 64] \
   [bus scan_in 8] [bus scan_out 8] {test_mode scan_en rst_n} \
   [bus stat_late 4] [bus stat_future 4] [bus stat_dropped 4] {stat_stored stat_bin_valid} [bus stat_bin 16] \
   [bus bin_time 16] [bus cfg_window 4] {cfg_run} \
   [bus psum_corner 4] [bus psum_row 20] [bus psum_col 20] [bus psum_full 96]]
-set south_pitch [expr {5 * $track}]
+set south_pitch [expr {3 * $track}]
 set x [expr {$clock_x - (1 + [llength $south]) * $south_pitch}]
 place_row $south $x 0 $south_pitch
 place_pin -pin_name clk -layer [string trim $::env(PIN_LAYER)] -location [list $clock_x 0] -pin_size {0.2 1.0} -force_to_die_boundary
-
-# SOUTH EDGE UNDER THE SRAM STACK
-# The readout port runs along the channel below the lower bank, whose read data feeds it.
-set readout [concat {rdo_req_valid} [bus rdo_req_start 16] [bus rdo_req_end 16] {rdo_ready rdo_valid rdo_last} [bus rdo_data 64]]
-set x [expr {ceil(($stack_x + $::env(CLOCK_PIN_GAP)) / $track) * $track}]
-place_row $readout $x 0 $south_pitch
