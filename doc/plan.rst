@@ -492,22 +492,25 @@ a 20 um halo in which no cells are placed.
 Partition
 ~~~~~~~~~
 
-The partition is 1,420 x 880 um. Its two SRAMs lie horizontally in the
-south-west corner, one above the other, with their pin edges facing each other
-across a 60 um channel. The lower macro is flipped (``MX``) and the upper one is
-not. The channel holds the address, write-data and read registers of both banks,
-so the two banks see equal wires and the bank select sits at the channel's east
-end. With halos the stack takes about 825 x 340 um.
+The partition is 1,420 x 873 um. Its two SRAMs lie horizontally against the
+east edge, one above the other, with their pin edges facing each other across a
+60 um channel of rows. The lower macro is flipped (``MX``) and the upper one is
+not, and their backs face the south edge and the core. The channel holds the
+address, write-data and read registers of both banks, so the two banks see
+equal wires, and it opens to the west, where every bank net leaves it. No
+signal can cross an SRAM, because a macro blocks Metal2 to Metal4 and the
+partition routes no higher than Metal5. With halos the stack takes about
+795 x 260 um.
 
 * Link input registers line the north edge in link order.
 * The ring, the stretch counters and the popcounts fill the middle.
 * The window-sum registers and the readout logic sit next to the south pins.
 
-All south pins, including the clock pin, lie in the 595 um of the south edge
-east of the stack, which leaves a clear path from the popcount logic to the
-pins. The middle of the south edge is under the stack, because the stack is
-wider than half the partition. The north pins follow link order, with local link
-0 at the west end. The east and west edges carry no pins.
+All south pins, including the clock pin, lie in the south edge west of the
+stack, at a pitch of 1.44 um: the readout port at the west end, then scan,
+test and reset, the status outputs, the time base and configuration inputs and
+the window sums, which end next to the clock pin. The north pins follow link
+order, with local link 0 at the west end. The east and west edges carry no pins.
 
 .. list-table::
    :header-rows: 1
@@ -517,10 +520,10 @@ wider than half the partition. The north pins follow link order, with local link
      - pitch (um)
    * - north
      - 441 (nine links of 49)
-     - 3.2
+     - 2.88
    * - south
      - 311
-     - 1.9
+     - 1.44
 
 Pins
 ~~~~
