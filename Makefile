@@ -11,7 +11,9 @@ include model/Makefile.inc
 include tb/sim.mk
 include tb/fourstate.mk
 include flow/flow.mk
+include flow/scan.mk
 include flow/checks.mk
+include flow/flat.mk
 
 # DESIGN DESCRIPTIONS
 designs:

@@ -48,6 +48,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset from the top asserts asynchronously and is released by the partition's own synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "In shift mode test_mode bypasses the partition's reset synchronizer, so rst_n drives every register's reset directly. The tester holds it inactive while shifting, and scan shift never relies on a reset edge."
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

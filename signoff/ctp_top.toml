@@ -38,6 +38,12 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released by two-stage synchronizers on the core clock and on the register clock"
 
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "In shift mode test_mode bypasses the reset synchronizers, so both resets drive the registers' resets directly. The tester holds them inactive while shifting, and scan shift never relies on a reset edge."
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

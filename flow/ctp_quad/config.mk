@@ -58,15 +58,21 @@ export PDN_TCL = $(PROJECT_SCRIPTS)/quad_pdn.tcl
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY = 0.65
-export HOLD_SLACK_MARGIN = 0.05
+# Margins for the flow's estimates: sign-off extracts at the slow corner with the rules' maximum RC,
+# which read 0.36 ns more setup and 0.09 ns more hold than the flow's own figures on the first route.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.15
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_SCRIPTS)/buffer_chains.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_SCRIPTS)/post_cts.tcl
 

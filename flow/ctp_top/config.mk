@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = ctp_top
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export PROJECT_SCRIPTS = $(PROJECT_DIR)/flow/scripts
-TOP_SCRIPTS = $(PROJECT_DIR)/flow/ctp_top
+export TOP_SCRIPTS = $(PROJECT_DIR)/flow/ctp_top
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_VIEWS = $(PROJECT_DIR)/build/sram_views
 PARTITION = ctp_quad
@@ -75,13 +75,16 @@ export PLACE_DENSITY = 0.60
 # Repair aims at 40% of the kit's 2.5 ns slew limit: a weak gate driving a long band wire stays
 # under the limit and still costs 2 ns.
 export SLEW_MARGIN = 60
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/read_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/global_place.tcl
 export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/test_mode.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_SCRIPTS)/buffer_chains.tcl
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The partitions' own tree latency is balanced by hand after the tree, because the builder's latency
+# balancing against the partitions' views strung 1,356 delay buffers through the register tree.
+# Without non-default rules, because with them the band did not route globally.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 250 -no_insertion_delay -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_SCRIPTS)/post_cts.tcl
