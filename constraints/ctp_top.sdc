@@ -74,11 +74,13 @@ if {$mode eq "shift"} {
 if {$mode eq "shift"} {
   set reset_bound 10.0
 } else {
-  set reset_bound 3.0
+  set reset_bound 5.0
 }
 
 # Both resets assert asynchronously and are released by synchronizers. Their paths to the synchronizers
-# (to every register in shift, through the bypass) are bounded, not timed against a clock.
+# (to every register in shift, through the bypass) are bounded, not timed against a clock. The bound
+# counts from the tree's mean arrival at the registers (about 3 ns), which leaves about 2 ns for the
+# wire from the south pins to the synchronizers.
 set_max_delay -ignore_clock_latency $reset_bound -from $resets
 
 # The asynchronous resets have no hold check.

@@ -64,9 +64,10 @@ QUAD_PLACED = $(QUAD_RESULTS)/3_6_place_repair_timing.odb
 ctp_quad-check-floorplan:
 	cd $(FLOW_PROJECT) && PLACED_ODB=$(QUAD_PLACED) openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl
 
-# The check must fail on a copy of the placed design with one SRAM turned, and on one with a pin on the east edge.
+# The check must fail on a copy of the placed design with one SRAM turned, on one with a pin on the
+# east edge, and on one with a scan chain cut.
 ctp_quad-check-floorplan-test:
-	cd $(FLOW_PROJECT) && for defect in sram pin; do \
+	cd $(FLOW_PROJECT) && for defect in sram pin chain; do \
 	  PLACED_ODB=$(QUAD_PLACED) BROKEN_ODB=$(FLOW_BUILD)/ctp_quad/check/$$defect.odb DEFECT=$$defect \
 	    openroad -exit -no_init -threads $(FLOW_CORES) tests/cases/break_floorplan.tcl || exit 1; \
 	  if PLACED_ODB=$(FLOW_BUILD)/ctp_quad/check/$$defect.odb openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl; then \

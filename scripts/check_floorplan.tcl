@@ -255,6 +255,75 @@ if {$flops == 0} {
   pass "all $flops flip-flops are scan flops"
 }
 
+# SCAN CHAINS
+# Each chain is traced back from scan_out through the SCD pins, past buffers, to its scan_in. Every
+# scan flop must lie on exactly one chain with scan_en on its SCE, and the chains must be near equal.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set scan_enable [$block findBTerm scan_en]
+set on_chain [dict create]
+set lengths {}
+set broken {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend broken "scan_out\[$chain\] missing"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set reached 0
+  while {$length <= $flops} {
+    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$chain\]"} {
+      set reached 1
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      if {[dict exists $on_chain [$inst getName]]} {
+        break
+      }
+      dict set on_chain [$inst getName] $chain
+      incr length
+      set enable [[$inst findITerm SCE] getNet]
+      if {$enable eq "NULL"} {
+        lappend broken "[$inst getName] has no scan enable"
+      }
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[string match *buf* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  if {!$reached} {
+    lappend broken "chain $chain does not reach scan_in\[$chain\] from scan_out\[$chain\]"
+  }
+  lappend lengths $length
+}
+if {[llength $broken]} {
+  fail "scan chains broken: [lindex $broken 0] ([llength $broken] faults)"
+} elseif {[dict size $on_chain] != $flops} {
+  fail "[dict size $on_chain] of $flops scan flops are on a chain"
+} elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "scan chains of unequal length: $lengths"
+} else {
+  pass "8 scan chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops hold all $flops scan flops"
+}
+
 # ROUTING AND SUPPLY LAYERS
 set top_layer [dict get $limits top_layer]
 set supply_layer [dict get $limits top_supply_layer]

@@ -8,7 +8,7 @@ export TOP_SCRIPTS = $(PROJECT_DIR)/flow/ctp_top
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_VIEWS = $(PROJECT_DIR)/build/sram_views
 PARTITION = ctp_quad
-ABSTRACT_DIR ?= $(PROJECT_DIR)/build/ctp_top/abstract
+export ABSTRACT_DIR ?= $(PROJECT_DIR)/build/ctp_top/abstract
 
 # DESIGN
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
@@ -80,14 +80,15 @@ export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/test_mode.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_SCRIPTS)/buffer_chains.tcl
 
 # CLOCK TREE
-# The partitions' own tree latency is balanced by hand after the tree, because the builder's latency
-# balancing against the partitions' views strung 1,356 delay buffers through the register tree.
-# Without non-default rules, because with them the band did not route globally.
+# The partitions' own tree latency and the clock gates' branches are balanced after the tree by
+# moving their taps (clock_taps.tcl), because the builder's latency balancing against the
+# partitions' views strung 1,356 delay buffers through the register tree. Without non-default
+# rules, because with them the band did not route globally.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 250 -no_insertion_delay -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/route_adjustment.tcl

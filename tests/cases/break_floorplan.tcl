@@ -20,6 +20,16 @@ switch $::env(DEFECT) {
       -location [list [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / 2.0 / $micron}]]
     puts "rdo_valid moved to the east edge"
   }
+  chain {
+    foreach inst [$block getInsts] {
+      set shift_in [$inst findITerm SCD]
+      if {$shift_in ne "NULL" && [$shift_in getNet] ne "NULL"} {
+        $shift_in disconnect
+        puts "[$inst getName] taken off its scan chain"
+        break
+      }
+    }
+  }
   default {
     error "unknown defect $::env(DEFECT)"
   }

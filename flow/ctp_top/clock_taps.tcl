@@ -1,0 +1,229 @@
+# CLOCK TAPS
+# The tree builder balances the registers on the root's own leaves. Three kinds of sink reach their
+# registers through more tree of their own, and arrive late: clock gates, whose branch is built
+# below them (the register-clock gate has a second level of gates under it), and the partitions,
+# whose internal tree the slow view gives as its clock tree path. Each such sink is moved up its own
+# path from the root, to the buffer output whose arrival lets its registers meet the mean arrival of
+# the ungated registers. A gate takes only outputs within 200 um, so that no long clock wire is made
+# for a small branch. The register-clock gate and the partitions, one sink each for a large branch,
+# take outputs up to 1,500 um away. Outer gates go first, then the gates below them, then the partitions.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+# Register clock pins below a clock output, through buffers and gates
+proc registers_below {iterm} {
+  set found {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[is_gate $inst] || [string match *buf* [$master getName]] || [string match *inv* [$master getName]]} {
+      set output [output_of $inst]
+      if {$output ne ""} {
+        lappend found {*}[registers_below $output]
+      }
+    } elseif {[$master isSequential]} {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+proc mean_of {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# The buffer outputs from the sink's net up to the root, nearest first
+proc path_to_root {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || [is_gate [$driver getInst]]} {
+      break
+    }
+    lappend path $driver
+    set input ""
+    foreach candidate [[$driver getInst] getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+        set input $candidate
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+proc move_tap {iterm target distance} {
+  set sink [$iterm getInst]
+  lassign [$sink getLocation] sink_x sink_y
+  set best [$iterm getNet]
+  set best_error [expr {abs([arrival $iterm] - $target)}]
+  foreach driver [path_to_root $iterm] {
+    lassign [[$driver getInst] getLocation] x y
+    if {abs($x - $sink_x) + abs($y - $sink_y) > $distance * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      continue
+    }
+    set error [expr {abs([arrival $driver] - $target)}]
+    if {$error < $best_error} {
+      set best [$driver getNet]
+      set best_error $error
+    }
+  }
+  if {$best ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best
+    return 1
+  }
+  return 0
+}
+
+# REFERENCE
+set core_registers {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend core_registers $iterm
+  }
+}
+
+# A gate's own registers, and whether another gate lies above it
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    lappend gates $inst
+  }
+}
+proc gate_depth {inst} {
+  set depth 0
+  set clock [$inst findITerm CLK]
+  while {1} {
+    set driver ""
+    foreach candidate [[$clock getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $depth
+    }
+    if {[is_gate $driver]} {
+      incr depth
+      set clock [$driver findITerm CLK]
+    } else {
+      set input ""
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+          set input $candidate
+        }
+      }
+      if {$input eq ""} {
+        return $depth
+      }
+      set clock $input
+    }
+  }
+}
+
+set gated_registers {}
+foreach gate $gates {
+  foreach iterm [registers_below [$gate findITerm GCLK]] {
+    dict set gated_registers [$iterm getId] 1
+  }
+}
+set reference {}
+foreach iterm $core_registers {
+  if {![dict exists $gated_registers [$iterm getId]]} {
+    lappend reference $iterm
+  }
+}
+set target [mean_of $reference]
+utl::info FLW 981 "[llength $reference] ungated core_clk registers, mean arrival [format %.3f $target] ns"
+
+# GATES, OUTER FIRST
+set levels {}
+foreach gate $gates {
+  dict lappend levels [gate_depth $gate] $gate
+}
+foreach depth [lsort -integer [dict keys $levels]] {
+  set moved 0
+  foreach gate [dict get $levels $depth] {
+    set registers [registers_below [$gate findITerm GCLK]]
+    if {![llength $registers]} {
+      continue
+    }
+    set late [expr {[mean_of $registers] - $target}]
+    set clock [$gate findITerm CLK]
+    set distance [expr {[$gate getName] eq "u_register_clock.u_gate.u_cell" ? 1500 : 200}]
+    incr moved [move_tap $clock [expr {[arrival $clock] - $late}] $distance]
+  }
+  utl::info FLW 982 "Clock gates at depth $depth: $moved of [llength [dict get $levels $depth]] moved up the tree"
+  estimate_parasitics -placement
+}
+
+# PARTITIONS
+# The slow view's clock tree path, midway between its shortest and longest
+set handle [open $::env(ABSTRACT_DIR)/ctp_quad_slow.lib]
+set view [read $handle]
+close $handle
+set paths {}
+foreach kind {min max} {
+  set start [string first "timing_type : ${kind}_clock_tree_path;" $view]
+  if {$start < 0 || ![regexp {values\("([0-9.]+)"\)} [string range $view $start [expr {$start + 200}]] -> value]} {
+    utl::error FLW 985 "The partition view has no $kind clock tree path."
+  }
+  lappend paths $value
+}
+set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ctp_quad"} {
+    move_tap [$inst findITerm clk] [expr {$target - $insertion}] 1500
+  }
+}
+estimate_parasitics -placement
+
+# RESULT
+set register_mean [mean_of [lmap pin [all_registers -clock reg_clk -clock_pins] {sta::sta_to_db_pin $pin}]]
+utl::info FLW 987 "Mean arrival after the taps: ungated core_clk [format %.3f [mean_of $reference]] ns, reg_clk [format %.3f $register_mean] ns"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ctp_quad"} {
+    utl::info FLW 988 "[$inst getName]/clk at [format %.3f [arrival [$inst findITerm clk]]] ns, its registers at about [format %.3f [expr {[arrival [$inst findITerm clk]] + $insertion}]] ns"
+  }
+}

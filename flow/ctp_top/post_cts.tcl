@@ -1,0 +1,2 @@
+source $::env(TOP_SCRIPTS)/clock_taps.tcl
+source $::env(PROJECT_SCRIPTS)/post_cts.tcl
