@@ -256,7 +256,8 @@ if {$flops == 0} {
 }
 
 # SCAN CHAINS
-# Each chain is traced back from scan_out through the SCD pins, past buffers, to its scan_in. Every
+# Each chain is traced back from scan_out through the SCD pins, past buffers and hold delay cells,
+# to its scan_in. Every
 # scan flop must lie on exactly one chain with scan_en on its SCE, and the chains must be near equal.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -300,7 +301,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         lappend broken "[$inst getName] has no scan enable"
       }
       set net [[$inst findITerm SCD] getNet]
-    } elseif {[string match *buf* [[$inst getMaster] getName]]} {
+    } elseif {[string match *buf* [[$inst getMaster] getName]] || [string match *dlygate* [[$inst getMaster] getName]]} {
       set net [[$inst findITerm A] getNet]
     } else {
       break

@@ -25,7 +25,7 @@ step() {
 function_group() {
   step designs python3 scripts/design_json.py --check
   step signoff_ctp_quad signoff run signoff/ctp_quad.toml --only lock,design,bench -j 4 --out build/signoff/ci_ctp_quad
-  step signoff_ctp_top signoff run signoff/ctp_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_ctp_top
+  step signoff_ctp_top signoff run signoff/ctp_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_ctp_top
   step model make --no-print-directory model
 }
 
@@ -37,6 +37,8 @@ partition_group() {
   step ctp_quad_check_floorplan make --no-print-directory ci-quad-check-floorplan
   step ctp_quad_check_floorplan_fails make --no-print-directory ctp_quad-check-floorplan-test
   step early_ctp_quad make --no-print-directory ci-quad-early
+  step ctp_quad_utilization make --no-print-directory check-utilization
+  step own_checks_fail make --no-print-directory checks-test-utilization checks-test-tm2 checks-test-missing
 }
 
 # TOP SYNTHESIS AND EARLY CONSTRAINT CHECK, ON THE PARTITION'S VIEWS
@@ -44,6 +46,8 @@ top_group() {
   step ctp_top_abstract make --no-print-directory ctp_top-abstract
   step ctp_top_synth make --no-print-directory ctp_top-synth
   step early_ctp_top make --no-print-directory ci-top-early
+  step fourstate make --no-print-directory fourstate
+  step fourstate_fails make --no-print-directory fourstate-test
 }
 
 function_group > "$LOGS/function.out" 2>&1 &

@@ -59,3 +59,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# FORMAT CONSTANTS
+[[allow]]
+what = "constant_output"
+names = ["rdo_data[40]", "rdo_data[41]", "rdo_data[42]", "rdo_data[53]", "rdo_data[54]", "rdo_data[55]", "rdo_data[56]", "rdo_data[57]", "rdo_data[58]", "rdo_data[59]", "rdo_data[60]", "rdo_data[61]"]
+reason = "the readout word carries the packet's reserved bits 42:40 as zero, bits 59:53 are unused, and bits 61:60 are the quadrant field, which the top fills in"
+
+[[allow]]
+what = "unread_input"
+names = ["link_data[40]", "link_data[41]", "link_data[42]", "link_data[88]", "link_data[89]", "link_data[90]", "link_data[136]", "link_data[137]", "link_data[138]", "link_data[184]", "link_data[185]", "link_data[186]", "link_data[232]", "link_data[233]", "link_data[234]", "link_data[280]", "link_data[281]", "link_data[282]", "link_data[328]", "link_data[329]", "link_data[330]", "link_data[376]", "link_data[377]", "link_data[378]", "link_data[424]", "link_data[425]", "link_data[426]"]
+reason = "bits 42:40 of each hit packet are reserved and ignored; the readout word returns them as zero"

@@ -46,7 +46,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/scan_replace.tcl
 # MACROS AND PINS
 export MACRO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/quad_macros.tcl
 export SRAM_ORIENTATIONS = MX R0                  # lower bank, upper bank: pins face each other
-export SRAM_CHANNEL = 60.48                       # rows between the banks' pin edges
+export SRAM_CHANNEL = 90.72                       # rows between the banks' pin edges
 export SRAM_HALO = 7.56 3.78 5.04                 # pin side, back side, ends
 export POST_MACRO_PLACE_TCL = $(PROJECT_SCRIPTS)/quad_pins.tcl
 export PIN_LAYER = Metal4
@@ -59,6 +59,7 @@ export PDN_TCL = $(PROJECT_SCRIPTS)/quad_pdn.tcl
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_SCRIPTS)/test_mode.tcl
 export PLACE_DENSITY = 0.65
 # Margins for the flow's estimates: sign-off extracts at the slow corner with the rules' maximum RC,
 # which read 0.36 ns more setup and 0.09 ns more hold than the flow's own figures on the first route.

@@ -76,7 +76,7 @@ export PLACE_DENSITY = 0.60
 # under the limit and still costs 2 ns.
 export SLEW_MARGIN = 60
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/global_place.tcl
-export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/test_mode.tcl
+export PRE_RESIZE_TCL = $(PROJECT_SCRIPTS)/test_mode.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_SCRIPTS)/buffer_chains.tcl
 
 # CLOCK TREE
