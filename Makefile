@@ -28,9 +28,46 @@ early: ctp_quad-place ctp_top-synth
 	signoff run signoff/ctp_quad.toml --early $(QUAD_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early_ctp_quad
 	signoff run signoff/ctp_top.toml --early build/ctp_top/results/ihp-sg13g2/ctp_top/base/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/early_ctp_top
 
-signoff:
-	signoff run signoff/ctp_quad.toml -j $(SIGNOFF_JOBS) --out build/signoff/ctp_quad
-	signoff run signoff/ctp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ctp_top
+# The whole build from a clean checkout: the partition to GDS, its views from the routed database,
+# the top to GDS, then sign-off and the project's own checks. Every step runs, and the target fails
+# at the end if any did.
+QUAD_FINAL = $(QUAD_RESULTS)/6_final.odb
+OWN_CHECKS = scan-shift-ctp_quad scan-shift-ctp_top check-utilization check-channels \
+	check-tm2-ctp_quad check-tm2-ctp_top fourstate flat-timing
+.PHONY: layouts own-checks handoff
+layouts:
+	$(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES),ctp_quad-$(stage))
+	$(MAKE) --no-print-directory ctp_top-abstract PARTITION_VIEW_ODB=$(QUAD_FINAL)
+	$(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES),ctp_top-$(stage))
+
+own-checks:
+	failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+signoff: layouts
+	status=0; \
+	signoff run signoff/ctp_quad.toml -j $(SIGNOFF_JOBS) --out build/signoff/ctp_quad || status=1; \
+	signoff run signoff/ctp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ctp_top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, collected from the flow's results.
+HANDOFF = build/handoff
+TOP_RESULTS_DIR = $(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/base
+handoff:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ctp_quad $(HANDOFF)/ctp_top
+	for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
+	  cp $(QUAD_RESULTS)/$$file $(HANDOFF)/ctp_quad/ctp_quad.$${file#6_final.} || exit 1; \
+	  cp $(TOP_RESULTS_DIR)/$$file $(HANDOFF)/ctp_top/ctp_top.$${file#6_final.} || exit 1; \
+	done
+	cp $(TOP_ABSTRACT)/ctp_quad.lef $(TOP_ABSTRACT)/ctp_quad_slow.lib $(TOP_ABSTRACT)/ctp_quad_fast.lib \
+	  $(TOP_ABSTRACT)/ctp_quad_typ.lib $(HANDOFF)/ctp_quad/
+	cp constraints/ctp_quad.sdc $(HANDOFF)/ctp_quad/ctp_quad_constraints.sdc
+	cp constraints/ctp_top.sdc $(HANDOFF)/ctp_top/ctp_top_constraints.sdc
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -67,13 +104,15 @@ ci-top-early:
 	signoff run signoff/ctp_top.toml --early $(TOP_SYNTH) -j 4 --out build/signoff/early_ctp_top
 
 # PARTITION VIEWS FOR THE TOP
-# One OpenROAD session for each corner, from the placed partition.
+# One OpenROAD session for each corner, from the placed partition in CI and from the routed one,
+# with its extracted parasitics, in the full build.
 TOP_ABSTRACT = build/ctp_top/abstract
+PARTITION_VIEW_ODB ?= $(QUAD_PLACED)
 .PHONY: ctp_top-abstract
 ctp_top-abstract: $(FLOW_SRAM_LIBS)
 	mkdir -p $(TOP_ABSTRACT)
 	for corner in slow fast typ; do \
-	  PARTITION_ODB=$(QUAD_PLACED) CORNER=$$corner ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	  PARTITION_ODB=$(PARTITION_VIEW_ODB) CORNER=$$corner ABSTRACT_DIR=$(TOP_ABSTRACT) \
 	    openroad -exit -no_init -threads 4 flow/ctp_top/abstract.tcl > $(TOP_ABSTRACT)_$$corner.log 2>&1 \
 	    || { tail -n 20 $(TOP_ABSTRACT)_$$corner.log; exit 1; }; \
 	done
