@@ -494,13 +494,15 @@ Partition
 
 The partition is 1,420 x 873 um. Its two SRAMs lie horizontally against the
 east edge, one above the other, with their pin edges facing each other across a
-60 um channel of rows. The lower macro is flipped (``MX``) and the upper one is
+90 um channel of rows. The lower macro is flipped (``MX``) and the upper one is
 not, and their backs face the south edge and the core. The channel holds the
 address, write-data and read registers of both banks, so the two banks see
 equal wires, and it opens to the west, where every bank net leaves it. No
 signal can cross an SRAM, because a macro blocks Metal2 to Metal4 and the
-partition routes no higher than Metal5. With halos the stack takes about
-795 x 260 um.
+partition routes no higher than Metal5. The channel's west mouth carries about
+300 bank nets and the channel's own registers, which a 60 um channel could not
+hold once the scan chains were stitched. With halos the stack takes about
+795 x 335 um.
 
 * Link input registers line the north edge in link order.
 * The ring, the stretch counters and the popcounts fill the middle.
@@ -551,15 +553,22 @@ Power grid
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the south centre. A balanced trunk runs east and west along
-the band and taps up into each partition's clock pin and down into the slices
-and the event buffers. The register-clock gate sits on the centre branch and
-drives a small tree of its own to the register file and the AXI4-Lite slave.
+The clock enters at the south centre. The tree builder makes one tree for the
+top's registers, buffered every 250 um, with leaf clusters of at most eight
+sinks because of the kit's fanout limit. Sinks that reach their registers
+through more tree of their own then move up their own path from the root, to
+the buffer output whose arrival lets their registers meet the mean arrival of
+the ungated registers:
 
-The partition's insertion delay is read from its timing views. The top's
-register branches are delayed to match it, so partition and top registers are
-clocked together. Leaf clusters have at most eight sinks, because of the kit's
-fanout limit. The shift mode uses the same tree.
+* each clock gate, whose branch is built below it, within 200 um of the gate;
+* the register-clock gate, which has a second level of gates below it, within
+  1,500 um;
+* each partition's clock pin, by the insertion delay that its slow view gives
+  (midway between its shortest and longest clock tree path), within 1,500 um.
+
+This takes the place of a hand-built trunk along the band. The shift mode uses
+the same tree. In the partition the tree builder alone builds the tree, buffered
+every 200 um, with the same leaf clusters.
 
 Main sizes and margins
 ----------------------

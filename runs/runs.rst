@@ -3,8 +3,9 @@ Runs
 
 One row per flow run that decided something. Slack is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty, ideal clocks before
-the clock tree. Hold is at the fast corner. Overflow and DRC are only known
-after global and detailed routing.
+the clock tree, and from ``signoff run`` (propagated clocks, extracted
+parasitics) where marked. Hold is at the fast corner. Overflow and DRC are only
+known after global and detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +73,26 @@ after global and detailed routing.
      - not run
      - not run
      - 464,466 (standard cells only)
+   * - `ctp_quad-d4-route-trial`_
+     - cca8d14
+     - ctp_quad, D = 4, chains not stitched
+     - GDS, sign-off
+     - -0.397 (sign-off)
+     - -1.62 (sign-off)
+     - -0.040 (sign-off)
+     - 3,173, then 0 with the banks face to face
+     - 0
+     - not recorded
+   * - `ctp_quad-d4-route`_
+     - c04b9a7
+     - ctp_quad, D = 4
+     - GDS, sign-off
+     - -0.609 (sign-off)
+     - -0.82 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - 525,350 (standard cells only)
 
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
@@ -79,3 +100,5 @@ after global and detailed routing.
 .. _ctp_top-d4-place: ctp_top-d4-place.rst
 .. _ctp_top-d4-place-staging: ctp_top-d4-place-staging.rst
 .. _ctp_top-d4-place-counters: ctp_top-d4-place-counters.rst
+.. _ctp_quad-d4-route-trial: ctp_quad-d4-route-trial.rst
+.. _ctp_quad-d4-route: ctp_quad-d4-route.rst

@@ -62,11 +62,12 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PROJECT_SCRIPTS)/test_mode.tcl
 export PLACE_DENSITY = 0.65
 # Margins for the flow's estimates: sign-off extracts at the slow corner with the rules' maximum RC,
-# which read 0.36 ns more setup and 0.09 ns more hold than the flow's own figures on the first route.
+# which read 0.36 ns more setup and 0.09 ns more hold than the flow's own figures on the first route,
+# and left 16 pins up to 10% over the slew limit with a 20% margin.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.15
-export CAP_MARGIN = 20
-export SLEW_MARGIN = 20
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 40
 export POST_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_SCRIPTS)/buffer_chains.tcl
 
@@ -80,4 +81,9 @@ export POST_CTS_TCL = $(PROJECT_SCRIPTS)/post_cts.tcl
 # ROUTING AND FILL
 # Fill cells only: the kit's decap cells are left out of the fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Metal2 carries most pin access, so global route leaves more of it to the detailed router. Metal3
+# keeps 0.4: at 0.5 the west mouth of the SRAM channel, which every bank net leaves by, was one
+# track short.
+export ROUTE_ADJUST_METAL2 = 0.65
+export ROUTE_ADJUST_METAL3 = 0.4
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/route_adjustment.tcl

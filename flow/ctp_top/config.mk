@@ -47,7 +47,7 @@ export REMOVE_ABC_BUFFERS = 1
 export CHANNEL_WIDTH = 40
 export END_WIDTH = 25
 export NORTH_ROWS = 6
-export BAND_HEIGHT = 300
+export BAND_HEIGHT = 360
 export SOUTH_HEIGHT = 20
 OUTLINE := $(shell awk -v channel=$(CHANNEL_WIDTH) -v end_width=$(END_WIDTH) -v north_rows=$(NORTH_ROWS) \
   -v band_height=$(BAND_HEIGHT) -v south_height=$(SOUTH_HEIGHT) \
@@ -91,6 +91,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 
 # GLOBAL ROUTE
+# The band's traffic runs along the strip on Metal3 and Metal5. At 0.4 on Metal3 the band overflowed
+# by 6,466 tracks and pushed 27 nets across a partition; the top keeps the placement's 0.3 below
+# Metal4, where its cells are sparse.
+export ROUTE_ADJUST_METAL2 = 0.3
+export ROUTE_ADJUST_METAL3 = 0.3
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/route_adjustment.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/band_cut.tcl
 

@@ -212,7 +212,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
-  $port connect $net
+
+  # The last flop's output also feeds its own logic, so the port gets a buffer of its own.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out_buffer_$index"]
+  lassign [[lindex $chain end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  [$buffer findITerm X] connect $port_net
+  $port connect $port_net
 
   lappend lengths [llength $chain]
   utl::info FLW 960 [format "Scan chain %d: %d flops, %.0f um between flops, %s to %s." $index [llength $chain] \
