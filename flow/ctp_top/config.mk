@@ -21,7 +21,9 @@ export SCAN_ENABLE_FREE = 1
 
 # LIBRARIES AND CORNERS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(ABSTRACT_DIR)/$(PARTITION).lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+# The partition's own GDS goes into the assembled top GDS.
+PARTITION_GDS ?= $(PROJECT_DIR)/build/ctp_quad/results/ihp-sg13g2/ctp_quad/base/6_final.gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(PARTITION_GDS)
 # Yosys reads no partition view, so the top's netlist does not depend on the abstract.
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
