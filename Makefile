@@ -48,8 +48,8 @@ own-checks:
 
 signoff: layouts
 	status=0; \
-	signoff run signoff/ctp_quad.toml -j $(SIGNOFF_JOBS) --out build/signoff/ctp_quad || status=1; \
-	signoff run signoff/ctp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ctp_top || status=1; \
+	signoff run signoff/ctp_quad.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ctp_quad || status=1; \
+	signoff run signoff/ctp_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ctp_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
