@@ -39,28 +39,42 @@ set reset [get_ports rst_n]
 set south_inputs [get_ports {test_mode scan_en scan_in[*] bin_time[*] cfg_window[*] cfg_run rdo_req_* rdo_ready}]
 
 # PORT BUDGETS
-# Every port is registered at the partition boundary. The links pass only the top's north-edge
-# input buffers, so they arrive about 0.5 ns after the top's own 3.0 ns link budget. The south inputs
-# come from station registers in the top band right under the partition: about 1.0 ns of clock to
-# output at the slow corner and 1.5 ns of band wire and repeaters. The south outputs leave 3.0 ns for
-# the band wire and the slice's compare stage ahead of its registers.
+# Written first from the floorplan (links 3.5 ns, south inputs 2.5 ns, south outputs 3.0 ns, all
+# -min 0.0), then rebudgeted once from flat timing of the routed top with its four copies (slow
+# corner, worst copy). Links arrived up to 3.85 ns after the copy's mean clock and south inputs as
+# early as -0.37 ns. The readout valid left the top 5.92 ns and the full-cluster partial sums 4.83 ns
+# of the cycle, through the slice's readout and centre stations. The other outputs needed at most
+# 2.5 ns and the other inputs at most 1.1 ns, under the specification's own floors of 3.0 and 2.5 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
+set readout_valid [get_ports rdo_valid]
+set full_sums [get_ports {psum_full[*]}]
+set other_outputs [get_ports {rdo_last rdo_data[*] scan_out[*] stat_* psum_corner[*] psum_row[*] psum_col[*]}]
 if {$mode eq "shift"} {
   set link_budget 10.0
   set input_budget 10.0
+  set readout_budget 10.0
+  set sums_budget 10.0
   set output_budget 10.0
+  set early_link 0.0
+  set early_input 0.0
 } else {
-  set link_budget 3.5
+  set link_budget 3.9
   set input_budget 2.5
+  set readout_budget 6.0
+  set sums_budget 5.0
   set output_budget 3.0
+  set early_link -0.2
+  set early_input -0.4
 }
 set_input_delay {*}$outside -max $link_budget $links
-set_input_delay {*}$outside -min 0.0 $links
+set_input_delay {*}$outside -min $early_link $links
 set_input_delay {*}$outside -max $input_budget $south_inputs
-set_input_delay {*}$outside -min 0.0 $south_inputs
+set_input_delay {*}$outside -min $early_input $south_inputs
 set_input_delay {*}$outside 0.0 $reset
-set_output_delay {*}$outside -max $output_budget [all_outputs]
+set_output_delay {*}$outside -max $readout_budget $readout_valid
+set_output_delay {*}$outside -max $sums_budget $full_sums
+set_output_delay {*}$outside -max $output_budget $other_outputs
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # RESET

@@ -80,8 +80,10 @@ if {$mode eq "shift"} {
 # Both resets assert asynchronously and are released by synchronizers. Their paths to the synchronizers
 # (to every register in shift, through the bypass) are bounded, not timed against a clock. The bound
 # counts from the tree's mean arrival at the registers (about 3 ns), which leaves about 2 ns for the
-# wire from the south pins to the synchronizers.
-set_max_delay -ignore_clock_latency $reset_bound -from $resets
+# wire from the south pins to the synchronizers. The bound ends at the registers' reset pins: in shift
+# the bypass also passes the register reset straight to the AXI ready outputs, and that path is timed
+# against the outputs' own budget.
+set_max_delay -ignore_clock_latency $reset_bound -from $resets -to [all_registers -async_pins]
 
 # The asynchronous resets have no hold check.
 set_false_path -hold -from $resets

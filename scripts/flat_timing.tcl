@@ -161,7 +161,8 @@ if {$parasitics eq "spef"} {
     fail "reading the parasitics gave $warnings warnings, see $reports/flat_timing.rpt"
   }
 
-  # A driver whose pin meets no net, as on the clock tree's dummy loads, needs no parasitics.
+  # A driver whose pin meets no net, as on the clock tree's dummy loads, or whose net has no load,
+  # as on a tree buffer left without sinks, needs no parasitics.
   set annotation [capture { report_parasitic_annotation -report_unannotated }]
   set unconnected 0
   set unannotated {}
@@ -180,7 +181,12 @@ if {$parasitics eq "spef"} {
         if {$pin eq ""} { fail "the annotation report names '$name', which is no pin or port" }
         set net [get_nets -quiet -of_objects $pin]
       }
-      if {$list eq "unannotated" && $net in {"" NULL}} {
+      set loads 1
+      if {$net ni {"" NULL}} {
+        set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+          + [llength [get_ports -quiet -of_objects $net]]}]
+      }
+      if {$list eq "unannotated" && ($net in {"" NULL} || $loads == 0)} {
         incr unconnected
       } else {
         dict lappend $list [domain $name] $name
@@ -201,7 +207,7 @@ if {$parasitics eq "spef"} {
     }
     puts $report [format "  %-10s %6d %6d" $place {*}$counts]
   }
-  puts $report "  $unconnected drivers meet no net"
+  puts $report "  $unconnected drivers meet no net or drive no load"
   if {$failed} {
     puts $report "\n[join [lrange [split [string trim $annotation] \n] 0 29] \n]"
     fail "$failed drivers without all their parasitics, see $reports/flat_timing.rpt"
@@ -416,6 +422,7 @@ puts $report [capture { report_clock_skew -hold -digits 3 }]
 # An output reads at its driver, with the required times of the loads outside the copy only.
 proc port_group {pin} {
   set name [get_name $pin]
+  if {[string match scan_* $name] || $name eq "test_mode"} { return "scan and test" }
   if {[get_property $pin direction] eq "output"} { return "south outputs" }
   if {[string match link_* $name]} { return links }
   if {$name in {clk rst_n}} { return "" }
@@ -508,13 +515,16 @@ puts $report ""
 set row "%-14s %-8s %5s %5s %8s  %-24s %8s  %-24s"
 puts $report [format $row group copy ports timed max "at" min "at"]
 set budget_file [open $reports/budgets.txt w]
-foreach group {links "south inputs" "south outputs"} {
+set port_file [open $reports/ports.txt w]
+foreach group {links "south inputs" "south outputs" "scan and test"} {
   set overall {ports 0 timed 0 max {} max_at - min {} min_at -}
   foreach quad $quads {
     if {![dict exists $budgets [list $group $quad]]} { fail "$quad has no port in the group $group" }
     set worst {ports 0 timed 0 max {} max_at - min {} min_at -}
     foreach entry [dict get $budgets [list $group $quad]] {
       lassign $entry port late early
+      puts $port_file [join [list $group $quad $port [ns [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] : ""}] -] \
+        [ns [expr {[llength $early] ? [tcl::mathfunc::min {*}$early] : ""}] -]] \t]
       dict incr worst ports
       if {[llength $late] || [llength $early]} { dict incr worst timed }
       if {[llength $late]} { keep worst max [tcl::mathfunc::max {*}$late] $port }
@@ -531,6 +541,7 @@ foreach group {links "south inputs" "south outputs"} {
   puts $budget_file [join [list $mode $corner $parasitics $group {*}[shown $overall]] \t]
 }
 close $budget_file
+close $port_file
 
 set seconds [expr {[clock seconds] - $started}]
 puts $report "\nflat_timing: done, $mode at the $corner corner, $cell_count cells, $seconds s"

@@ -18,17 +18,29 @@ sdc = ["constraints/ctp_quad.sdc"]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # PORT BUDGETS
-# Written from the floorplan: the links pass only the top's north-edge input buffers, the
-# south ports meet station registers in the band right under the partition.
+# Written from the floorplan, then rebudgeted once from flat timing across both levels: the
+# links pass only the top's north-edge input buffers, the south ports meet station registers in
+# the band right under the partition, and the readout valid and the full-cluster sums feed the
+# slice's readout and centre stations.
 [[timing.port]]
 name = "link_*"
 modes = ["func"]
-input_ns = [0.0, 3.5]
+input_ns = [-0.2, 3.9]
+
+[[timing.port]]
+name = "rdo_valid"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "psum_full*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 2.5]
+input_ns = [-0.4, 2.5]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]

@@ -101,6 +101,10 @@ proc move_tap {iterm target distance} {
     if {abs($x - $sink_x) + abs($y - $sink_y) > $distance * [[ord::get_db_block] getDbUnitsPerMicron]} {
       continue
     }
+    # The kit's fanout limit of 8 holds on clock nets too.
+    if {[llength [[$driver getNet] getITerms]] > 8} {
+      continue
+    }
     set error [expr {abs([arrival $driver] - $target)}]
     if {$error < $best_error} {
       set best [$driver getNet]

@@ -88,7 +88,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_SCRIPTS)/buffer_chains.tcl
 # rules, because with them the band did not route globally.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 250 -no_insertion_delay -apply_ndr none
-export HOLD_SLACK_MARGIN = 0.05
+# Sign-off extracts at the slow corner with the rules' maximum RC: the first route read 0.56 ns more
+# setup on the AXI read path and 0.17 ns more hold than the flow's own figures.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 
