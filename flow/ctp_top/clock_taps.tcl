@@ -221,6 +221,38 @@ foreach inst [$block getInsts] {
     move_tap [$inst findITerm clk] [expr {$target - $insertion}] 1500
   }
 }
+
+# TREE BUFFERS LEFT WITHOUT SINKS
+# A move can leave a buffer whose net now has no load. Such buffers go, up the tree as far as they
+# free their drivers too.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [output_of $inst]
+    if {$output eq ""} {
+      continue
+    }
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [[$output getNet] getBTerms]] == 0} {
+      set net [$output getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+}
+utl::info FLW 989 "Removed $removed tree buffers left without sinks"
 estimate_parasitics -placement
 
 # RESULT
