@@ -48,9 +48,10 @@ set register_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] 
 source /opt/signoff/sdc.tcl
 if {$mode eq "shift"} {
   set scan [at_mean_arrival scan_clk]
-  set inputs [concat $links $core_inputs $register_inputs $resets]
+  set inputs [concat $links $core_inputs $register_inputs]
   set_input_delay {*}$scan -max 10.0 $inputs
   set_input_delay {*}$scan -min 0.0 $inputs
+  set_input_delay {*}$scan 0.0 $resets
   set_output_delay {*}$scan -max 10.0 [all_outputs]
   set_output_delay {*}$scan -min 0.0 [all_outputs]
 } else {
