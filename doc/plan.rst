@@ -636,12 +636,24 @@ SRAM stack the cells fill about 48% of the area.
 Die outline
 ~~~~~~~~~~~
 
-* The width is 4 x 1,420 um of partitions, 3 x 40 um of channels and 25 um at
-  each end, 5,850 um in all.
-* The height is 20 um of south margin, 300 um of band, 880 um of partition and
-  25 um of north margin, 1,225 um in all.
+The outline was fixed at RTL freeze (see `RTL freeze`_) from the partition's
+outline, the channels and the band:
 
-The outline is fixed at RTL freeze and does not grow.
+* The partition is 1,420.32 x 873.18 um: 225 rows of 3.78 um make a core of
+  1,400.16 x 850.50 um that the scan netlist with its two SRAMs fills to 52%
+  at the start of placement (51.97% measured).
+* The width is 4 x 1,420.32 um of partitions, 3 channels of 39.84 um (the
+  largest multiple of the 0.48 um site under 40 um) and 24.96 um at each end,
+  5,850.72 um in all.
+* The height is 3.78 um of south margin, 378.0 um for the band and the south
+  rows (20 um of margin and 360 um of band, rounded to rows), the partition's
+  873.18 um, 6 rows of 22.68 um above the partitions for the link buffers, and
+  3.78 um of north margin, 1,281.42 um in all.
+* The die is 5,850.72 x 1,281.42 um, 7,497,300 um2, 4.6 times as long as tall.
+
+The band was first 300 um high. Global route of the routed top then overflowed
+over the event buffers of slices 1 and 2 (1,823 tracks), and the band grew to
+360 um before the freeze (runs, ctp_top-d4-route).
 
 Band cut
 ~~~~~~~~
@@ -795,3 +807,16 @@ nearest. It accepts hits up to 30 ns late.
      - 23,224
      - 116,133
      - 52.0% (1,420 x 873 um)
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass through routing and sign-off at
+both levels. The outline above is fixed and does not grow. Later RTL changes
+need a reason from a report, a review or a failing test. Two are called for by
+the first sign-off and are open:
+
+* the partition's readout check, from a bank's read register to the window
+  compare (-0.61 ns at the slow corner, ctp_quad-d4-route);
+* the top's AXI4-Lite read data path from ``axi_araddr`` (-1.20 ns on
+  ``reg_clk`` at the slow corner, ctp_top-d4-signoff).
