@@ -1,10 +1,14 @@
 include = "signoff/ctp_quad.limits.toml"
 design = "designs/ctp_quad.json"
 
+# The flow's variant of the partition build (FLOW_VARIANT), base unless given with -D.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/ctp_quad/results/ihp-sg13g2/ctp_quad/base/1_2_yosys.v"
-odb = "build/ctp_quad/results/ihp-sg13g2/ctp_quad/base/6_final.odb"
-gds = "build/ctp_quad/results/ihp-sg13g2/ctp_quad/base/6_final.gds"
+synth = "build/ctp_quad/results/ihp-sg13g2/ctp_quad/$variant/1_2_yosys.v"
+odb = "build/ctp_quad/results/ihp-sg13g2/ctp_quad/$variant/6_final.odb"
+gds = "build/ctp_quad/results/ihp-sg13g2/ctp_quad/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

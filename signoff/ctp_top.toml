@@ -2,10 +2,17 @@ include = "signoff/ctp_top.limits.toml"
 design = "designs/ctp_top.json"
 patience = 3
 
+# The flow's variants of the top and partition builds (FLOW_VARIANT), and the folder of the
+# partition's views, base and abstract unless given with -D.
+[vars]
+variant = "base"
+partition_variant = "base"
+views = "abstract"
+
 [files]
-synth = "build/ctp_top/results/ihp-sg13g2/ctp_top/base/1_2_yosys.v"
-odb = "build/ctp_top/results/ihp-sg13g2/ctp_top/base/6_final.odb"
-gds = "build/ctp_top/results/ihp-sg13g2/ctp_top/base/6_final.gds"
+synth = "build/ctp_top/results/ihp-sg13g2/ctp_top/$variant/1_2_yosys.v"
+odb = "build/ctp_top/results/ihp-sg13g2/ctp_top/$variant/6_final.odb"
+gds = "build/ctp_top/results/ihp-sg13g2/ctp_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,9 +27,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "ctp_quad"
-lef = "build/ctp_top/abstract/ctp_quad.lef"
-gds = "build/ctp_quad/results/ihp-sg13g2/ctp_quad/base/6_final.gds"
-lib = { slow = "build/ctp_top/abstract/ctp_quad_slow.lib", fast = "build/ctp_top/abstract/ctp_quad_fast.lib", typical = "build/ctp_top/abstract/ctp_quad_typ.lib" }
+lef = "build/ctp_top/$views/ctp_quad.lef"
+gds = "build/ctp_quad/results/ihp-sg13g2/ctp_quad/$partition_variant/6_final.gds"
+lib = { slow = "build/ctp_top/$views/ctp_quad_slow.lib", fast = "build/ctp_top/$views/ctp_quad_fast.lib", typical = "build/ctp_top/$views/ctp_quad_typ.lib" }
 
 # Scan ports in mission mode carry nothing; they keep the core clock's budget of the other
 # south-edge ports so that every input and output stays timed.

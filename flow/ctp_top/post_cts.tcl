@@ -1,2 +1,3 @@
+source $::env(PROJECT_SCRIPTS)/clock_fanout.tcl
 source $::env(TOP_SCRIPTS)/clock_taps.tcl
 source $::env(PROJECT_SCRIPTS)/post_cts.tcl
