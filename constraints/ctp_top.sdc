@@ -48,10 +48,9 @@ set register_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] 
 source /opt/signoff/sdc.tcl
 if {$mode eq "shift"} {
   set scan [at_mean_arrival scan_clk]
-  set inputs [concat $links $core_inputs $register_inputs]
+  set inputs [concat $links $core_inputs $register_inputs $resets]
   set_input_delay {*}$scan -max 10.0 $inputs
   set_input_delay {*}$scan -min 0.0 $inputs
-  set_input_delay {*}$scan 0.0 $resets
   set_output_delay {*}$scan -max 10.0 [all_outputs]
   set_output_delay {*}$scan -min 0.0 [all_outputs]
 } else {
@@ -73,7 +72,7 @@ if {$mode eq "shift"} {
 
 # RESETS
 if {$mode eq "shift"} {
-  set reset_bound 10.0
+  set reset_bound 20.0
 } else {
   set reset_bound 5.0
 }
@@ -81,10 +80,12 @@ if {$mode eq "shift"} {
 # Both resets assert asynchronously and are released by synchronizers. Their paths to the synchronizers
 # (to every register in shift, through the bypass) are bounded, not timed against a clock. The bound
 # counts from the tree's mean arrival at the registers (about 3 ns), which leaves about 2 ns for the
-# wire from the south pins to the synchronizers. The bound ends at the registers' reset pins: in shift
-# the bypass also passes the register reset straight to the AXI ready outputs, and that path is timed
-# against the outputs' own budget.
+# wire from the south pins to the synchronizers. In shift the resets keep the 10 ns input budget of
+# every port, and the bound of 20 ns leaves 10 ns for the bypass to every reset pin. The bound and
+# the cut hold check end at the registers' reset pins: in shift the bypass also passes the register
+# reset straight to the AXI ready outputs and into register-file logic, and those paths are timed
+# against the clock like any other.
 set_max_delay -ignore_clock_latency $reset_bound -from $resets -to [all_registers -async_pins]
 
-# The asynchronous resets have no hold check.
-set_false_path -hold -from $resets
+# The asynchronous resets have no hold check at the reset pins.
+set_false_path -hold -from $resets -to [all_registers -async_pins]

@@ -93,6 +93,36 @@ known after global and detailed routing.
      - 0
      - 0
      - 525,350 (standard cells only)
+   * - `ctp_quad-d4-route2`_
+     - 884b7f3
+     - ctp_quad, D = 4
+     - GDS, sign-off
+     - -0.355 (sign-off)
+     - -1.07 (sign-off)
+     - -0.179 (sign-off)
+     - 0
+     - 0
+     - 527,622 (standard cells only)
+   * - `ctp_top-d4-route`_
+     - 884b7f3
+     - ctp_top, D = 4
+     - GDS, sign-off (`ctp_top-d4-signoff`_)
+     - -1.20 (sign-off)
+     - -12.65 (sign-off)
+     - -0.172 (sign-off)
+     - 0
+     - 0
+     - 567,582 (standard cells only)
+   * - `flat-timing-first`_
+     - 884b7f3
+     - both levels, flat
+     - flat timing
+     - -1.153
+     - -716.9
+     - -0.167
+     - 
+     - 
+     - 
 
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
@@ -102,3 +132,7 @@ known after global and detailed routing.
 .. _ctp_top-d4-place-counters: ctp_top-d4-place-counters.rst
 .. _ctp_quad-d4-route-trial: ctp_quad-d4-route-trial.rst
 .. _ctp_quad-d4-route: ctp_quad-d4-route.rst
+.. _ctp_top-d4-route: ctp_top-d4-route.rst
+.. _ctp_top-d4-signoff: ctp_top-d4-signoff.rst
+.. _flat-timing-first: flat-timing-first.rst
+.. _ctp_quad-d4-route2: ctp_quad-d4-route2.rst
