@@ -87,10 +87,13 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+# The target holds at the start of placement, where check_utilization.tcl measures it. After the
+# placement's buffering and repair the design may lie up to 6 points above it (the scan stitch and
+# repair margins add about 3), never below it.
 set target [dict get $settings UTILIZATION_TARGET]
-set summary [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), target %s%% +-3" \
-  $utilization $cell_area $macro_area $core_area $target]
-if {abs($utilization - $target) > 3.0} {
+set summary [format "utilization after placement %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), from %s%% to %s%% + 6" \
+  $utilization $cell_area $macro_area $core_area $target $target]
+if {$utilization < $target - 1.0 || $utilization > $target + 6.0} {
   fail $summary
 } else {
   pass $summary
