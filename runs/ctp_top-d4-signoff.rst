@@ -40,8 +40,11 @@ Diagnosis and what followed:
 * ``scan_out`` had no port buffer; the stitch now adds one.
 * In shift the resets carried the 10 ns input budget of every port and a 10 ns
   bound, which together left nothing for the bypass, and the bound reached the
-  AXI ready outputs and register-file logic through the bypass. The bound is
-  now 20 ns in shift and ends, with the cut hold check, at reset pins.
+  AXI ready outputs and register-file logic through the bypass. A bound that
+  ended at reset pins left those paths timed for setup with their hold cut
+  (``constrained`` failed on it in the variant run). The bound now covers every
+  path from the resets again and is 30 ns in shift, which leaves the AXI ready
+  outputs their 10 ns budget in the 40 ns scan period (commit 58ffba0).
 * The AXI read data path has 7.5 ns from ``axi_araddr`` for the decode and the
   multiplexer of 84 registers, and its drivers are small (several ``buf_1``
   fanout buffers of 0.5 to 0.7 ns). It needs an RTL change after freeze.
@@ -52,7 +55,7 @@ ctp_quad-d4-route2, and timed by ``signoff run --only
 structure,parasitics,electrical,slack,clocks,constrained,sdc,exceptions,corners``
 (SIGNOFF PARTIAL)::
 
-    PASS  structure, parasitics, corners, exceptions, sdc (after the reset fix above)
+    PASS  structure, parasitics, corners, exceptions
     FAIL  electrical   13 of 19 items passed   (fanout: the 12 builder nets, before the split)
     FAIL  slack        32 of 39 items passed
             fail setup/func/slow_1p08V_125C: -0.95631 ns, axi_araddr[4] to u_register_file.u_read_data.q[10]/D;
@@ -63,5 +66,10 @@ structure,parasitics,electrical,slack,clocks,constrained,sdc,exceptions,corners`
             fail port_skew/func/slow_1p08V_125C/core_clk: 0.58129 ns (at most 0.5); 68 of 107 port registers over
     FAIL  constrained  18 of 19 items passed
             fail port_hold: 1 ports are timed against a clock for setup, with hold cut: core_rst_n
+    FAIL  sdc          19 of 20 items passed
+            fail input_delay/shift: core_rst_n, reg_rst_n: [0, 0] ns (max at least 10)
+
+Both came from intermediate reset constraints and pass with those of 58ffba0
+(early run on the top's netlist: constrained 19 of 19, sdc 20 of 20).
 
 The open items stand in ``signoff/pending`` with these figures.

@@ -57,9 +57,8 @@ Diagnosis:
   buffers.
 * In shift mode the top's reset bound of 10 ns reaches every partition register
   through both levels' reset bypasses, where each level's own sign-off bounds
-  only its own part. The top's bound now ends at reset pins and the resets keep
-  a zero input delay in shift (commits after 6a6a310); the flat shift figure was
-  not run again.
+  only its own part. The top's bound in shift is now 30 ns (commit 58ffba0);
+  the flat shift figure was not run again.
 * Hold misses of up to 0.17 ns are the top's own (trigger to trigger queue),
   as in the top's sign-off.
 

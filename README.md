@@ -84,11 +84,11 @@ Open (each with its figure in `signoff/pending`):
 - Top: setup -0.96 ns on the AXI read data (an RTL change to the read
   multiplexer, after freeze), hold -0.10 ns into the trigger queue, 12 clock
   nets at 16 loads (the flow now splits them; not yet routed), port-register
-  skew 0.58 ns against 0.5 ns, one reset path timed with its hold cut, and the
-  top's DRC, which had not finished after 95 minutes.
+  skew 0.58 ns against 0.5 ns, and the top's DRC, which had not finished after
+  95 minutes.
 - Flat timing: the partitions' reset tree (a chain of `buf_1` fanout buffers)
   misses recovery by up to 1.15 ns; in shift the top's reset bound crossed both
-  levels' bypasses (since bounded to reset pins, not run again).
+  levels' bypasses (the bound is now 30 ns in shift; not run again).
 - The tree is the tool's tree with moved taps, not a hand-built trunk along
   the band.
 - At the full hit rate, triggers closer than about 100 columns apart leave the
