@@ -69,7 +69,10 @@ structure,parasitics,electrical,slack,clocks,constrained,sdc,exceptions,corners`
     FAIL  sdc          19 of 20 items passed
             fail input_delay/shift: core_rst_n, reg_rst_n: [0, 0] ns (max at least 10)
 
-Both came from intermediate reset constraints and pass with those of 58ffba0
-(early run on the top's netlist: constrained 19 of 19, sdc 20 of 20).
+Both came from intermediate reset constraints and pass with those of 58ffba0:
+the early run on the top's netlist and ``--only sdc,constrained,slack`` on the
+variant give constrained 19 of 19 and sdc 20 of 20, and the variant's slack
+then fails only on the AXI read data setup and the trigger-queue hold, both on
+the pending list (SIGNOFF PARTIAL, open: slack).
 
 The open items stand in ``signoff/pending`` with these figures.
