@@ -31,14 +31,14 @@ early: ctp_quad-place ctp_top-synth
 # The whole build from a clean checkout: the partition to GDS, its views from the routed database,
 # the top to GDS, then sign-off and the project's own checks. Every step runs, and the target fails
 # at the end if any did.
-QUAD_FINAL = $(QUAD_RESULTS)/6_final.odb
+QUAD_FINAL = $(QUAD_FINAL_RESULTS)/6_final.odb
 OWN_CHECKS = scan-shift-ctp_quad scan-shift-ctp_top check-utilization check-channels \
 	check-tm2-ctp_quad check-tm2-ctp_top fourstate flat-timing
 .PHONY: layouts own-checks handoff
 layouts:
-	$(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES),ctp_quad-$(stage))
+	$(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES) eco,ctp_quad-$(stage))
 	$(MAKE) --no-print-directory ctp_top-abstract PARTITION_VIEW_ODB=$(QUAD_FINAL)
-	$(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES),ctp_top-$(stage))
+	$(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES) eco,ctp_top-$(stage))
 
 own-checks:
 	failed=""; for check in $(OWN_CHECKS); do \
@@ -57,11 +57,11 @@ signoff: layouts
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, collected from the flow's results.
 HANDOFF = build/handoff
-TOP_RESULTS_DIR = $(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/base
+TOP_RESULTS_DIR = $(TOP_FINAL_RESULTS)
 handoff:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ctp_quad $(HANDOFF)/ctp_top
 	for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
-	  cp $(QUAD_RESULTS)/$$file $(HANDOFF)/ctp_quad/ctp_quad.$${file#6_final.} || exit 1; \
+	  cp $(QUAD_FINAL_RESULTS)/$$file $(HANDOFF)/ctp_quad/ctp_quad.$${file#6_final.} || exit 1; \
 	  cp $(TOP_RESULTS_DIR)/$$file $(HANDOFF)/ctp_top/ctp_top.$${file#6_final.} || exit 1; \
 	done
 	cp $(TOP_ABSTRACT)/ctp_quad.lef $(TOP_ABSTRACT)/ctp_quad_slow.lib $(TOP_ABSTRACT)/ctp_quad_fast.lib \

@@ -6,11 +6,15 @@ FLAT_DIR ?= $(FLAT_BUILD)/flat
 FLAT_QUAD_RESULTS ?= $(FLAT_BUILD)/ctp_quad/results/ihp-sg13g2/ctp_quad/base
 FLAT_TOP_RESULTS ?= $(FLAT_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/base
 
+FLAT_QUAD_FINAL ?= $(FLAT_BUILD)/ctp_quad/results/ihp-sg13g2/ctp_quad/eco
+FLAT_TOP_FINAL ?= $(FLAT_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/eco
+
 # INPUTS
-FLAT_QUAD_ODB ?= $(FLAT_QUAD_RESULTS)/6_final.odb
-FLAT_TOP_ODB ?= $(FLAT_TOP_RESULTS)/6_final.odb
-FLAT_QUAD_SPEF ?= $(FLAT_QUAD_RESULTS)/6_final.spef
-FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
+# The final databases are those of the timing ECO.
+FLAT_QUAD_ODB ?= $(FLAT_QUAD_FINAL)/6_final.odb
+FLAT_TOP_ODB ?= $(FLAT_TOP_FINAL)/6_final.odb
+FLAT_QUAD_SPEF ?= $(FLAT_QUAD_FINAL)/6_final.spef
+FLAT_TOP_SPEF ?= $(FLAT_TOP_FINAL)/6_final.spef
 FLAT_SDC ?= $(FLAT_PROJECT)/constraints/ctp_top.sdc
 FLAT_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLAT_SRAM = $(FLAT_BUILD)/sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist

@@ -4,6 +4,8 @@ FLOW_PROJECT := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD = $(FLOW_PROJECT)/build
 FLOW_CORES = 4
 FLOW_LEVELS = ctp_quad ctp_top
+# Trial builds run as variants of their own (make ... FLOW_VARIANT=NAME); the ECO is 'eco'.
+FLOW_VARIANT ?= base
 
 # SRAM VIEWS
 # The kit's SRAM Liberty gives the A_DOUT max_capacitance in farads (6.4e-14) under a pF unit, which stops
@@ -35,13 +37,13 @@ flow_make = mkdir -p $(FLOW_BUILD)/$(1) && \
 
 # The flow's clock tree step reads 3_place.odb, the placement before timing repair. It gets the
 # repaired placement instead.
-flow_after_place = cp -p $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_6_place_repair_timing.odb \
-	$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_place.odb
+flow_after_place = cp -p $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/3_6_place_repair_timing.odb \
+	$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/3_place.odb
 
 # The top's database holds the partition's abstract as read at synthesis, so a newer abstract
 # makes the flow build that database again.
-flow_before_synth = $(if $(filter ctp_top,$(1)),database=$(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/base/1_synth.odb; \
-	if [ -f $$database ] && [ $(FLOW_BUILD)/ctp_top/abstract/ctp_quad.lef -nt $$database ]; then rm $$database; fi,true)
+flow_before_synth = $(if $(filter ctp_top,$(1)),database=$(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/$(FLOW_VARIANT)/1_synth.odb; \
+	if [ -f $$database ] && [ $(or $(ABSTRACT_DIR),$(FLOW_BUILD)/ctp_top/abstract)/ctp_quad.lef -nt $$database ]; then rm $$database; fi,true)
 
 define flow_stage
 .PHONY: $(1)-$(2)
@@ -56,9 +58,32 @@ $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow
 $(foreach level,$(FLOW_LEVELS),$(eval .PHONY: $(level)-clean))
 $(foreach level,$(FLOW_LEVELS),$(eval $(level)-clean: ; rm -rf $(FLOW_BUILD)/$(level)))
 
+# TIMING ECO
+# After the flow's last stage, sign-off extracts the routed database (its parasitics check only),
+# and the flow variant 'eco' repairs against those parasitics (flow/scripts/eco.tcl): capacitance,
+# slew, setup with ECO_SETUP_MARGIN and hold with ECO_HOLD_MARGIN, unchanged cells fixed in place,
+# only touched nets routed again. The flow's final report and GDS steps then run on that variant,
+# whose results are the level's final ones.
+ECO_SETUP_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.05
+eco_spef = $(FLOW_BUILD)/signoff/$(1)_eco_input/parasitics
+define flow_eco
+.PHONY: $(1)-eco
+$(1)-eco: sram-views
+	signoff run signoff/$(1).toml -D final=base --only parasitics -j 4 --out $(FLOW_BUILD)/signoff/$(1)_eco_input
+	$$(call flow_make,$(1),FLOW_VARIANT=eco ECO_ODB=$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/6_final.odb \
+	  ECO_SPEF_DIR=$$(call eco_spef,$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run)
+	test -f $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco/6_1_fill.odb
+	$$(call flow_make,$(1),FLOW_VARIANT=eco do-6_report do-gds)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_eco,$(level))))
+
 # RESULTS
 QUAD_RESULTS = $(FLOW_BUILD)/ctp_quad/results/ihp-sg13g2/ctp_quad/base
 QUAD_PLACED = $(QUAD_RESULTS)/3_6_place_repair_timing.odb
+QUAD_FINAL_RESULTS = $(FLOW_BUILD)/ctp_quad/results/ihp-sg13g2/ctp_quad/eco
+TOP_FINAL_RESULTS = $(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/eco
 
 .PHONY: ctp_quad-check-floorplan ctp_quad-check-floorplan-test
 ctp_quad-check-floorplan:

@@ -1,7 +1,7 @@
 # SCAN SHIFT SIMULATION
 SCAN_WORK = $(FLOW_BUILD)/scan
-SCAN_QUAD_ODB ?= $(QUAD_RESULTS)/6_final.odb
-SCAN_TOP_ODB ?= $(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/base/6_final.odb
+SCAN_QUAD_ODB ?= $(FLOW_BUILD)/ctp_quad/results/ihp-sg13g2/ctp_quad/eco/6_final.odb
+SCAN_TOP_ODB ?= $(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/eco/6_final.odb
 SCAN_KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SCAN_TIMEOUT = 900
 

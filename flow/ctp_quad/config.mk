@@ -86,4 +86,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # track short.
 export ROUTE_ADJUST_METAL2 = 0.65
 export ROUTE_ADJUST_METAL3 = 0.4
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/route_adjustment.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/pre_global_route.tcl

@@ -2,11 +2,13 @@
 # The tree builder balances the registers on the root's own leaves. Three kinds of sink reach their
 # registers through more tree of their own, and arrive late: clock gates, whose branch is built
 # below them (the register-clock gate has a second level of gates under it), and the partitions,
-# whose internal tree the slow view gives as its clock tree path. Each such sink is moved up its own
-# path from the root, to the buffer output whose arrival lets its registers meet the mean arrival of
-# the ungated registers. A gate takes only outputs within 200 um, so that no long clock wire is made
-# for a small branch. The register-clock gate and the partitions, one sink each for a large branch,
-# take outputs up to 1,500 um away. Outer gates go first, then the gates below them, then the partitions.
+# whose internal tree the slow view gives as its clock tree path. Each such sink is moved to the tree
+# buffer output of its own clock domain whose arrival lets its registers meet the mean arrival of
+# the ungated registers. A gate takes only outputs within 600 um (at 200 um, on the first route,
+# the event builder's and trigger queue's gates stayed 0.6 to 0.9 ns late). The register-clock gate,
+# the gates of the registers that capture the event buffers' read data at the ends of the band, and
+# the partitions take outputs up to 1,500 um away. Outer gates go first, then the gates below them,
+# then the partitions.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
@@ -54,6 +56,22 @@ proc registers_below {iterm} {
   return $found
 }
 
+# Whether any of the registers captures a macro output
+proc reads_macro {registers} {
+  foreach register $registers {
+    set data [[$register getInst] findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$data getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc mean_of {iterms} {
   set total 0.0
   foreach iterm $iterms {
@@ -62,10 +80,8 @@ proc mean_of {iterms} {
   return [expr {$total / [llength $iterms]}]
 }
 
-# The buffer outputs from the sink's net up to the root, nearest first
-proc path_to_root {iterm} {
-  set path {}
-  set net [$iterm getNet]
+# The gate or root that a clock net hangs from, through buffers
+proc domain_of {net} {
   while {$net ne "NULL"} {
     set driver ""
     foreach candidate [$net getITerms] {
@@ -73,10 +89,12 @@ proc path_to_root {iterm} {
         set driver $candidate
       }
     }
-    if {$driver eq "" || [is_gate [$driver getInst]]} {
-      break
+    if {$driver eq ""} {
+      return root
     }
-    lappend path $driver
+    if {[is_gate [$driver getInst]]} {
+      return [[$driver getInst] getName]
+    }
     set input ""
     foreach candidate [[$driver getInst] getITerms] {
       if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
@@ -84,28 +102,53 @@ proc path_to_root {iterm} {
       }
     }
     if {$input eq ""} {
-      break
+      return root
     }
     set net [$input getNet]
   }
-  return $path
+  return root
 }
 
-proc move_tap {iterm target distance} {
+# Tree buffer outputs, each with its clock domain
+proc tree_outputs {} {
+  set outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+      continue
+    }
+    set output [output_of $inst]
+    if {$output ne ""} {
+      lappend outputs [list $output [domain_of [$output getNet]]]
+    }
+  }
+  return $outputs
+}
+
+# A sink moves to the tree buffer output of its own clock domain, within reach and with a free
+# load, whose arrival is nearest the target. A gate's own branch is a domain of its own, so a sink
+# never hangs from its own branch.
+proc move_tap {iterm target distance outputs} {
   set sink [$iterm getInst]
   lassign [$sink getLocation] sink_x sink_y
+  set reach [expr {$distance * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set domain [domain_of [$iterm getNet]]
   set best [$iterm getNet]
   set best_error [expr {abs([arrival $iterm] - $target)}]
-  foreach driver [path_to_root $iterm] {
+  foreach entry $outputs {
+    lassign $entry driver driver_domain
+    if {$driver_domain ne $domain || [$driver getNet] eq [$iterm getNet]} {
+      continue
+    }
     lassign [[$driver getInst] getLocation] x y
-    if {abs($x - $sink_x) + abs($y - $sink_y) > $distance * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    if {abs($x - $sink_x) + abs($y - $sink_y) > $reach} {
       continue
     }
     # The kit's fanout limit of 8 holds on clock nets too.
     if {[llength [[$driver getNet] getITerms]] > 8} {
       continue
     }
-    set error [expr {abs([arrival $driver] - $target)}]
+    set time [arrival $driver]
+    set error [expr {abs($time - $target)}]
     if {$error < $best_error} {
       set best [$driver getNet]
       set best_error $error
@@ -178,31 +221,16 @@ foreach iterm $core_registers {
     lappend reference $iterm
   }
 }
-set target [mean_of $reference]
-utl::info FLW 981 "[llength $reference] ungated core_clk registers, mean arrival [format %.3f $target] ns"
-
-# GATES, OUTER FIRST
+# GATES, OUTER FIRST, THEN THE PARTITIONS
+# Each move loads the tree's upper buffers and so delays every register, so the moves are made in
+# two rounds, each against the mean arrival of the ungated registers at its start (the first round
+# of the first route left that mean 0.27 ns later than its target).
 set levels {}
 foreach gate $gates {
   dict lappend levels [gate_depth $gate] $gate
 }
-foreach depth [lsort -integer [dict keys $levels]] {
-  set moved 0
-  foreach gate [dict get $levels $depth] {
-    set registers [registers_below [$gate findITerm GCLK]]
-    if {![llength $registers]} {
-      continue
-    }
-    set late [expr {[mean_of $registers] - $target}]
-    set clock [$gate findITerm CLK]
-    set distance [expr {[$gate getName] eq "u_register_clock.u_gate.u_cell" ? 1500 : 200}]
-    incr moved [move_tap $clock [expr {[arrival $clock] - $late}] $distance]
-  }
-  utl::info FLW 982 "Clock gates at depth $depth: $moved of [llength [dict get $levels $depth]] moved up the tree"
-  estimate_parasitics -placement
-}
+set ::gate_reach 600
 
-# PARTITIONS
 # The slow view's clock tree path, midway between its shortest and longest
 set handle [open $::env(ABSTRACT_DIR)/ctp_quad_slow.lib]
 set view [read $handle]
@@ -216,10 +244,32 @@ foreach kind {min max} {
   lappend paths $value
 }
 set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ctp_quad"} {
-    move_tap [$inst findITerm clk] [expr {$target - $insertion}] 1500
+
+for {set round 1} {$round <= 2} {incr round} {
+  set target [mean_of $reference]
+  set outputs [tree_outputs]
+  utl::info FLW 981 "Round $round: [llength $reference] ungated core_clk registers, mean arrival [format %.3f $target] ns"
+  foreach depth [lsort -integer [dict keys $levels]] {
+    set moved 0
+    foreach gate [dict get $levels $depth] {
+      set registers [registers_below [$gate findITerm GCLK]]
+      if {![llength $registers]} {
+        continue
+      }
+      set late [expr {[mean_of $registers] - $target}]
+      set clock [$gate findITerm CLK]
+      set distance [expr {[$gate getName] eq "u_register_clock.u_gate.u_cell" || [reads_macro $registers] ? 1500 : $::gate_reach}]
+      incr moved [move_tap $clock [expr {[arrival $clock] - $late}] $distance $outputs]
+    }
+    utl::info FLW 982 "Round $round, clock gates at depth $depth: $moved of [llength [dict get $levels $depth]] moved"
+    estimate_parasitics -placement
   }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ctp_quad"} {
+      move_tap [$inst findITerm clk] [expr {$target - $insertion}] 1500 [tree_outputs]
+    }
+  }
+  estimate_parasitics -placement
 }
 
 # TREE BUFFERS LEFT WITHOUT SINKS

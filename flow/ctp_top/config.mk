@@ -21,8 +21,8 @@ export SCAN_ENABLE_FREE = 1
 
 # LIBRARIES AND CORNERS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(ABSTRACT_DIR)/$(PARTITION).lef
-# The partition's own GDS goes into the assembled top GDS.
-PARTITION_GDS ?= $(PROJECT_DIR)/build/ctp_quad/results/ihp-sg13g2/ctp_quad/base/6_final.gds
+# The partition's own GDS, from its timing ECO, goes into the assembled top GDS.
+PARTITION_GDS ?= $(PROJECT_DIR)/build/ctp_quad/results/ihp-sg13g2/ctp_quad/eco/6_final.gds
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(PARTITION_GDS)
 # Yosys reads no partition view, so the top's netlist does not depend on the abstract.
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib
@@ -101,7 +101,7 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 # Metal4, where its cells are sparse.
 export ROUTE_ADJUST_METAL2 = 0.3
 export ROUTE_ADJUST_METAL3 = 0.3
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/route_adjustment.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/band_cut.tcl
 
 # FILL

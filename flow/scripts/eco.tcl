@@ -1,0 +1,143 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Run in the flow's environment (its 'run' target, FLOW_VARIANT of the ECO) on the routed and filled
+# database ECO_ODB, with the parasitics that sign-off extracted from it (ECO_SPEF_DIR, one SPEF for
+# each corner). Unchanged nets keep those parasitics; nets that the repair touches are estimated
+# from their Steiner trees. The repair fixes capacitance, slew, setup and hold; unchanged
+# cells stay where they are, new and resized cells are legalized among them, and only the nets whose
+# pins changed or moved are routed again. Writes 6_1_fill.odb and 6_1_fill.sdc of the ECO variant,
+# from which the flow's final report and GDS steps run.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(PROJECT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Sign-off's corner names for the flow's corners
+set spef_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
+foreach corner $::env(CORNERS) {
+  set spef $::env(ECO_SPEF_DIR)/[dict get $spef_names $corner].spef
+  if {![file exists $spef]} {
+    utl::error FLW 980 "No parasitics for corner $corner: $spef"
+  }
+  log_cmd read_spef -corner $corner $spef
+}
+
+proc eco_report {label} {
+  puts "ECO timing $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+eco_report before
+
+# The placement and connections before the repair
+set block [ord::get_db_block]
+array set placed {}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+array set connected {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set connected([$net getName]) [net_pins $net]
+  }
+}
+
+# Nets that the repair changes are estimated from their Steiner trees at the layer RC of the flow
+# (the margins below cover the detours that routing adds); the others keep sign-off's parasitics.
+remove_fillers
+log_cmd global_route -start_incremental
+est::set_parasitics_src placement
+
+set margin_args {}
+append_env_var margin_args CAP_MARGIN -cap_margin 1
+append_env_var margin_args SLEW_MARGIN -slew_margin 1
+log_cmd repair_design {*}$margin_args -verbose
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+# Unchanged cells are locked while the new and resized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed($name)] && [lindex $placed($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 981 "ECO: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] free"
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net whose pins changed or whose cells moved or changed is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists placed($name)]
+      || $placed($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists connected($name)] || $connected($name) ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 982 "ECO: [dict size $touched] nets touched, [llength [array names placed]] cells before,\
+  [llength [$block getInsts]] after; $destroyed wires removed"
+log_cmd global_route -end_incremental
+eco_report "after repair (estimated on touched nets)"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd detailed_route {*}$route_args
+if {![design_is_routed]} {
+  utl::error FLW 983 "ECO: design has unrouted nets"
+}
+# Rerouted long nets can break the antenna rules again.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,3 @@
+# BEFORE GLOBAL ROUTE
+source $::env(PROJECT_SCRIPTS)/route_adjustment.tcl
+source $::env(PROJECT_SCRIPTS)/port_antennas.tcl
