@@ -37,7 +37,7 @@ OWN_CHECKS = scan-shift-ctp_quad scan-shift-ctp_top check-utilization check-chan
 .PHONY: layouts own-checks handoff
 layouts:
 	$(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES) eco,ctp_quad-$(stage))
-	$(MAKE) --no-print-directory ctp_top-abstract PARTITION_VIEW_ODB=$(QUAD_FINAL)
+	$(MAKE) --no-print-directory ctp_top-abstract-final
 	$(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES) eco,ctp_top-$(stage))
 
 own-checks:
@@ -108,14 +108,21 @@ ci-top-early:
 # with its extracted parasitics, in the full build.
 TOP_ABSTRACT = build/ctp_top/abstract
 PARTITION_VIEW_ODB ?= $(QUAD_PLACED)
-.PHONY: ctp_top-abstract
+PARTITION_VIEW_SPEF = build/signoff/ctp_quad_views/parasitics
+.PHONY: ctp_top-abstract ctp_top-abstract-final
 ctp_top-abstract: $(FLOW_SRAM_LIBS)
 	mkdir -p $(TOP_ABSTRACT)
 	for corner in slow fast typ; do \
 	  PARTITION_ODB=$(PARTITION_VIEW_ODB) CORNER=$$corner ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	    $(if $(PARTITION_SPEF_DIR),PARTITION_SPEF_DIR=$(PARTITION_SPEF_DIR)) \
 	    openroad -exit -no_init -threads 4 flow/ctp_top/abstract.tcl > $(TOP_ABSTRACT)_$$corner.log 2>&1 \
 	    || { tail -n 20 $(TOP_ABSTRACT)_$$corner.log; exit 1; }; \
 	done
+
+# From the final partition, with sign-off's parasitics of each corner.
+ctp_top-abstract-final:
+	signoff run signoff/ctp_quad.toml --only parasitics -j 4 --out build/signoff/ctp_quad_views
+	$(MAKE) --no-print-directory ctp_top-abstract PARTITION_VIEW_ODB=$(QUAD_FINAL) PARTITION_SPEF_DIR=$(PARTITION_VIEW_SPEF)
 
 # TOP GLOBAL ROUTE FOR THE BAND CUT
 # The tree is built without insertion delay and without non-default rules, and the post-tree

@@ -555,20 +555,47 @@ Clock tree
 
 The clock enters at the south centre. The tree builder makes one tree for the
 top's registers, buffered every 250 um, with leaf clusters of at most eight
-sinks because of the kit's fanout limit. Sinks that reach their registers
-through more tree of their own then move up their own path from the root, to
-the buffer output whose arrival lets their registers meet the mean arrival of
-the ungated registers:
+sinks because of the kit's fanout limit. Nets that it leaves with more than
+eight loads get one more level of buffers. Sinks that reach their registers
+through more tree of their own are then moved to another tree buffer output of
+their own clock domain, the one whose arrival lets their registers meet the
+mean arrival of the ungated registers:
 
-* each clock gate, whose branch is built below it, within 200 um of the gate;
-* the register-clock gate, which has a second level of gates below it, within
-  1,500 um;
+* each clock gate, whose branch is built below it, within 600 um of the gate;
+* the register-clock gate, which has a second level of gates below it, and the
+  gates of the registers that capture the event buffers' read data at the ends
+  of the band, within 1,500 um;
 * each partition's clock pin, by the insertion delay that its slow view gives
   (midway between its shortest and longest clock tree path), within 1,500 um.
 
-This takes the place of a hand-built trunk along the band. The shift mode uses
-the same tree. In the partition the tree builder alone builds the tree, buffered
-every 200 um, with the same leaf clusters.
+Every move loads the upper buffers and so delays all registers a little, so the
+moves are made in two rounds, each against the mean at its start. A third
+round made the register clock's own branch slower by 0.6 ns on the trial tree,
+so it is not used. This takes the place of a hand-built trunk along the band.
+The shift mode uses the same tree. In the partition the tree builder alone
+builds the tree, buffered every 200 um, with the same leaf clusters.
+
+Antenna cells at the partition edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's abstract carries no antenna values, so a wire that crosses its
+edge is checked at neither level with the gate or driver on the far side. Before
+global routing, a diode cell (``sg13g2_antennanp``) is placed on each partition
+input net beside its first gate, and at the top beside each gate that a
+partition output drives: 480 in each partition and 1,027 at the top on the
+second route's databases.
+
+Timing ECO
+~~~~~~~~~~
+
+The flow's last repair works on its own parasitic estimates, which read up to
+0.4 ns better setup than sign-off's extraction at the slow corner with maximum
+RC. Each level therefore ends with a scripted ECO on its routed database: the
+parasitics that sign-off extracts from it, capacitance and slew repair, then
+setup repair with a 0.05 ns margin and hold repair with a 0.05 ns margin.
+Unchanged cells stay locked, only nets whose pins changed or moved are routed
+again, and the antenna rule is checked and repaired after each reroute. The
+result is the level's final database.
 
 Main sizes and margins
 ----------------------

@@ -42,8 +42,17 @@ read_sdc $view_sdc
 if {![regexp {^(\d)_} [file tail $database] match stage] || $stage < 3} {
   utl::error FLW 921 "The timing view needs a placed partition database, not $database."
 }
+# A routed partition is timed with the parasitics that sign-off extracts at this corner (maximum RC
+# at the slow corner, minimum at the fast one), when given.
+set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 set parasitics [file rootname $database].spef
-if {$stage >= 6 && [file exists $parasitics]} {
+if {$stage >= 6 && [info exists ::env(PARTITION_SPEF_DIR)]} {
+  set parasitics $::env(PARTITION_SPEF_DIR)/[dict get $corner_names $corner].spef
+  if {![file exists $parasitics]} {
+    utl::error FLW 922 "No parasitics for the $corner view: $parasitics"
+  }
+  read_spef $parasitics
+} elseif {$stage >= 6 && [file exists $parasitics]} {
   read_spef $parasitics
 } else {
   estimate_parasitics -placement
