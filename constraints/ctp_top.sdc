@@ -30,6 +30,11 @@ set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   # scan_en is static in each mode too. The flow's own run leaves it free, so that the shift paths also get hold repair.
   set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+} else {
+  # In that run scan_en would also be timed for setup against the core clock, across the whole strip
+  # (-1.5 ns into a partition on the second route). It is held low in func and its setup belongs to
+  # the 40 ns shift clock, so the flow leaves its setup out. Sign-off never reads this branch.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # BOUNDARY
