@@ -66,6 +66,40 @@ set margin_args {}
 append_env_var margin_args CAP_MARGIN -cap_margin 1
 append_env_var margin_args SLEW_MARGIN -slew_margin 1
 log_cmd repair_design {*}$margin_args -verbose
+
+# SLEW AT MACRO PINS
+# repair_design leaves a long net into the SRAMs' data pins over their own 0.6 ns limit (0.70 ns on
+# the third partition route, two banks' A_DIN on one buf_4). Each such pin gets a buffer of its own
+# beside it.
+set report [file join $::env(REPORTS_DIR) 6_0_eco_slew.rpt]
+report_check_types -max_slew -violators > $report
+set handle [open $report]
+set lines [split [read $handle] "\n"]
+close $handle
+set macro_pins [dict create]
+foreach line $lines {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 984 "ECO: the slew report names $pin_name, which matches [llength $pin] pins"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      dict set macro_pins [$iterm getId] [list $iterm $pin]
+    }
+  }
+}
+set buffered 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {id entry} $macro_pins {
+  lassign $entry iterm pin
+  lassign [$iterm getAvgXY] found x y
+  incr buffered
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_macro_pin_$buffered -net_name eco_macro_pin_net_$buffered
+}
+utl::info FLW 985 "ECO: $buffered macro pins over their slew limit got a buffer of their own"
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 

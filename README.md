@@ -129,13 +129,6 @@ Open (each with its figure in `signoff/pending`):
 
 The project needs the `signoff` command installed on the machine, which is the
 project's sign-off: only its SIGNOFF PASS counts as signed off. It also needs
-OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with read_slang,
-Verilator 5, and the IHP SG13G2 kit in `$PDK_ROOT`.
-
-## Tools
-
-The project needs the `signoff` command installed on the machine, which is the
-project's sign-off: only its SIGNOFF PASS counts as signed off. It also needs
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with
 read_slang, Verilator 5, Icarus Verilog, KLayout with its Python module, and
 the IHP SG13G2 kit in `$PDK_ROOT`.
@@ -147,9 +140,10 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make model` | builds the reference model's self-check and runs it across the bin wrap for every ring depth 4 to 12 |
 | `make sim` | builds the top-level testbench and runs its 12 runs |
 | `make fourstate` | the four-state reset simulation in Icarus on both synthesized netlists |
-| `make ctp_quad-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish` | partition flow stages (ORFS, results in `build/ctp_quad`) |
-| `make ctp_top-abstract` | the partition's LEF and one Liberty view a corner, for the top |
-| `make ctp_top-synth` ... `-finish` | top flow stages (results in `build/ctp_top`) |
+| `make ctp_quad-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish` | partition flow stages (ORFS, flow variant `base` in `build/ctp_quad`) |
+| `make ctp_quad-eco` | the timing ECO on the routed partition: sign-off's parasitics, repair, reroute of the touched nets, final report and GDS (variant `eco`, the partition's final result) |
+| `make ctp_top-abstract-final` | the final partition's LEF and one Liberty view a corner, timed with sign-off's parasitics of that corner (`make ctp_top-abstract` writes them from the placed partition, as in CI) |
+| `make ctp_top-synth` ... `-finish`, `ctp_top-eco` | top flow stages and the top's timing ECO (results in `build/ctp_top`) |
 | `make scan-shift-ctp_quad`, `scan-shift-ctp_top` | scan shift simulation through every chain of the routed netlists |
 | `make check-utilization`, `check-channels`, `check-tm2-ctp_quad`, `check-tm2-ctp_top` | the project's own target checks |
 | `make flat-timing` | flat timing across both levels, four sessions (mode and corner) |
