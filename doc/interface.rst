@@ -363,7 +363,10 @@ Byte addresses, 32-bit registers, AXI4-Lite. Unmapped and unaligned addresses
 read zero with SLVERR and ignore writes with SLVERR. Writes to a read-only
 register are ignored with OKAY, and COMMAND reads zero. Write strobes select
 bytes. A read returns the register's value at the register-clock edge that
-accepts its address. ALIGN.cycles must be at least 10.
+accepts its address. The slave holds one write at a time: ``axi_awready`` and
+``axi_wready`` stay low while a write response waits on ``axi_bvalid``, and a
+read address is taken only while no read data waits on ``axi_rvalid``.
+ALIGN.cycles must be at least 10.
 
 .. list-table::
    :header-rows: 1
