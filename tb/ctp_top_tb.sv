@@ -836,6 +836,14 @@ module ctp_top_tb;
     if (!phase)
       return;
 
+    // One write and one read at a time
+    if (bvalid && awready)
+      fail("axi_awready high while axi_bvalid is high");
+    if (bvalid && wready)
+      fail("axi_wready high while axi_bvalid is high");
+    if (rvalid && arready)
+      fail("axi_arready high while axi_rvalid is high");
+
     // Responses at this register edge
     axi_bready = ($urandom % 1000) < response_ready_permille;
     axi_rready = ($urandom % 1000) < response_ready_permille;
@@ -1601,6 +1609,9 @@ module ctp_top_tb;
     // Nine hits at lateness D at each window edge in quadrant q, hits just outside in the
     // next quadrant, and raw hits of a third quadrant, one of them a late entry stored after
     // the in-window entries. The corner cluster of another quadrant triggers at threshold 2.
+    // A future hit of quadrant q with a bin in the window is stored well before the window
+    // start, so it is the entry that ends the scan and it is not returned. It comes on local
+    // link 3, so the arbiter grants the nine hits at the window start from link 4 on.
     task automatic readout_case(int q, int pre, int post);
       int        outside = (q + 1) % 4;
       int        extra = (q + 2) % 4;
@@ -1623,6 +1634,8 @@ module ctp_top_tb;
         keys.push_back(schedule_hit(column_step - pre + D, 9 * q + k, 0, D));
         keys.push_back(schedule_hit(column_step + post + D, 9 * q + k, 0, D));
       end
+
+      void'(schedule_bin(column_step - pre - 30, 9 * q + 3, 0, column));
 
       void'(schedule_hit(column_step - pre - 1 + D, 9 * outside + 6, 0, D));
       void'(schedule_hit(column_step + post + 1, 9 * outside + 7, 0, 0));
@@ -1686,6 +1699,34 @@ module ctp_top_tb;
         endcase
         wait_cycles(8);
       end
+    endtask
+
+    // Hits at lateness D on every link in the nine cycles before a core reset, so that tank flags
+    // reach the stretched column up to the last edge before it. Run stays set, with the widest
+    // window, every threshold at 1 and the shortest alignment, so RUN comes back soon after
+    // release. The reset clears the stretch, and no trigger may follow before new hits.
+    task automatic reset_after_flags();
+      longint first;
+
+      configure(15, 1, 0, 4, 4);
+      start_run(16'($urandom), 0, 32);
+      write_register(ADDR_ALIGN, {16'd10, 16'd0});
+
+      first = now_step() + 20;
+      for (int q = 0; q < 4; q++)
+        for (int k = 0; k < 9; k++)
+          void'(schedule_hit(first + k, 9 * q + k, $urandom % 25, D));
+
+      wait_step(first + 9);
+      core_reset_request = 1;
+      wait_cycles(4);
+      core_reset_request = 0;
+      @(cycle_done);
+      after_release(1, 0, 0);
+
+      wait_cycles(60);
+      stop_run();
+      checkpoint("core reset after flags");
     endtask
 
     // TESTS
@@ -1921,7 +1962,9 @@ module ctp_top_tb;
         configure(1, 1, 0, 4, 4);
         start_run(16'($urandom), 0, 32);
         clear_counters();
+        // The wrap passes left traffic on quadrants 2 and 3 only
         traffic_full_rate();
+        traffic_links = '1;
         neutral_tanks = 1;
         wait_cycles(700);
         first = now_step();
@@ -2338,6 +2381,7 @@ module ctp_top_tb;
       after_release(1, 1, 0);
       expect_reset_values("both resets");
       checkpoint("both resets");
+      reset_after_flags();
 
       // Each reset in each cycle of a transfer between the clocks
       for (int kind = 0; kind < 5; kind++)
