@@ -100,7 +100,9 @@ dict for {id entry} $macro_pins {
     -buffer_name eco_macro_pin_$buffered -net_name eco_macro_pin_net_$buffered
 }
 utl::info FLW 985 "ECO: $buffered macro pins over their slew limit got a buffer of their own"
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# Buffer removal merges the two nets' global routes, which stopped the top's repair with GRT-0703
+# on routes loaded from the routed database.
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 # Unchanged cells are locked while the new and resized ones are legalized.
