@@ -362,8 +362,9 @@ Registers
 Byte addresses, 32-bit registers, AXI4-Lite. Unmapped and unaligned addresses
 read zero with SLVERR and ignore writes with SLVERR. Writes to a read-only
 register are ignored with OKAY, and COMMAND reads zero. Write strobes select
-bytes. A read returns the register's value at the register-clock edge that
-accepts its address. The slave holds one write at a time: ``axi_awready`` and
+bytes. A read address is registered at the first register-clock edge that sees
+it valid and accepted at the next one, and the read returns the register's value
+at the edge that accepts its address. The slave holds one write at a time: ``axi_awready`` and
 ``axi_wready`` stay low while a write response waits on ``axi_bvalid``, and a
 read address is taken only while no read data waits on ``axi_rvalid``.
 ALIGN.cycles must be at least 10.
@@ -430,8 +431,9 @@ Requests that meet
 
    * - case
      - outcome
-   * - AXI read and write of one register in one register cycle
-     - the read returns the value before the write
+   * - AXI read and write of one register presented in one register cycle
+     - the write is accepted first and the read one register cycle later, and
+       the read returns the value before the write
    * - write and read address both valid
      - both are accepted; their order is free
    * - threshold or window written while in use
@@ -496,5 +498,6 @@ Both resets assert asynchronously and release through synchronizers. Take edge 0
 as the first rising edge of ``clk`` at which the reset input is high. After
 ``core_rst_n``, the first hit accepted is one presented in the cycle that ends at
 edge 4. After ``reg_rst_n``, the register clock's first rising edge is at edge 3
-and the slave accepts a transfer from the third register-clock edge on, which is
-edge 7.
+and the slave accepts a write from the third register-clock edge on, which is
+edge 7. A read address presented by then is accepted one register cycle later,
+at edge 9.

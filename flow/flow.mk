@@ -60,22 +60,27 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(level)-clean: ; rm -rf $(FLOW_BUILD)/$(l
 
 # TIMING ECO
 # After the flow's last stage, sign-off extracts the routed database (its parasitics check only),
-# and the flow variant 'eco' repairs against those parasitics (flow/scripts/eco.tcl): capacitance,
-# slew, setup with ECO_SETUP_MARGIN and hold with ECO_HOLD_MARGIN, unchanged cells fixed in place,
-# only touched nets routed again. The flow's final report and GDS steps then run on that variant,
-# whose results are the level's final ones.
+# and an ECO variant repairs against those parasitics (flow/scripts/eco.tcl): capacitance, slew,
+# setup with ECO_SETUP_MARGIN and hold with ECO_HOLD_MARGIN, unchanged cells fixed in place, only
+# touched nets routed again. The flow's final report and GDS steps then run on that variant. Nets
+# that a round touches are timed from estimates, so a second round repairs from the extraction of
+# the first one (on the third partition route the first round left -0.03 ns that its estimates had
+# read as +0.13 ns). The second round's variant 'eco' holds the level's final results.
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.05
-eco_spef = $(FLOW_BUILD)/signoff/$(1)_eco_input/parasitics
+# $(1) level, $(2) variant repaired, $(3) variant written
+eco_round = signoff run signoff/$(1).toml -D final=$(2) --only parasitics -j 4 --out $(FLOW_BUILD)/signoff/$(1)_$(3)_input && \
+	$(call flow_make,$(1),FLOW_VARIANT=$(3) ECO_ODB=$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.odb \
+	  ECO_SPEF_DIR=$(FLOW_BUILD)/signoff/$(1)_$(3)_input/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run) && \
+	test -f $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_1_fill.odb && \
+	$(call flow_make,$(1),FLOW_VARIANT=$(3) do-6_report do-gds)
 define flow_eco
-.PHONY: $(1)-eco
-$(1)-eco: sram-views
-	signoff run signoff/$(1).toml -D final=base --only parasitics -j 4 --out $(FLOW_BUILD)/signoff/$(1)_eco_input
-	$$(call flow_make,$(1),FLOW_VARIANT=eco ECO_ODB=$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/6_final.odb \
-	  ECO_SPEF_DIR=$$(call eco_spef,$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run)
-	test -f $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco/6_1_fill.odb
-	$$(call flow_make,$(1),FLOW_VARIANT=eco do-6_report do-gds)
+.PHONY: $(1)-eco $(1)-eco1
+$(1)-eco1: sram-views
+	$$(call eco_round,$(1),base,eco1)
+$(1)-eco: $(1)-eco1
+	$$(call eco_round,$(1),eco1,eco)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_eco,$(level))))
 

@@ -124,6 +124,16 @@ known after global and detailed routing.
      - 
      - 
 
+   * - `ctp_quad-d4-eco-trial`_
+     - 4ae5089
+     - ctp_quad, D = 4
+     - timing ECO on ctp_quad-d4-route2
+     - +0.089 (sign-off)
+     - 0.00 (sign-off)
+     - +0.053 (sign-off)
+     - 
+     - 0 (router)
+     - 
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -136,3 +146,4 @@ known after global and detailed routing.
 .. _ctp_top-d4-signoff: ctp_top-d4-signoff.rst
 .. _flat-timing-first: flat-timing-first.rst
 .. _ctp_quad-d4-route2: ctp_quad-d4-route2.rst
+.. _ctp_quad-d4-eco-trial: ctp_quad-d4-eco-trial.rst

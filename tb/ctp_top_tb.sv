@@ -14,6 +14,9 @@ module ctp_top_tb;
   localparam int WORKLOAD_WINDOW = 3;
   localparam int WORKLOAD_THRESHOLD = 4;
   localparam int WORKLOAD_HOLDOFF = 300;           // columns, so the readout keeps up at full hit rate
+  localparam int REGISTER_CYCLE = 2;               // core cycles
+  localparam int WRITE_READY_EDGE = 7;             // after a register reset
+  localparam int READ_READY_EDGE = 9;
 
   // PINS
   logic          clk;
@@ -223,9 +226,11 @@ module ctp_top_tb;
     bit        aborted;
     bit [1:0]  resp;
     bit [31:0] data;
+    longint    present_cycle;
     longint    accept_cycle;
     int        accept_edge;
     longint    columns;
+    bit [31:0] accept_value;                     // shadowed registers only
   } bus_result_t;
 
   bus_request_t write_queue[$];
@@ -236,6 +241,9 @@ module ctp_top_tb;
   bit           aw_wait;
   bit           w_wait;
   bus_request_t write_now;
+  bit           write_landing;                   // accepted at the last register edge
+  bit [11:0]    landing_addr;
+  bit [31:0]    landing_before;
   longint       b_pending[$];
   bit           read_busy;
   bus_request_t read_now;
@@ -282,6 +290,10 @@ module ctp_top_tb;
     for (int w = 0; w < 21; w++)
       shadow[ADDR_THRESHOLD + 12'(4 * w)] = 0;
     readout_changes++;
+  endfunction
+
+  function automatic bit [31:0] shadow_value(bit [11:0] addr);
+    return shadow.exists(addr) ? shadow[addr] : 32'd0;
   endfunction
 
   function automatic int readout_pre();
@@ -815,6 +827,7 @@ module ctp_top_tb;
     write_busy = 0;
     aw_wait = 0;
     w_wait = 0;
+    write_landing = 0;
     read_busy = 0;
     b_held = 0;
     r_held = 0;
@@ -829,6 +842,8 @@ module ctp_top_tb;
   // several responses can be outstanding when the design accepts them.
   function automatic void bus_tick(bit phase, bit awready, bit wready, bit bvalid, bit [1:0] bresp, bit arready,
                                    bit rvalid, bit [31:0] rdata, bit [1:0] rresp);
+    bit write_accepted = 0;
+
     if (!reg_rst_n) begin
       abort_bus();
       return;
@@ -881,10 +896,12 @@ module ctp_top_tb;
       write_busy = 1;
       aw_wait = 1;
       w_wait = 1;
+      bus_results[write_now.ticket].present_cycle = cycle_count;
     end
     if (!read_busy && read_queue.size() > 0) begin
       read_now = read_queue.pop_front();
       read_busy = 1;
+      bus_results[read_now.ticket].present_cycle = cycle_count;
     end
 
     // Address and data lines carry noise while their valid is low
@@ -897,6 +914,8 @@ module ctp_top_tb;
     axi_araddr = read_busy ? read_now.addr : 12'($urandom);
 
     // Handshakes at this register edge
+    // The shadow takes a write at the edge that accepts it, but the register only at the next
+    // register edge, so a read accepted at either edge returns the value before the write.
     if (write_busy) begin
       if (aw_wait && awready)
         aw_wait = 0;
@@ -905,6 +924,9 @@ module ctp_top_tb;
       if (!aw_wait && !w_wait) begin
         bus_results[write_now.ticket].accept_cycle = cycle_count;
         bus_results[write_now.ticket].accept_edge = register_since_release;
+        write_accepted = 1;
+        landing_addr = write_now.addr;
+        landing_before = shadow_value(write_now.addr);
         register_written(write_now.addr, write_now.data, write_now.strb);
         b_pending.push_back(write_now.ticket);
         write_busy = 0;
@@ -914,9 +936,14 @@ module ctp_top_tb;
       bus_results[read_now.ticket].accept_cycle = cycle_count;
       bus_results[read_now.ticket].accept_edge = register_since_release;
       bus_results[read_now.ticket].columns = model.columns;
+      if ((write_landing || write_accepted) && landing_addr == read_now.addr)
+        bus_results[read_now.ticket].accept_value = landing_before;
+      else
+        bus_results[read_now.ticket].accept_value = shadow_value(read_now.addr);
       r_pending.push_back(read_now.ticket);
       read_busy = 0;
     end
+    write_landing = write_accepted;
   endfunction
 
   // ONE CORE CYCLE
@@ -1448,7 +1475,8 @@ module ctp_top_tb;
 
     // Runs in the release cycle (edge 0). After a core reset, in every quadrant, a hit at edge 3
     // is ignored, one at edge 4 is accepted and a second on its link at edge 8 is dropped. After
-    // a register reset a write and a read are accepted at edge 7, posted at once or only for edge 7.
+    // a register reset a write is accepted at edge 7 and a read at edge 9, both posted at once or
+    // only for edge 7.
     task automatic after_release(bit core_side, bit register_side, bit early_valid);
       longint    edge_one = now_step();
       bit [31:0] stored;
@@ -1473,10 +1501,10 @@ module ctp_top_tb;
         read_ticket = post_read(ADDR_ALIGN);
         wait_result(write_ticket, write_result);
         wait_result(read_ticket, read_result);
-        if (write_result.aborted || write_result.resp != RESP_OKAY || write_result.accept_edge != 7)
+        if (write_result.aborted || write_result.resp != RESP_OKAY || write_result.accept_edge != WRITE_READY_EDGE)
           fail($sformatf("write after register reset accepted at edge %0d, response %0d", write_result.accept_edge,
                          write_result.resp));
-        if (read_result.aborted || read_result.resp != RESP_OKAY || read_result.accept_edge != 7)
+        if (read_result.aborted || read_result.resp != RESP_OKAY || read_result.accept_edge != READ_READY_EDGE)
           fail($sformatf("read after register reset accepted at edge %0d, response %0d", read_result.accept_edge,
                          read_result.resp));
         if (read_result.data != register_reset(ADDR_ALIGN))
@@ -2470,22 +2498,25 @@ module ctp_top_tb;
       expect_register(ADDR_STORED, 0, 32'hFFFF_FFFF, "STORED after a write");
       expect_register(ADDR_COMMAND, 0, 32'hFFFF_FFFF, "COMMAND");
 
-      // A read and a write of one register at one register edge return the old value
+      // A write and a read of one register presented in one register cycle
       for (int i = 0; i < 6; i++) begin
         bit [11:0] addr = (i < 4) ? writable[1 + i] : writable[5 + $urandom % 21];
-        bit [31:0] old_value = shadow[addr];
+        bit [31:0] fields = register_fields(addr);
         bit [31:0] value = $urandom;
         longint    write_ticket = post_write(addr, value, 4'hF);
         longint    read_ticket = post_read(addr);
         wait_result(write_ticket, first);
         wait_result(read_ticket, second);
-        if (first.accept_cycle != second.accept_cycle)
-          fail($sformatf("write and read of %h accepted in cycles %0d and %0d, not at one edge", addr,
+        if (first.present_cycle != second.present_cycle)
+          fail($sformatf("write and read of %h presented in cycles %0d and %0d, not in one register cycle", addr,
+                         first.present_cycle, second.present_cycle));
+        if (second.accept_cycle - first.accept_cycle != REGISTER_CYCLE)
+          fail($sformatf("write and read of %h accepted in cycles %0d and %0d, not one register cycle apart", addr,
                          first.accept_cycle, second.accept_cycle));
-        else if ((second.data & register_fields(addr)) != (old_value & register_fields(addr)))
-          fail($sformatf("read of %h with a write at the same edge returns %h, expected the old %h", addr,
-                         second.data, old_value));
-        expect_register(addr, value, register_fields(addr), "after a write with a read at the same edge");
+        if ((second.data & fields) != (second.accept_value & fields))
+          fail($sformatf("read of %h presented with a write returns %h, its value at the accept edge is %h", addr,
+                         second.data & fields, second.accept_value & fields));
+        expect_register(addr, value, fields, "after a write with a read presented in the same register cycle");
       end
 
       // Transfers queued while the responses are held back; every one must get its response
@@ -2664,6 +2695,9 @@ module ctp_top_tb;
     write_busy = 0;
     aw_wait = 0;
     w_wait = 0;
+    write_landing = 0;
+    landing_addr = 0;
+    landing_before = 0;
     read_busy = 0;
     write_now = '{default: 0};
     read_now = '{default: 0};

@@ -68,6 +68,8 @@ module ctp_register_file
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic        commit;
+  logic        read_address_held;
+  logic [11:0] read_byte_address;
   logic [9:0]  read_address;
   logic        read_aligned;
   logic [31:0] read_value;
@@ -222,9 +224,32 @@ module ctp_register_file
   end
 
   // READ CHANNEL
-  assign axi_arready = rst_n & ~axi_rvalid;
-  assign read_address = axi_araddr[11:2];
-  assign read_aligned = axi_araddr[1:0] == 2'b00;
+  // The read address is registered at the first edge that sees it valid and accepted one register
+  // cycle later, so that the read multiplexer starts from a register and not from the pins, which
+  // arrive halfway through the cycle.
+  assign axi_arready = rst_n & read_address_held & ~axi_rvalid;
+
+  ctp_gated_register #(
+    .WIDTH (12)
+  ) u_read_address (
+    .clk       (reg_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .load      (axi_arvalid & ~read_address_held),
+    .d         (axi_araddr),
+    .q         (read_byte_address)
+  );
+
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address_held <= 1'b0;
+    end else begin
+      read_address_held <= axi_arvalid & ~read_load;
+    end
+  end
+
+  assign read_address = read_byte_address[11:2];
+  assign read_aligned = read_byte_address[1:0] == 2'b00;
 
   always_comb begin
     read_value = '0;
@@ -252,7 +277,7 @@ module ctp_register_file
   end
 
   assign read_load = axi_arvalid & axi_arready;
-  assign read_response = mapped(axi_araddr) ? OKAY : SLVERR;
+  assign read_response = mapped(read_byte_address) ? OKAY : SLVERR;
 
   ctp_gated_register #(
     .WIDTH (34)

@@ -7,7 +7,7 @@ module ctp_fourstate_tb;
   localparam int RESET_CYCLES = 4;               // minimum length of either reset
   localparam int RUN_CYCLES = 300;
   localparam int SINGLE_RESET_RUN_CYCLES = 100;
-  localparam int ACCEPT_EDGE = 7;                // first edge at which the slave accepts
+  localparam int ACCEPT_EDGE = 7;                // first edge at which the slave accepts a write
   localparam int MESSAGE_LIMIT = 20;
 
   // PINS
@@ -176,16 +176,16 @@ module ctp_fourstate_tb;
     // Register clock and slave alive
     // The register clock's edges are 3, 5, 7 and so on after a register
     // reset, so reg_phase is high after even edges from edge 2. With the
-    // AXI4-Lite master idle the three readies are high in the cycle ending at
-    // the accepting edge. A netlist stuck in reset fails here.
+    // AXI4-Lite master idle both write readies are high in the cycle ending at
+    // the accepting edge. The read ready waits for a read address, so it is
+    // only checked for being known. A netlist stuck in reset fails here.
     if (register_counting) begin
       if (reg_phase !== (register_edge >= 2 && register_edge % 2 == 0))
         fail($sformatf("reg_phase is %b after edge %0d of the register reset", reg_phase, register_edge));
       if (reg_phase === 1'b1)
         phase_highs++;
-      if (register_edge == ACCEPT_EDGE - 1 && {axi_awready, axi_wready, axi_arready} !== 3'b111)
-        fail($sformatf("readies aw, w, ar are %b in the cycle ending at edge %0d", {axi_awready, axi_wready, axi_arready},
-                       ACCEPT_EDGE));
+      if (register_edge == ACCEPT_EDGE - 1 && {axi_awready, axi_wready} !== 2'b11)
+        fail($sformatf("readies aw, w are %b in the cycle ending at edge %0d", {axi_awready, axi_wready}, ACCEPT_EDGE));
     end
   end
 

@@ -98,10 +98,19 @@ Open (each with its figure in `signoff/pending`):
   unlike its other ports, because a registered ready would repeat words.
 - The kit's SRAM Liberty states the `A_DOUT` capacitance limit in farads under
   a pF unit; the flow reads corrected copies from `build/sram_views`.
-- Mutants pass the bar, but three survive and still want better tests: a high
-  bit of the hit store's idle counter (markers after 4096 idle cycles), an AXI
-  write address accepted while a write response is pending, and the readout
-  window reloaded in every cycle.
+- Mutants pass the bar. Of the six that survived the last full runs, four are
+  now caught by the bench (a scan past the window start, the stretch counters
+  kept through a core reset, a stuck bit of the hit store's idle counter, and
+  `axi_awready` ignoring a pending write response). Two still survive because
+  they cannot be seen at the chip's ports: the link merge's write valid left
+  unreset (it can only write entry 0 during reset, and entry 0 is always
+  written again before it is read), and the readout window start reloaded in
+  every cycle (it only changes together with a request, which never arrives
+  during a scan). Both were traced with monitors over the 12 bench runs, not
+  proved.
+- The reference model closes each event 512 bins after its window, so a
+  legitimate late hit of a request held up by back-pressure would be reported
+  as a mismatch. No current seed reaches it; another seed could.
 - The cell count is 1.6 times the 84,000 of the specification at the smallest
   ring depth.
 - No antenna cells sit beside the partitions' inputs at the top; the sign-off
