@@ -840,10 +840,16 @@ RTL freeze
 
 The RTL is frozen from the first full pass through routing and sign-off at
 both levels. The outline above is fixed and does not grow. Later RTL changes
-need a reason from a report, a review or a failing test. Two are called for by
-the first sign-off and are open:
+need a reason from a report, a review or a failing test. The first sign-off
+called for two:
 
 * the partition's readout check, from a bank's read register to the window
-  compare (-0.61 ns at the slow corner, ctp_quad-d4-route);
+  compare (-0.61 ns at the slow corner, ctp_quad-d4-route). Wider repair
+  margins and the timing ECO closed it without an RTL change.
 * the top's AXI4-Lite read data path from ``axi_araddr`` (-1.20 ns on
-  ``reg_clk`` at the slow corner, ctp_top-d4-signoff).
+  ``reg_clk`` at the slow corner, ctp_top-d4-signoff, and still -0.55 ns after a
+  timing ECO, through nine wire repeaters between the register file's
+  multiplexer stages). The slave now registers the read address at the first
+  edge that sees it valid and accepts it one register cycle later, so the
+  multiplexer starts from a register. A read still returns the value at its
+  accept edge (the interface, Registers).
