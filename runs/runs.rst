@@ -134,6 +134,16 @@ known after global and detailed routing.
      - 
      - 0 (router)
      - 
+   * - `ctp_top-d4-eco-trial`_
+     - 2ef99ac
+     - ctp_top, D = 4, views of ctp_quad-d4-route2
+     - timing ECO, timing checks only
+     - -0.552 (sign-off)
+     - -1.93 (sign-off)
+     - +0.027 (sign-off)
+     - 0
+     - 0 (router)
+     - 
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -147,3 +157,4 @@ known after global and detailed routing.
 .. _flat-timing-first: flat-timing-first.rst
 .. _ctp_quad-d4-route2: ctp_quad-d4-route2.rst
 .. _ctp_quad-d4-eco-trial: ctp_quad-d4-eco-trial.rst
+.. _ctp_top-d4-eco-trial: ctp_top-d4-eco-trial.rst
