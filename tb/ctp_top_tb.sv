@@ -2500,7 +2500,7 @@ module ctp_top_tb;
 
       // A write and a read of one register presented in one register cycle
       for (int i = 0; i < 6; i++) begin
-        bit [11:0] addr = (i < 4) ? writable[1 + i] : writable[5 + $urandom % 21];
+        bit [11:0] addr = (i < 4) ? writable[1 + i] : writable[4 + $urandom % 21];
         bit [31:0] fields = register_fields(addr);
         bit [31:0] value = $urandom;
         longint    write_ticket = post_write(addr, value, 4'hF);
