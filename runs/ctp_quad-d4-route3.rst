@@ -89,5 +89,16 @@ On the final round's database every group passed but ``gatesim``, whose
 
 That was the bench: its same-cycle case drew a threshold word one past the end of
 its list and wrote the read-only ID register (commit fc950fc). The run that
-followed on the same database is the partition's row in ``runs/signoff.csv``;
-its verdict is in the README.
+followed on the same database, ``signoff run signoff/ctp_quad.toml -j 4
+--record``, ended::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 5 (all): rtl/quad/ctp_link_merge.sv:122: u_link_merge.write_valid is never reset
+            note: survivor 29 (all): rtl/quad/ctp_column_stretch.sv:39: u_column_stretch.recency is never reset
+            note: survivor 30 (all): rtl/quad/ctp_tank_ring.sv:45: bit 1 of '~read_slot[k]' inverted in ...
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS ctp_quad: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures are the partition's row in ``runs/signoff.csv``. Three mutants
+survive and still want better tests (see the README).

@@ -144,6 +144,16 @@ known after global and detailed routing.
      - 0
      - 0 (router)
      - 
+   * - `ctp_quad-d4-route3`_
+     - 9ef8c1c
+     - ctp_quad, D = 4
+     - GDS, two ECO rounds, sign-off PASS
+     - +0.121 (sign-off)
+     - 0.00 (sign-off)
+     - +0.066 (sign-off)
+     - 0
+     - 0
+     - 536,790 (standard cells and SRAMs)
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -158,3 +168,4 @@ known after global and detailed routing.
 .. _ctp_quad-d4-route2: ctp_quad-d4-route2.rst
 .. _ctp_quad-d4-eco-trial: ctp_quad-d4-eco-trial.rst
 .. _ctp_top-d4-eco-trial: ctp_top-d4-eco-trial.rst
+.. _ctp_quad-d4-route3: ctp_quad-d4-route3.rst

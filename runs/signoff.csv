@@ -1,22 +1,22 @@
 name,figure,value
-ctp_quad,bench_backpressure_recovery_cycles,364
+ctp_quad,bench_backpressure_recovery_cycles,267
 ctp_quad,bench_columns_per_cycle,1
 ctp_quad,bench_readout_entries_per_cycle,0.5
 ctp_quad,bench_stored_hits_per_cycle,1
-ctp_quad,bench_traffic_end_ns,79200.1
-ctp_quad,bench_traffic_start_ns,1830.1
+ctp_quad,bench_traffic_end_ns,79290.1
+ctp_quad,bench_traffic_start_ns,1860.1
 ctp_quad,bench_trigger_latency_cycles,6
 ctp_quad,bench_workload_overwritten_events,0
-ctp_quad,cell_area_um2,527622
+ctp_quad,cell_area_um2,536790
 ctp_quad,core_area_um2,1.19084e+06
 ctp_quad,die_area_um2,1.2402e+06
-ctp_quad,excepted_endpoints,8998
+ctp_quad,excepted_endpoints,9006
 ctp_quad,exceptions,4
-ctp_quad,hold_slack_ns,-0.178582
+ctp_quad,hold_slack_ns,0.065866
 ctp_quad,max_delays_ns,13
 ctp_quad,period_ns,7.5
-ctp_quad,power_mw,60.7567
-ctp_quad,setup_slack_ns,-0.355302
+ctp_quad,power_mw,61.3402
+ctp_quad,setup_slack_ns,0.120535
 ctp_quad,synth_cells,23093
-ctp_quad,timed_endpoints,27778
-ctp_quad,wire_length_um,1.42943e+06
+ctp_quad,timed_endpoints,27782
+ctp_quad,wire_length_um,1.47518e+06
