@@ -154,6 +154,16 @@ known after global and detailed routing.
      - 0
      - 0
      - 536,790 (standard cells and SRAMs)
+   * - `flat-timing-final`_
+     - 9ef8c1c
+     - both levels, flat
+     - flat timing
+     - +0.129
+     - 0.00
+     - -0.165 (outputs)
+     - 
+     - 
+     - 
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -169,3 +179,4 @@ known after global and detailed routing.
 .. _ctp_quad-d4-eco-trial: ctp_quad-d4-eco-trial.rst
 .. _ctp_top-d4-eco-trial: ctp_top-d4-eco-trial.rst
 .. _ctp_quad-d4-route3: ctp_quad-d4-route3.rst
+.. _flat-timing-final: flat-timing-final.rst
