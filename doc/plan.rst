@@ -571,7 +571,11 @@ mean arrival of the ungated registers:
 Every move loads the upper buffers and so delays all registers a little, so the
 moves are made in two rounds, each against the mean at its start. A third
 round made the register clock's own branch slower by 0.6 ns on the trial tree,
-so it is not used. This takes the place of a hand-built trunk along the band.
+so it is not used. On the final top this keeps every register at a port within
+0.5 ns of the mean, but leaves the partitions' registers 0.36 to 0.67 ns late
+(flat-timing-final), since no tree buffer within 1,500 um of the outer
+partitions' clock pins arrives early enough. This takes the place of a
+hand-built trunk along the band.
 The shift mode uses the same tree. In the partition the tree builder alone
 builds the tree, buffered every 200 um, with the same leaf clusters.
 
@@ -582,8 +586,8 @@ The partition's abstract carries no antenna values, so a wire that crosses its
 edge is checked at neither level with the gate or driver on the far side. Before
 global routing, a diode cell (``sg13g2_antennanp``) is placed on each partition
 input net beside its first gate, and at the top beside each gate that a
-partition output drives: 480 in each partition and 1,027 at the top on the
-second route's databases.
+partition output drives: 480 in each partition and 1,015 at the top
+(ctp_quad-d4-route3, ctp_top-d4-final).
 
 Timing ECO
 ~~~~~~~~~~
@@ -595,7 +599,10 @@ parasitics that sign-off extracts from it, capacitance and slew repair, then
 setup repair with a 0.05 ns margin and hold repair with a 0.05 ns margin.
 Unchanged cells stay locked, only nets whose pins changed or moved are routed
 again, and the antenna rule is checked and repaired after each reroute. The
-result is the level's final database.
+touched nets are timed from Steiner estimates, which read 0.15 ns better than
+the extraction in the partition and up to 0.6 ns better at the top, so a
+second round repairs from the extraction of the first. Its result is the
+level's final database.
 
 Main sizes and margins
 ----------------------
