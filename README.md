@@ -20,31 +20,31 @@ uncertainty; hold is at every corner. Figures marked "sign-off" come from
 each corner); the others from the flow. Each figure names the run (records in
 `runs/`) or bench run that made it.
 
-| target | specification | measured | from |
+| target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off, PASS) | ctp_quad-d4-route3 |
-| core clock, top | 7.5 ns | setup -0.111 ns (2 endpoints, config register to the time base), hold met (sign-off) | ctp_top-d4-final |
-| placed timing, both levels | within 5% (-0.375 ns) | partition +0.062 ns, top -0.04 ns | ctp_quad-d4-place, ctp_top-d4-place-counters |
-| flat timing across both levels | closes | setup +0.129 ns; hold -0.165 ns, at top outputs only (own script, nominal extraction) | flat-timing-final |
-| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload` |
-| stored hits per cycle per quadrant | 1.0 | 1.0 | bench `+test=workload` |
-| columns per cycle | 1.0 | 1.0 | bench `+test=workload` |
-| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 | bench `+test=workload` |
-| cells as placed, in all | about 84,000 | 138,077 at D = 4 (4 x 27,257 and 29,049 at the top, routed) | ctp_quad-d4-route3, ctp_top-d4-final |
-| ring depth | 4 to 12, nearest 84,000 cells | D = 4, the smallest | ctp_quad-d8-place, ctp_quad-d4-place |
-| partition utilization at the start of placement | 52% | 51.97% (`make check-utilization`) | ctp_quad-d4-route3 |
-| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um | ctp_quad-d4-route |
-| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,300 um2 (fixed at RTL freeze) | ctp_top-d4-route |
-| channels between partitions | at most 40 um | 39.84 um (`make check-channels`) | ctp_top-d4-final |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide, both levels (`make check-tm2-ctp_quad`, `check-tm2-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-final |
-| band cut over an event buffer (R8) | routable | 66% of tracks at slices 1 and 2, no overflow | ctp_top-d4-route |
-| scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 through the partitions (top), all pass | ctp_quad-d4-route3, ctp_top-d4-final |
-| no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | synthesized netlists |
-| static IR drop | 1.5% partition, 1.0% top | partition 0.14% (VSS) and 0.12% (VDD), top TOP_IR, with ideal supplies on the top-metal pins (sign-off) | ctp_quad-d4-route3, ctp_top-d4-final |
-| DRC, LVS, antennas | clean | partition pass; top TOP_DECKS | ctp_quad-d4-route3, ctp_top-d4-final |
-| port-register skew | 0.5 ns with macros | partition pass; top pass | ctp_quad-d4-route3, ctp_top-d4-final |
-| mutants caught | 85% of 30, 70% of 20 in control | pass on both levels | sign-off `mutants` |
-| coverage | 90% of lines and branches | pass on both levels, in CI on the top | sign-off `coverage` |
+| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off, PASS) | ctp_quad-d4-route3 (9ef8c1c) |
+| core clock, top | 7.5 ns | setup -0.111 ns (2 endpoints, config register to the time base), hold met (sign-off) | ctp_top-d4-final (9ef8c1c) |
+| placed timing, both levels | within 5% (-0.375 ns) | partition +0.062 ns, top -0.04 ns | ctp_quad-d4-place (256ad9e), ctp_top-d4-place-counters (a050211) |
+| flat timing across both levels | closes | setup +0.129 ns; hold -0.165 ns, at top outputs only (own script, nominal extraction) | flat-timing-final (9ef8c1c) |
+| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload` (fc950fc) |
+| stored hits per cycle per quadrant | 1.0 | 1.0 | bench `+test=workload` (fc950fc) |
+| columns per cycle | 1.0 | 1.0 | bench `+test=workload` (fc950fc) |
+| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 | bench `+test=workload` (fc950fc) |
+| cells as placed, in all | about 84,000 | 138,077 at D = 4 (4 x 27,257 and 29,049 at the top, routed) | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
+| ring depth | 4 to 12, nearest 84,000 cells | D = 4, the smallest | ctp_quad-d8-place (1ad740b), ctp_quad-d4-place (256ad9e) |
+| partition utilization at the start of placement | 52% | 51.97% (`make check-utilization`) | ctp_quad-d4-route3 (9ef8c1c) |
+| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um | ctp_quad-d4-route (c04b9a7) |
+| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,300 um2 (fixed at RTL freeze) | ctp_top-d4-route (884b7f3) |
+| channels between partitions | at most 40 um | 39.84 um (`make check-channels`) | ctp_top-d4-final (9ef8c1c) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide, both levels (`make check-tm2-ctp_quad`, `check-tm2-ctp_top`) | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
+| band cut over an event buffer (R8) | routable | 66% of tracks at slices 1 and 2, no overflow | ctp_top-d4-route (884b7f3) |
+| scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 through the partitions (top), all pass | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
+| no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | synthesized netlists (fc950fc) |
+| static IR drop | 1.5% partition, 1.0% top | partition 0.14% (VSS) and 0.12% (VDD), top TOP_IR, with ideal supplies on the top-metal pins (sign-off) | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
+| DRC, LVS, antennas | clean | partition pass; top TOP_DECKS | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
+| port-register skew | 0.5 ns with macros | partition pass; top pass | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
+| mutants caught | 85% of 30, 70% of 20 in control | pass on both levels | ctp_quad-d4-route3, ctp_top-d4-final (9ef8c1c) |
+| coverage | 90% of lines and branches | pass on both levels, in CI on the top | ctp_quad-d4-route3, ctp_top-d4-final (9ef8c1c) |
 
 The clock-path slew is not limited in the constraints, so it has no own check;
 sign-off's own clock-slew check at the typical corner (150 ps) applies.
@@ -163,7 +163,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make sim` | builds the top-level testbench and runs its 12 runs |
 | `make fourstate` | the four-state reset simulation in Icarus on both synthesized netlists |
 | `make ctp_quad-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish` | partition flow stages (ORFS, flow variant `base` in `build/ctp_quad`) |
-| `make ctp_quad-eco` | the timing ECO on the routed partition: sign-off's parasitics, repair, reroute of the touched nets, final report and GDS (variant `eco`, the partition's final result) |
+| `make ctp_quad-eco` | the timing ECO on the routed partition in two rounds, each from sign-off's parasitics of the round before: repair, reroute of the touched nets, final report and GDS (variants `eco1` and `eco`, the partition's final result) |
 | `make ctp_top-abstract-final` | the final partition's LEF and one Liberty view a corner, timed with sign-off's parasitics of that corner (`make ctp_top-abstract` writes them from the placed partition, as in CI) |
 | `make ctp_top-synth` ... `-finish`, `ctp_top-eco` | top flow stages and the top's timing ECO (results in `build/ctp_top`) |
 | `make scan-shift-ctp_quad`, `scan-shift-ctp_top` | scan shift simulation through every chain of the routed netlists |
