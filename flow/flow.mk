@@ -74,7 +74,8 @@ eco_round = signoff run signoff/$(1).toml -D final=$(2) --only parasitics -j 4 -
 	  ECO_SPEF_DIR=$(FLOW_BUILD)/signoff/$(1)_$(3)_input/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run) && \
 	test -f $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_1_fill.odb && \
-	$(call flow_make,$(1),FLOW_VARIANT=$(3) do-6_report do-gds)
+	$(call flow_make,$(1),FLOW_VARIANT=$(3) do-6_report do-gds) && \
+	cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.sdc
 define flow_eco
 .PHONY: $(1)-eco $(1)-eco1
 $(1)-eco1: sram-views
