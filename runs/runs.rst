@@ -164,6 +164,16 @@ known after global and detailed routing.
      - 
      - 
      - 
+   * - `ctp_top-d4-final`_
+     - 9ef8c1c
+     - ctp_top, D = 4
+     - GDS, two ECO rounds, sign-off OPEN
+     - -0.111 (sign-off)
+     - -0.19 (sign-off)
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 588,100 (standard cells and SRAMs)
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -180,3 +190,4 @@ known after global and detailed routing.
 .. _ctp_top-d4-eco-trial: ctp_top-d4-eco-trial.rst
 .. _ctp_quad-d4-route3: ctp_quad-d4-route3.rst
 .. _flat-timing-final: flat-timing-final.rst
+.. _ctp_top-d4-final: ctp_top-d4-final.rst

@@ -40,8 +40,8 @@ each corner); the others from the flow. Each figure names the run (records in
 | band cut over an event buffer (R8) | routable | 66% of tracks at slices 1 and 2, no overflow | ctp_top-d4-route (884b7f3) |
 | scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 through the partitions (top), all pass | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
 | no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | synthesized netlists (fc950fc) |
-| static IR drop | 1.5% partition, 1.0% top | partition 0.14% (VSS) and 0.12% (VDD), top TOP_IR, with ideal supplies on the top-metal pins (sign-off) | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
-| DRC, LVS, antennas | clean | partition pass; top TOP_DECKS | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
+| static IR drop | 1.5% partition, 1.0% top | partition 0.14% (VSS) and 0.12% (VDD), top 0.11% (VSS and VDD), with ideal supplies on the top-metal pins (sign-off) | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
+| DRC, LVS, antennas | clean | partition pass; top pass, its DRC on the kit's main deck only (see below) | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
 | port-register skew | 0.5 ns with macros | partition pass; top pass | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
 | mutants caught | 85% of 30, 70% of 20 in control | pass on both levels | ctp_quad-d4-route3, ctp_top-d4-final (9ef8c1c) |
 | coverage | 90% of lines and branches | pass on both levels, in CI on the top | ctp_quad-d4-route3, ctp_top-d4-final (9ef8c1c) |
@@ -53,7 +53,8 @@ sign-off's own clock-slew check at the typical corner (150 ps) applies.
 
 The partition `ctp_quad` is signed off: `signoff run` gives SIGNOFF PASS on
 its final database (ctp_quad-d4-route3). The top `ctp_top` is not signed off:
-TOP_VERDICT. What is open is listed in `signoff/pending` with its figure. The
+its full `signoff run` gives SIGNOFF OPEN, with 29 checks passing and setup
+missing by 0.111 ns on two endpoints (ctp_top-d4-final). What is open is listed in `signoff/pending` with its figure. The
 RTL is frozen and the outline fixed (see `doc/plan.rst`, RTL freeze).
 
 Closed:
