@@ -600,9 +600,10 @@ setup repair with a 0.05 ns margin and hold repair with a 0.05 ns margin.
 Unchanged cells stay locked, only nets whose pins changed or moved are routed
 again, and the antenna rule is checked and repaired after each reroute. The
 touched nets are timed from Steiner estimates, which read 0.15 ns better than
-the extraction in the partition and up to 0.6 ns better at the top, so a
-second round repairs from the extraction of the first. Its result is the
-level's final database.
+the extraction in the partition and up to 0.6 ns better at the top, so each
+further round repairs from the extraction of the one before: two rounds for
+the partition and three for the top. The last round's result is the level's
+final database.
 
 Main sizes and margins
 ----------------------

@@ -76,12 +76,18 @@ eco_round = signoff run signoff/$(1).toml -D final=$(2) --only parasitics -j 4 -
 	test -f $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_1_fill.odb && \
 	$(call flow_make,$(1),FLOW_VARIANT=$(3) do-6_report do-gds) && \
 	cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.sdc
+# The top takes a third round: its second left -0.111 ns on a path whose rerouted nets had read
+# +0.063 ns (ctp_top-d4-final).
+ECO_ROUNDS_ctp_quad = 2
+ECO_ROUNDS_ctp_top = 3
 define flow_eco
-.PHONY: $(1)-eco $(1)-eco1
+.PHONY: $(1)-eco $(1)-eco1 $(1)-eco2
 $(1)-eco1: sram-views
 	$$(call eco_round,$(1),base,eco1)
-$(1)-eco: $(1)-eco1
-	$$(call eco_round,$(1),eco1,eco)
+$(1)-eco2: $(1)-eco1
+	$$(call eco_round,$(1),eco1,eco2)
+$(1)-eco: $(if $(filter 3,$(ECO_ROUNDS_$(1))),$(1)-eco2,$(1)-eco1)
+	$$(call eco_round,$(1),$(if $(filter 3,$(ECO_ROUNDS_$(1))),eco2,eco1),eco)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_eco,$(level))))
 

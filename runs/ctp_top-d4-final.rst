@@ -6,11 +6,11 @@ ctp_top at D = 4, final route with the timing ECO
 The top on the final partition (ctp_quad-d4-route3), with the registered AXI
 read address, the taps that search every tree buffer of a sink's clock domain,
 the clock nets split to eight loads, the antenna cells at the partition edge
-and the two ECO rounds, 4 threads, at commit 9ef8c1c. Synthesis to routing ran
+and three ECO rounds, 4 threads, at commit 9ef8c1c. Synthesis to routing ran
 on the views of the partition's first ECO round. The flow's final report and
 GDS, both ECO rounds and sign-off ran on the views of its second round, written
 with sign-off's parasitics of each corner, with the same scripts. Detailed
-routing took 31 minutes with no violations; the ECO rounds took 35 and 20
+routing took 31 minutes with no violations; the ECO rounds took 35, 20 and 12
 minutes.
 
 Flow
@@ -38,6 +38,8 @@ ECO rounds
               after   setup +0.054  hold +0.050                (estimated on 1,004 touched nets)
     round 2   before  setup -0.576  hold +0.035  tns -1.950
               after   setup +0.063  hold +0.050                (estimated on 225 touched nets)
+    round 3   before  setup -0.199  hold +0.045  tns -0.275    (the ECO's own timer; sign-off read -0.111)
+              after   setup +0.051  hold +0.051                (estimated on 37 touched nets)
 
 Round 1 fixed hold at every endpoint but lost setup on the path from the ALIGN
 offset register to the time base: the nets of its resized gates were routed
@@ -54,19 +56,25 @@ two ``dlygate4sd3_1`` cells (1.4 ns) from the flow's hold repair at placement::
 Sign-off
 --------
 
-``signoff run signoff/ctp_top.toml -j 4 --record`` on the second round's
-database, 27 minutes::
+``signoff run signoff/ctp_top.toml -j 4 --record`` after the second round, 27
+minutes, gave SIGNOFF OPEN with setup at -0.111 ns on the path above (2
+endpoints, -0.19 ns in all). The third round, added to the top's ECO for this,
+closed that path and left another, again 2 endpoints::
 
     PASS  electrical   19 of 19 items passed
     OPEN  slack        38 of 39 items passed
-            fail setup/func/slow_1p08V_125C: -0.11069 ns, u_register_file.align_offset[0]$_DFFE_PN0P_/Q to
-                 u_timebase.candidate[47]$_DFF_PN0_/D; 2 of 11172 endpoints miss, by 0.1865 ns in all
+            fail setup/func/slow_1p08V_125C: -0.10497 ns, u_trigger_queue.read_pointer[0]$_DFFE_PN0P_/Q to
+                 u_event_builder.u_output.q[15]$_DFF_PN0_/D; 2 of 11172 endpoints miss, by 0.1077 ns in all
     PASS  clocks       port_skew core_clk 0.134 ns, reg_clk 0.465 ns (at most 0.5); clock slew 146.8 ps (at most 150)
     PASS  ir           0.109% (VSS), 0.106% (VDD)
     PASS  drc          590 KLayout rules (the main deck; extra decks left out)
     PASS  lvs, antenna, routing, gatesim, rtl, equiv, mutants (30 of 30; 19 of 20 in control), coverage
     PASS  levels       ctp_quad build/signoff/ctp_quad/report.json says PASS
     SIGNOFF OPEN ctp_top (not signed off): 29 passed; open: slack
+
+The read pointer reaches the entry multiplexer through seven ``buf_1`` and
+``buf_2`` fanout buffers (2.6 ns). Each round closes the worst path on its
+estimates, and a neighbour whose nets were routed again misses instead.
 
 .. list-table::
    :header-rows: 1
@@ -76,10 +84,10 @@ database, 27 minutes::
      - this run
    * - setup WNS, func, slow
      - -1.20 ns (AXI read data)
-     - -0.111 ns, 2 endpoints
+     - -0.105 ns, 2 endpoints
    * - hold WNS
      - -0.172 ns
-     - +0.049 ns
+     - +0.050 ns
    * - port-register skew, core clock
      - 0.58 ns
      - 0.134 ns

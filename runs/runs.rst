@@ -167,13 +167,13 @@ known after global and detailed routing.
    * - `ctp_top-d4-final`_
      - 9ef8c1c
      - ctp_top, D = 4
-     - GDS, two ECO rounds, sign-off OPEN
-     - -0.111 (sign-off)
-     - -0.19 (sign-off)
-     - +0.049 (sign-off)
+     - GDS, three ECO rounds, sign-off OPEN
+     - -0.105 (sign-off)
+     - -0.11 (sign-off)
+     - +0.050 (sign-off)
      - 0
      - 0
-     - 588,100 (standard cells and SRAMs)
+     - 588,250 (standard cells and SRAMs)
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst

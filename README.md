@@ -23,7 +23,7 @@ each corner); the others from the flow. Each figure names the run (records in
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off, PASS) | ctp_quad-d4-route3 (9ef8c1c) |
-| core clock, top | 7.5 ns | setup -0.111 ns (2 endpoints, config register to the time base), hold met (sign-off) | ctp_top-d4-final (9ef8c1c) |
+| core clock, top | 7.5 ns | setup -0.105 ns (2 endpoints, trigger queue read pointer to the event output), hold +0.050 ns (sign-off) | ctp_top-d4-final (9ef8c1c) |
 | placed timing, both levels | within 5% (-0.375 ns) | partition +0.062 ns, top -0.04 ns | ctp_quad-d4-place (256ad9e), ctp_top-d4-place-counters (a050211) |
 | flat timing across both levels | closes | setup +0.129 ns; hold -0.165 ns, at top outputs only (own script, nominal extraction) | flat-timing-final (9ef8c1c) |
 | trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload` (fc950fc) |
@@ -54,7 +54,7 @@ sign-off's own clock-slew check at the typical corner (150 ps) applies.
 The partition `ctp_quad` is signed off: `signoff run` gives SIGNOFF PASS on
 its final database (ctp_quad-d4-route3). The top `ctp_top` is not signed off:
 its full `signoff run` gives SIGNOFF OPEN, with 29 checks passing and setup
-missing by 0.111 ns on two endpoints (ctp_top-d4-final). What is open is listed in `signoff/pending` with its figure. The
+missing by 0.105 ns on two endpoints (ctp_top-d4-final). What is open is listed in `signoff/pending` with its figure. The
 RTL is frozen and the outline fixed (see `doc/plan.rst`, RTL freeze).
 
 Closed:
@@ -63,8 +63,9 @@ Closed:
   from 4 to 12, and the full-size RTL of both levels.
 - The top-level testbench: 12 runs, all passing in about 11 s, with directed
   runs for R1 to R6 and R9 and for resets.
-- Both levels from RTL to GDS, each ending in two rounds of a timing ECO on
-  its routed database, driven by sign-off's own parasitics; the assembled top
+- Both levels from RTL to GDS, each ending in rounds of a timing ECO on its
+  routed database (two for the partition, three for the top), driven by
+  sign-off's own parasitics; the assembled top
   GDS holds the four partitions.
 - Full scan with eight chains a level, stitched in placement order, with a
   shift simulation through every chain on the final netlists.
@@ -82,12 +83,12 @@ Closed:
   the sign-off reports called for (the registered AXI read address).
 
 Open (each with its figure in `signoff/pending`):
-- Top setup, -0.111 ns on two endpoints from the ALIGN offset register to the
-  time base's candidate register (ctp_top-d4-final). The path carries two
-  delay cells that the flow's hold repair put there at placement, and two ECO
-  rounds took it from -0.408 ns to -0.111 ns. Nets that an ECO round touches
-  are timed from estimates, which read up to 0.6 ns better than the
-  extraction on the top.
+- Top setup, -0.105 ns on two endpoints from the trigger queue's read pointer
+  to the event builder's output register (ctp_top-d4-final). The pointer fans
+  out through seven `buf_1` and `buf_2` buffers. Each ECO round closes the
+  worst path on its estimates, which read up to 0.6 ns better than the
+  extraction on the top, and a neighbour whose nets were routed again misses
+  instead: -0.408, -0.576, -0.111 and -0.105 ns after the flow and each round.
 
 Checks left out, and why:
 - The top's DRC runs the kit's main rules but not its extra rule decks
@@ -164,7 +165,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make sim` | builds the top-level testbench and runs its 12 runs |
 | `make fourstate` | the four-state reset simulation in Icarus on both synthesized netlists |
 | `make ctp_quad-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish` | partition flow stages (ORFS, flow variant `base` in `build/ctp_quad`) |
-| `make ctp_quad-eco` | the timing ECO on the routed partition in two rounds, each from sign-off's parasitics of the round before: repair, reroute of the touched nets, final report and GDS (variants `eco1` and `eco`, the partition's final result) |
+| `make ctp_quad-eco` | the timing ECO on the routed partition in two rounds (three at the top), each from sign-off's parasitics of the round before: repair, reroute of the touched nets, final report and GDS (variants `eco1`, `eco2` and `eco`, the level's final result) |
 | `make ctp_top-abstract-final` | the final partition's LEF and one Liberty view a corner, timed with sign-off's parasitics of that corner (`make ctp_top-abstract` writes them from the placed partition, as in CI) |
 | `make ctp_top-synth` ... `-finish`, `ctp_top-eco` | top flow stages and the top's timing ECO (results in `build/ctp_top`) |
 | `make scan-shift-ctp_quad`, `scan-shift-ctp_top` | scan shift simulation through every chain of the routed netlists |
