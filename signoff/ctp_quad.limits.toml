@@ -20,3 +20,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# Outline fixed at RTL freeze: 1,420.32 x 873.18 um
+[[goal]]
+figure = "die_area_um2"
+max = 1240200

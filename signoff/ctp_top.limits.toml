@@ -76,3 +76,8 @@ min = 1.0
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 5,850.72 x 1,281.42 um
+[[goal]]
+figure = "die_area_um2"
+max = 7497300
