@@ -82,7 +82,8 @@ if {$mode eq "shift"} {
   set reset_bound 5.0
 }
 
-# Both resets assert asynchronously and are released by synchronizers. Their paths to the synchronizers
+# Both resets are asynchronous inputs, sampled on the core clock by two-stage synchronizers that
+# assert and release at a clock edge. Their paths to the synchronizers
 # (to every register in shift, through the bypass) are bounded, not timed against a clock. The bound
 # counts from the tree's mean arrival at the registers (about 3 ns), which leaves about 2 ns for the
 # wire from the south pins to the synchronizers. In shift the resets keep the 10 ns input budget of

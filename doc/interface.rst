@@ -304,6 +304,14 @@ overwritten or 512th entry sets *overwritten*, and such an event is counted in
 OVERWRITTEN. Only entries written while ``cfg_run`` is high, since it last rose,
 are ever scanned, because the time base may move when it is aligned.
 
+A partition compares write times modulo 2^14, which is exact while its newest
+entry is less than 2^13 bins past the window start. A request that leaves the top
+7,936 or more cycles after its window is complete (the time base past the window
+end by ``D + 24``), because earlier events were held up, therefore sets
+*overwritten* in its event trailer and counts in OVERWRITTEN. Its fragments may
+then lack hits of the window. With the widest window the request still reaches
+the partitions within 2^13 bins of the window start otherwise.
+
 Each quadrant's event buffer holds 256 words, so a fragment of 255 hits and its
 trailer always fits. Note that a scan reads at most one entry per cycle and, at
 the full hit rate, only one entry in two cycles (writes win the bank). A request
@@ -351,7 +359,7 @@ trailer, with ``evt_last`` on the trailer. Word type is in bits 63:62.
    * - event trailer
      - 11
      - 11
-     - 17 any truncated, 16 any overwritten, 15:0 hit count of the event
+     - 17 any truncated, 16 any overwritten or a late request, 15:0 hit count of the event
 
 Unlisted bits are zero. On ``rdo_data`` the partition sends the same hit and
 trailer words with the quadrant field zero; the top fills it in.
@@ -494,7 +502,11 @@ Resets
 A core reset leaves CONFIG unchanged, so with run still set the time base goes
 from IDLE to ALIGN as soon as the core leaves reset.
 
-Both resets assert asynchronously and release through synchronizers. Take edge 0
+Both resets are sampled on the free-running core clock by two-stage
+synchronizers, for their assertion as well as their release, so a reset that is
+asserted alone changes the logic only at a clock edge while the other domain
+runs. A reset takes effect at the second rising edge of ``clk`` at which its
+input is low, and the ports in the table above hold from then on. Take edge 0
 as the first rising edge of ``clk`` at which the reset input is high. After
 ``core_rst_n``, the first hit accepted is one presented in the cycle that ends at
 edge 4. After ``reg_rst_n``, the register clock's first rising edge is at edge 3

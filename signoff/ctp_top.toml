@@ -51,7 +51,7 @@ output_ns = [0.0, 3.4]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released by two-stage synchronizers on the core clock and on the register clock"
+reason = "both resets are sampled by two-stage synchronizers on the core clock, which assert and release at a clock edge; the register reset is released again through two stages on the register clock"
 
 [[crossing]]
 scheme = "other"

@@ -19,6 +19,7 @@ module ctp_event_builder
   input  logic [31:0]                head_time,
   input  logic [CLUSTERS-1:0]        head_mask,
   input  logic [23:0]                head_number,
+  input  logic                       head_stale,
   output logic                       head_pop,
 
   // EVENT STREAM
@@ -177,8 +178,11 @@ module ctp_event_builder
         HEADER1: begin
           step <= HEADER2;
         end
+        // The head's stale flag is registered one cycle after its request leaves, which may be
+        // the cycle of the first header word.
         HEADER2: begin
           step <= FRAGMENT;
+          any_overwritten <= head_stale;
         end
         FRAGMENT: begin
           if (trailer_seen) begin

@@ -11,7 +11,7 @@ module ctp_register_clock (
   logic gate_rst_n;
 
   // GATE ENABLE
-  ctp_reset_sync u_gate_reset (
+  ctp_reset_edge u_gate_reset (
     .clk       (clk),
     .rst_in_n  (reg_rst_n),
     .test_mode (test_mode),
@@ -36,9 +36,11 @@ module ctp_register_clock (
   );
 
   // REGISTER RESET
+  // Asserted from the gate's own reset, which changes only at a core clock edge, and released on
+  // the register clock two of its edges after that clock starts.
   ctp_reset_sync u_register_reset (
     .clk       (reg_clk),
-    .rst_in_n  (reg_rst_n),
+    .rst_in_n  (gate_rst_n),
     .test_mode (test_mode),
     .rst_out_n (reg_rst_sync_n)
   );

@@ -79,7 +79,7 @@ module ctp_top
   logic reg_clk;
   logic reg_rst_sync_n;
 
-  ctp_reset_sync u_core_reset (
+  ctp_reset_edge u_core_reset (
     .clk       (clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
@@ -176,6 +176,7 @@ module ctp_top
   logic [31:0]                       head_time;
   logic [CLUSTERS-1:0]               head_mask;
   logic [23:0]                       head_number;
+  logic                              head_stale;
   logic                              event_done;
   logic                              event_overwritten;
   logic                              event_truncated;
@@ -427,7 +428,8 @@ module ctp_top
     .head_ready      (head_ready),
     .head_time       (head_time),
     .head_mask       (head_mask),
-    .head_number     (head_number)
+    .head_number     (head_number),
+    .head_stale      (head_stale)
   );
 
   // EVENT BUILDER
@@ -444,6 +446,7 @@ module ctp_top
     .head_time         (head_time),
     .head_mask         (head_mask),
     .head_number       (head_number),
+    .head_stale        (head_stale),
     .head_pop          (head_pop),
     .evt_valid         (evt_valid),
     .evt_last          (evt_last),
