@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/correlation.mk
 
 # DESIGN DESCRIPTIONS
 designs:

@@ -174,6 +174,26 @@ known after global and detailed routing.
      - 0
      - 0
      - 588,250 (standard cells and SRAMs)
+   * - `ctp_top-d4-td-place`_
+     - 48596bc
+     - ctp_top, D = 4, timing-driven placement
+     - stopped after global placement (FLW-0962)
+     - -3.26 (placer)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - `parasitics-correlation`_
+     - 48596bc
+     - both levels, routed pair of 9ef8c1c
+     - parasitic estimates against sign-off's extraction
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -191,3 +211,5 @@ known after global and detailed routing.
 .. _ctp_quad-d4-route3: ctp_quad-d4-route3.rst
 .. _flat-timing-final: flat-timing-final.rst
 .. _ctp_top-d4-final: ctp_top-d4-final.rst
+.. _ctp_top-d4-td-place: ctp_top-d4-td-place.rst
+.. _parasitics-correlation: parasitics-correlation.rst
