@@ -553,31 +553,75 @@ Power grid
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the south centre. The tree builder makes one tree for the
-top's registers, buffered every 250 um, with leaf clusters of at most eight
-sinks because of the kit's fanout limit. Nets that it leaves with more than
-eight loads get one more level of buffers. Sinks that reach their registers
-through more tree of their own are then moved to another tree buffer output of
-their own clock domain, the one whose arrival lets their registers meet the
-mean arrival of the ungated registers:
+The clock enters at the south centre and feeds two structures: the tree
+builder's tree for the top's own registers, gates and SRAMs, and a trunk of
+placed buffers for the four partitions. A partition's registers lie its own
+insertion delay behind its ``clk`` pin, so the trunk is designed to deliver
+each pin exactly that much ahead of the top's registers.
+
+.. code-block:: text
+
+                      u_quad0         u_quad1    u_quad2         u_quad3
+                        clk             clk        clk             clk
+                         |               |          |               |
+                       branch          branch     branch          branch
+                       (pads)          (pads)     (pads)          (pads)
+                         |               |          |               |
+    trunk  o----o----o---o-----o----o----o-----o----o------o----o---o
+                                         ^
+                                       riser
+                                         |
+    clk ----+----------------------- trunk root
+            |
+            +-- tree pads --- tree builder's tree (top registers, gates, SRAMs)
+
+The trunk runs 50 um below the partitions' south edges, across the top of the
+band, with a ``sg13g2_buf_16`` at each partition's clock pin x and at most 500 um
+apart between them. At each pin a ``sg13g2_buf_8`` branch buffer drives the
+partition's ``clk`` pin. The design rule is one latency for every register:
+
+* The top's target is the mean arrival of its ungated core registers, as the
+  tree builder leaves them after the gates' taps (below).
+* A partition's insertion is its slow view's clock tree path, midway between
+  its shortest and longest (1.02 and 1.40 ns, so 1.21 ns, for
+  ctp_quad-d4-route3).
+* Each branch is padded with ``sg13g2_buf_4`` stages ahead of its branch
+  buffer until the pin's arrival plus the insertion meets the target within
+  0.03 ns.
+* Where the trunk alone brings the outer pins later than that, the top's tree
+  is delayed at its root by ``sg13g2_buf_16`` stages first. The trunk to the
+  outer partitions spans about 2,700 um, which on the lower metals takes
+  longer than the tree builder's own tree, so this is the normal case.
+
+The pads and the tree's delay stages are buffers, like the trees on both
+sides, so the balance scales from the slow to the fast corner with the cells.
+The trunk's wires do not scale with the cells, which leaves the partitions
+slightly later at the fast corner than at the slow one. Flat timing measures
+the balance per corner and mode against the target of 0.15 ns between each
+partition's mean register latency and the top's own.
+
+The top's own tree is buffered every 250 um, with leaf clusters of at most
+eight sinks because of the kit's fanout limit. Nets that it leaves with more
+than eight loads get one more level of buffers. Clock gates reach their
+registers through more tree of their own, so each is moved to another tree
+buffer output of its own clock domain, the one whose arrival lets its
+registers meet the mean arrival of the ungated registers:
 
 * each clock gate, whose branch is built below it, within 600 um of the gate;
 * the register-clock gate, which has a second level of gates below it, and the
   gates of the registers that capture the event buffers' read data at the ends
-  of the band, within 1,500 um;
-* each partition's clock pin, by the insertion delay that its slow view gives
-  (midway between its shortest and longest clock tree path), within 1,500 um.
+  of the band, within 1,500 um.
 
 Every move loads the upper buffers and so delays all registers a little, so the
-moves are made in two rounds, each against the mean at its start. A third
-round made the register clock's own branch slower by 0.6 ns on the trial tree,
-so it is not used. On the final top this keeps every register at a port within
-0.5 ns of the mean, but leaves the partitions' registers 0.36 to 0.67 ns late
-(flat-timing-final), since no tree buffer within 1,500 um of the outer
-partitions' clock pins arrives early enough. This takes the place of a
-hand-built trunk along the band.
-The shift mode uses the same tree. In the partition the tree builder alone
-builds the tree, buffered every 200 um, with the same leaf clusters.
+moves are made in two rounds, each against the mean at its start. The shift
+mode uses the same tree and trunk, since ``scan_clk`` enters at the same pin.
+In the partition the tree builder alone builds the tree, buffered every
+200 um, with the same leaf clusters.
+
+Before this trunk the partitions' pins were moved to the top's tree buffers
+like the gates. No tree buffer within 1,500 um of the outer partitions arrived
+early enough, and their registers stayed 0.36 to 0.67 ns later than the top's
+(flat-timing-final).
 
 Antenna cells at the partition edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

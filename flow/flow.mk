@@ -2,7 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_PROJECT := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD = $(FLOW_PROJECT)/build
-FLOW_CORES = 4
+# Thread counts are fixed for each level, so that a clean build repeats the recorded runs.
+FLOW_CORES_ctp_quad = 4
+FLOW_CORES_ctp_top = 8
 FLOW_LEVELS = ctp_quad ctp_top
 # Trial builds run as variants of their own (make ... FLOW_VARIANT=NAME); the ECO is 'eco'.
 FLOW_VARIANT ?= base
@@ -33,7 +35,7 @@ FLOW_STAGES = synth floorplan place cts route finish
 # One ORFS make for each level, run from the level's own build folder so that nothing lands in FLOW_HOME.
 flow_make = mkdir -p $(FLOW_BUILD)/$(1) && \
 	$(MAKE) --no-print-directory -C $(FLOW_BUILD)/$(1) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES) $(2)
+	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES_$(1)) $(2)
 
 # The flow's clock tree step reads 3_place.odb, the placement before timing repair. It gets the
 # repaired placement instead.
@@ -66,12 +68,15 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(level)-clean: ; rm -rf $(FLOW_BUILD)/$(l
 # that a round touches are timed from estimates, so a second round repairs from the extraction of
 # the first one (on the third partition route the first round left -0.03 ns that its estimates had
 # read as +0.13 ns). The second round's variant 'eco' holds the level's final results.
-ECO_SETUP_MARGIN = 0.05
+# The top's touched nets are estimated with the fitted layer RC, whose spread at the worst endpoints
+# calls for more margin there (runs/parasitics-correlation.rst).
+ECO_SETUP_MARGIN_ctp_quad = 0.05
+ECO_SETUP_MARGIN_ctp_top = 0.15
 ECO_HOLD_MARGIN = 0.05
 # $(1) level, $(2) variant repaired, $(3) variant written
 eco_round = signoff run signoff/$(1).toml -D final=$(2) --only parasitics -j 4 --out $(FLOW_BUILD)/signoff/$(1)_$(3)_input && \
 	$(call flow_make,$(1),FLOW_VARIANT=$(3) ECO_ODB=$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.odb \
-	  ECO_SPEF_DIR=$(FLOW_BUILD)/signoff/$(1)_$(3)_input/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SPEF_DIR=$(FLOW_BUILD)/signoff/$(1)_$(3)_input/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run) && \
 	test -f $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_1_fill.odb && \
 	$(call flow_make,$(1),FLOW_VARIANT=$(3) do-6_report do-gds) && \
@@ -99,15 +104,15 @@ TOP_FINAL_RESULTS = $(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/eco
 
 .PHONY: ctp_quad-check-floorplan ctp_quad-check-floorplan-test
 ctp_quad-check-floorplan:
-	cd $(FLOW_PROJECT) && PLACED_ODB=$(QUAD_PLACED) openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl
+	cd $(FLOW_PROJECT) && PLACED_ODB=$(QUAD_PLACED) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the placed design with one SRAM turned, on one with a pin on the
 # east edge, and on one with a scan chain cut.
 ctp_quad-check-floorplan-test:
 	cd $(FLOW_PROJECT) && for defect in sram pin chain; do \
 	  PLACED_ODB=$(QUAD_PLACED) BROKEN_ODB=$(FLOW_BUILD)/ctp_quad/check/$$defect.odb DEFECT=$$defect \
-	    openroad -exit -no_init -threads $(FLOW_CORES) tests/cases/break_floorplan.tcl || exit 1; \
-	  if PLACED_ODB=$(FLOW_BUILD)/ctp_quad/check/$$defect.odb openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl; then \
+	    openroad -exit -no_init -threads 4 tests/cases/break_floorplan.tcl || exit 1; \
+	  if PLACED_ODB=$(FLOW_BUILD)/ctp_quad/check/$$defect.odb openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl; then \
 	    echo "floorplan check passed a broken design ($$defect)"; exit 1; \
 	  fi; \
 	done

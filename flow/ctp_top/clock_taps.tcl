@@ -1,14 +1,13 @@
 # CLOCK TAPS
-# The tree builder balances the registers on the root's own leaves. Three kinds of sink reach their
-# registers through more tree of their own, and arrive late: clock gates, whose branch is built
-# below them (the register-clock gate has a second level of gates under it), and the partitions,
-# whose internal tree the slow view gives as its clock tree path. Each such sink is moved to the tree
+# The tree builder balances the registers on the root's own leaves. Clock gates reach their
+# registers through more tree of their own, and arrive late: their branch is built below them, and
+# the register-clock gate has a second level of gates under it. Each gate is moved to the tree
 # buffer output of its own clock domain whose arrival lets its registers meet the mean arrival of
 # the ungated registers. A gate takes only outputs within 600 um (at 200 um, on the first route,
-# the event builder's and trigger queue's gates stayed 0.6 to 0.9 ns late). The register-clock gate,
-# the gates of the registers that capture the event buffers' read data at the ends of the band, and
-# the partitions take outputs up to 1,500 um away. Outer gates go first, then the gates below them,
-# then the partitions.
+# the event builder's and trigger queue's gates stayed 0.6 to 0.9 ns late). The register-clock gate
+# and the gates of the registers that capture the event buffers' read data at the ends of the band
+# take outputs up to 1,500 um away. Outer gates go first, then the gates below them. The
+# partitions have a trunk of their own (clock_trunk.tcl).
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
@@ -221,7 +220,7 @@ foreach iterm $core_registers {
     lappend reference $iterm
   }
 }
-# GATES, OUTER FIRST, THEN THE PARTITIONS
+# GATES, OUTER FIRST
 # Each move loads the tree's upper buffers and so delays every register, so the moves are made in
 # two rounds, each against the mean arrival of the ungated registers at its start (the first round
 # of the first route left that mean 0.27 ns later than its target).
@@ -230,20 +229,6 @@ foreach gate $gates {
   dict lappend levels [gate_depth $gate] $gate
 }
 set ::gate_reach 600
-
-# The slow view's clock tree path, midway between its shortest and longest
-set handle [open $::env(ABSTRACT_DIR)/ctp_quad_slow.lib]
-set view [read $handle]
-close $handle
-set paths {}
-foreach kind {min max} {
-  set start [string first "timing_type : ${kind}_clock_tree_path;" $view]
-  if {$start < 0 || ![regexp {values\("([0-9.]+)"\)} [string range $view $start [expr {$start + 200}]] -> value]} {
-    utl::error FLW 985 "The partition view has no $kind clock tree path."
-  }
-  lappend paths $value
-}
-set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
 
 for {set round 1} {$round <= 2} {incr round} {
   set target [mean_of $reference]
@@ -264,12 +249,6 @@ for {set round 1} {$round <= 2} {incr round} {
     utl::info FLW 982 "Round $round, clock gates at depth $depth: $moved of [llength [dict get $levels $depth]] moved"
     estimate_parasitics -placement
   }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ctp_quad"} {
-      move_tap [$inst findITerm clk] [expr {$target - $insertion}] 1500 [tree_outputs]
-    }
-  }
-  estimate_parasitics -placement
 }
 
 # TREE BUFFERS LEFT WITHOUT SINKS
@@ -308,8 +287,3 @@ estimate_parasitics -placement
 # RESULT
 set register_mean [mean_of [lmap pin [all_registers -clock reg_clk -clock_pins] {sta::sta_to_db_pin $pin}]]
 utl::info FLW 987 "Mean arrival after the taps: ungated core_clk [format %.3f [mean_of $reference]] ns, reg_clk [format %.3f $register_mean] ns"
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ctp_quad"} {
-    utl::info FLW 988 "[$inst getName]/clk at [format %.3f [arrival [$inst findITerm clk]]] ns, its registers at about [format %.3f [expr {[arrival [$inst findITerm clk]] + $insertion}]] ns"
-  }
-}

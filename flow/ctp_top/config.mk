@@ -71,7 +71,12 @@ export POST_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/scan_replace.tcl
 # POWER GRID
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 
+# PARASITIC ESTIMATES
+export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/layer_rc.tcl
+
 # PLACEMENT
+# Timing-driven placement strips and rebuffers the partitions' scan connections before the chains
+# are stitched, and read worse slack (ctp_top-d4-td-place).
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 # Repair aims at 40% of the kit's 2.5 ns slew limit: a weak gate driving a long band wire stays
@@ -88,11 +93,12 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_SCRIPTS)/buffer_chains.tcl
 # rules, because with them the band did not route globally.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 250 -no_insertion_delay -apply_ndr none
-# Sign-off extracts at the slow corner with the rules' maximum RC: the first route read 0.56 ns more
-# setup on the AXI read path and 0.17 ns more hold than the flow's own figures.
+# With the fitted layer RC the estimates at the worst endpoints still spread by about 0.3 ns either
+# way against sign-off's extraction (runs/parasitics-correlation.rst).
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 
 # GLOBAL ROUTE
