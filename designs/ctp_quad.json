@@ -65,7 +65,10 @@
       "+test=resets +seed=2",
       "+test=axi",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=delayed",
+      "+test=resetphase +seed=1",
+      "+test=slots"
     ],
     "instance": "dut.u_quad0"
   },

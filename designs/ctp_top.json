@@ -72,7 +72,10 @@
       "+test=resets +seed=2",
       "+test=axi",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=delayed",
+      "+test=resetphase +seed=1",
+      "+test=slots"
     ]
   },
   "spec": "doc/plan.rst",

@@ -317,8 +317,9 @@ Events
 ------
 
 A trigger is queued with its time, cluster mask and event number. The queue
-holds four triggers, and a trigger leaves it when its readout request is
-issued. The head's request goes to all four partitions once its window is
+holds four triggers, and a trigger leaves it when its event's header has been
+sent, so a trigger whose request has left still holds its place until its event
+is built. The oldest unrequested trigger's request goes to all four partitions once its window is
 stored and once the four fragments of the previous request are complete in the
 event buffers.
 
@@ -905,3 +906,29 @@ called for two:
   edge that sees it valid and accepts it one register cycle later, so the
   multiplexer starts from a register. A read still returns the value at its
   accept edge (the interface, Registers).
+
+A second review of the plan and the final pair called for three more, made in
+one batch at the top level before the top was built again (the partition's RTL
+and database are unchanged):
+
+* A readout request held up by earlier events can reach the partitions more
+  than 2^13 bins after its window start, where their 14-bit write-time compare
+  reads the newest entries as older and ends the scan early without a flag
+  (the design review, R12). The trigger queue now counts, for each entry, the
+  cycles since its window was complete, and a request that leaves 7,936 or
+  more cycles after that sets *overwritten* in its event (the interface, Hit
+  store and readout). Keeping every hit instead would need the partition to
+  latch its write pointer per request when the window closes, which changes
+  the signed-off partition; it is listed as a weakness.
+* Either reset asserted alone cleared registers between clock edges while the
+  other domain sampled them (R13). Both are now sampled on the free-running
+  core clock for their assertion too (``ctp_reset_edge``), so every register
+  of either domain changes only at a core clock edge. The register reset
+  still releases on the register clock. Releases are unchanged.
+* The top's last setup miss ran from the trigger queue's read pointer through
+  seven fanout buffers into a 137-bit selection and on to the event output
+  register (-0.105 ns, ctp_top-d4-final). The head entry is now copied into a
+  register in every cycle. The copy lags a pop by one cycle, which no reader
+  sees, because a popped event's next header follows at least five cycles
+  later and an entry written at the head is read only after its request has
+  left.

@@ -20,6 +20,8 @@ package ctp_model_pkg;
   localparam int EDGE_CYCLES = 8;
   localparam int WRITE_SLACK = 16;               // grant to hit-store write, not known to the model
   localparam int FINAL_BINS = 512;               // bins after window end plus D before an event is closed
+  localparam int REQ_MARGIN = 24;                // window end plus D to the request, in bins
+  localparam int REQUEST_SLACK = 16;             // request at the top to pointer latch, and write lag
   localparam int RISK_ENTRIES = 448;             // scan depth plus writes during the scan that may meet the writer
   localparam int SCAN_LATENCY = 64;
   localparam int KEEP_ENTRIES = 2048;
@@ -41,6 +43,7 @@ package ctp_model_pkg;
     bit [80:0]   mask;
     bit [63:0]   words[$];
     bit          partial;
+    bit          edge_word[$];  // hit word whose on-time bit depends on a run edge
     int unsigned scanned[4];  // entries scanned per quadrant up to the stop entry
   endclass
 
@@ -105,6 +108,10 @@ package ctp_model_pkg;
     int          epoch;
     int          pre;
     int          post;
+    longint      complete_step;  // the time base passes the window end plus D and REQ_MARGIN
+    longint      earliest;       // bounds on the request at the top, in steps
+    longint      latest;
+    bit          bounded;
   } open_trigger_t;
 
   typedef struct {
@@ -163,12 +170,17 @@ package ctp_model_pkg;
     // HIT STORE
     local model_partition partitions[4];
 
+    // With follow_requests set, an event is built from the request's bounds given by
+    // request_seen, and never closed by FINAL_BINS alone
+    bit follow_requests;
+
     // TRIGGERS
     local int unsigned   event_number;
     local longint        issue_cycles[$];
     local open_trigger_t open_triggers[$];
 
     function new(int ring_depth = ctp_pkg::RING_DEPTH);
+      follow_requests = 0;
       depth = ring_depth;
       ring = new[ring_depth];
       step_count = 0;
@@ -299,14 +311,73 @@ package ctp_model_pkg;
         triggers_count++;
         void'(issue_cycles.pop_front());
       end
+      foreach (open_triggers[i])
+        if (open_triggers[i].complete_step < 0 && open_triggers[i].epoch == epoch &&
+            base >= open_triggers[i].column + open_triggers[i].post + depth + REQ_MARGIN)
+          open_triggers[i].complete_step = n;
       close_events(0);
       step_count++;
     endfunction
 
-    // An event is appended FINAL_BINS after its window, so a test calls finish() once
-    // its traffic has ended to close the rest.
+    // An event is appended FINAL_BINS after its window, or once its request is bounded
+    // with follow_requests, so a test calls finish() once its traffic has ended to close
+    // the rest.
     function void finish();
       close_events(1);
+    endfunction
+
+    // REQUESTS
+    // The request of an event left the top before the step latest, which a test takes
+    // from the first fragment word of the event on the stream. A test that watches the
+    // queue level narrows it to [earliest, latest]. Requests leave in event order.
+    function void request_seen(int unsigned number, longint latest, longint earliest = -1);
+      longint floor = -1;
+      foreach (open_triggers[i]) begin
+        if (open_triggers[i].bounded)
+          floor = open_triggers[i].earliest;
+        if (open_triggers[i].number != number)
+          continue;
+        if (!open_triggers[i].bounded) begin
+          open_triggers[i].earliest = open_triggers[i].complete_step;
+          open_triggers[i].latest = latest;
+        end
+        if (open_triggers[i].earliest < floor)
+          open_triggers[i].earliest = floor;
+        if (open_triggers[i].earliest < earliest)
+          open_triggers[i].earliest = earliest;
+        if (open_triggers[i].latest > latest)
+          open_triggers[i].latest = latest;
+        if (open_triggers[i].earliest < 0 || open_triggers[i].earliest > open_triggers[i].latest)
+          open_triggers[i].earliest = open_triggers[i].latest;
+        open_triggers[i].bounded = 1;
+      end
+    endfunction
+
+    // A trigger that the test allows the hardware to leave out, near a reset, gives up
+    // its event number
+    function void drop_trigger(int unsigned number);
+      longint issue = -1;
+      for (int i = open_triggers.size() - 1; i >= 0; i--)
+        if (open_triggers[i].number == number)
+          open_triggers.delete(i);
+      foreach (open_triggers[i])
+        if (open_triggers[i].number > number)
+          open_triggers[i].number--;
+      for (int i = triggers.size() - 1; i >= 0; i--)
+        if (triggers[i].number == number) begin
+          issue = triggers[i].cycle;
+          triggers.delete(i);
+        end
+      foreach (triggers[i])
+        if (triggers[i].number > number)
+          triggers[i].number--;
+      event_number--;
+      foreach (issue_cycles[i])
+        if (issue_cycles[i] == issue) begin
+          issue_cycles.delete(i);
+          return;
+        end
+      triggers_count--;
     endfunction
 
     // TIME BASE
@@ -500,6 +571,10 @@ package ctp_model_pkg;
         pending.epoch = epoch;
         pending.pre = readout_reg[5:0];
         pending.post = readout_reg[13:8];
+        pending.complete_step = -1;
+        pending.earliest = -1;
+        pending.latest = -1;
+        pending.bounded = 0;
         open_triggers.push_back(pending);
         event_number++;
       end
@@ -517,9 +592,18 @@ package ctp_model_pkg;
       entry.marker = marker;
       entry.hit = hit;
       partition.entries.push_back(entry);
-      if (partition.entries.size() > KEEP_ENTRIES)
+      // An entry is kept while an open event can still scan it
+      while (partition.entries.size() > KEEP_ENTRIES && !needed(partition.entries[0]))
         partition.entries.delete(0);
       partition.idle_cycles = 0;
+    endfunction
+
+    local function bit needed(store_entry_t entry);
+      foreach (open_triggers[i])
+        if (open_triggers[i].epoch == entry.epoch &&
+            entry.write_time + 2 * WRITE_SLACK >= open_triggers[i].column - open_triggers[i].pre)
+          return 1;
+      return 0;
     endfunction
 
     local function void arbitrate(longint n);
@@ -562,7 +646,16 @@ package ctp_model_pkg;
     local function void close_events(bit all);
       while (open_triggers.size() > 0) begin
         open_trigger_t pending = open_triggers[0];
-        if (!all && pending.epoch == epoch && base < pending.column + pending.post + depth + FINAL_BINS)
+        bit            overtaken = 0;
+        // An unbounded event behind a bounded one was lost; a bounded one waits for the
+        // entries written up to its bound
+        for (int i = 1; i < open_triggers.size(); i++)
+          overtaken |= open_triggers[i].bounded;
+        if (!all && pending.epoch == epoch && follow_requests &&
+            (pending.bounded ? step_count <= pending.latest + 4 : !overtaken))
+          break;
+        if (!all && pending.epoch == epoch && !follow_requests &&
+            base < pending.column + pending.post + depth + FINAL_BINS)
           break;
         events.push_back(build_event(pending));
         void'(open_triggers.pop_front());
@@ -589,6 +682,8 @@ package ctp_model_pkg;
       event_.words.push_back({4'b1100, 4'b0000, pending.number[23:0], pending.time_});
       event_.words.push_back({4'b1101, pending.mask[59:0]});
       event_.words.push_back({4'b1110, 39'd0, pending.mask[80:60]});
+      repeat (3)
+        event_.edge_word.push_back(0);
       for (int q = 0; q < 4; q++) begin
         int count;
         bit truncated;
@@ -599,6 +694,7 @@ package ctp_model_pkg;
         any_overwritten |= overwritten;
       end
       event_.words.push_back({4'b1111, 42'd0, any_truncated, any_overwritten, total[15:0]});
+      event_.edge_word.push_back(0);
       return event_;
     endfunction
 
@@ -617,16 +713,23 @@ package ctp_model_pkg;
       bit         partial = 0;
       bit         stopped = 0;
       bit [63:0]  found[$];
+      bit         found_edge[$];
+      longint     risk_from = pending.bounded ? pending.earliest - REQUEST_SLACK : 0;
+      longint     risk_until;
       store_entry_t entries[$] = partitions[quadrant].entries;
 
       overwritten = 0;
       truncated = 0;
 
       // Request latch
+      // Without bounds the request is taken as early as it can be. With them, entries
+      // written between the bounds may or may not precede the latch, and entries written
+      // after the upper bound are surely not scanned.
       for (int i = entries.size() - 1; i >= 0; i--) begin
         store_entry_t entry = entries[i];
         longint       when = entry.marker ? entry.write_time : entry.hit.present_time;
-        if (entry.epoch < pending.epoch || (entry.epoch == pending.epoch && when <= last_in)) begin
+        bit           earlier = pending.bounded ? entry.write_step < pending.earliest - REQUEST_SLACK : when <= last_in;
+        if (entry.epoch < pending.epoch || (entry.epoch == pending.epoch && earlier)) begin
           latch_seq = entry.seq;
           break;
         end
@@ -640,6 +743,8 @@ package ctp_model_pkg;
         bit [15:0]    bin_offset;
 
         if (entry.epoch > pending.epoch)
+          continue;
+        if (pending.bounded && entry.epoch == pending.epoch && entry.write_step >= pending.latest)
           continue;
         after = (entry.seq > latch_seq);
         if (!after) begin
@@ -667,7 +772,8 @@ package ctp_model_pkg;
         bin_offset = entry.hit.packet[39:24] - start_bin;
         if (bin_offset <= span) begin
           found.push_back({2'b01, quadrant[1:0], 7'd0, entry.hit.on_time, entry.hit.link, entry.hit.packet});
-          if (after || maybe || near_edge(entry.hit.present_step))
+          found_edge.push_back(near_edge(entry.hit.present_step));
+          if (after || maybe || found_edge[$])
             partial = 1;
         end
       end
@@ -677,13 +783,18 @@ package ctp_model_pkg;
         partial = 1;
 
       // Overwrite risk
+      // Writes during the scan are counted from the earliest request, as at the full rate
+      // they come at the same pace whenever the request left
+      risk_until = pending.earliest + SCAN_LATENCY + 2 * scanned;
       foreach (entries[i]) begin
         store_entry_t entry = entries[i];
-        if (entry.seq > latch_seq && entry.epoch == pending.epoch &&
-            entry.write_time <= last_in + SCAN_LATENCY + 2 * scanned)
+        if (entry.seq <= latch_seq || entry.epoch != pending.epoch)
+          continue;
+        if (pending.bounded ? (entry.write_step >= risk_from && entry.write_step <= risk_until)
+                            : entry.write_time <= last_in + SCAN_LATENCY + 2 * scanned)
           writes++;
       end
-      if (scanned + writes >= RISK_ENTRIES || SCAN_LATENCY + 2 * scanned > FINAL_BINS)
+      if (scanned + writes >= RISK_ENTRIES || (!pending.bounded && SCAN_LATENCY + 2 * scanned > FINAL_BINS))
         partial = 1;
 
       count = found.size();
@@ -695,9 +806,12 @@ package ctp_model_pkg;
         end
       end
 
-      foreach (found[i])
+      foreach (found[i]) begin
         event_.words.push_back(found[i]);
+        event_.edge_word.push_back(found_edge[i]);
+      end
       event_.words.push_back({2'b10, quadrant[1:0], 42'd0, truncated, overwritten, count[15:0]});
+      event_.edge_word.push_back(0);
       event_.scanned[quadrant] = scanned;
       event_.partial |= partial;
     endfunction

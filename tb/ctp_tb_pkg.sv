@@ -134,6 +134,7 @@ package ctp_tb_pkg;
     bit [63:0]   hits[4][$];
     bit [63:0]   fragment_trailer[4];
     bit [63:0]   trailer;
+    bit          stale;
 
     // Returns an empty string when the word sequence has the specified layout
     function string parse();
@@ -179,8 +180,10 @@ package ctp_tb_pkg;
       if (trailer[63:60] != 4'b1111 || trailer[59:18] != 0) return "event trailer malformed";
       if (trailer[15:0] != total) return $sformatf("event trailer counts %0d hits, fragments hold %0d", trailer[15:0],
                                                    total);
-      if (trailer[17] != any_truncated || trailer[16] != any_overwritten)
+      // Overwritten without a flagged fragment marks a request that left too late
+      if (trailer[17] != any_truncated || (any_overwritten && !trailer[16]))
         return "event trailer flags differ from fragments";
+      stale = trailer[16] && !any_overwritten;
       return "";
     endfunction
 

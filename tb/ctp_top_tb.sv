@@ -17,6 +17,9 @@ module ctp_top_tb;
   localparam int REGISTER_CYCLE = 2;               // core cycles
   localparam int WRITE_READY_EDGE = 7;             // after a register reset
   localparam int READ_READY_EDGE = 9;
+  localparam int WINDOW_AFTER_TRIGGER = 14;        // REQ_MARGIN of 24 bins less the trigger latency of 10
+  localparam int STALE_WAIT = 7936;                // request after the window is complete, flagged from here
+  localparam int STALE_GUARD = 8;
 
   // PINS
   logic          clk;
@@ -106,6 +109,10 @@ module ctp_top_tb;
   int          core_since_release;               // cycles since edge 0, -1 while asserted
   int          register_since_release;
   bit          previous_reg_phase;
+  int          core_low_edges;                   // rising edges with the reset pin low
+  int          register_low_edges;
+  longint      optional_from;                    // trigger pin steps in which a predicted trigger may be missing
+  longint      optional_until;
 
   // TIME BASE AS THE INTERFACE DEFINES IT
   bit          bt_valid;                         // base known from the alignment hits
@@ -179,6 +186,10 @@ module ctp_top_tb;
   int          epoch_trigger_config[$];
   bit [80:0]   epoch_trigger_mask[$];
   int          epoch_trigger_run[$];
+  longint      epoch_trigger_complete[$];        // step at which the window is stored
+  longint      request_low[int unsigned];        // bounds on the request from the queue level
+  longint      request_high[int unsigned];
+  longint      fragment_step[int unsigned];      // first fragment word on the stream
   longint      event_done_cycle[int unsigned];
   bit          event_overwritten[int unsigned];
   int unsigned lost_numbers[$];
@@ -212,6 +223,7 @@ module ctp_top_tb;
   bit [80:0]   directed_masks[int unsigned];
   bit [63:0]   directed_contents[int][$];         // by column, hit keys of the event
   bit [63:0]   directed_event_keys[int unsigned][$];
+  bit [63:0]   required_keys[int unsigned][$];    // hits that an unflagged event must hold
 
   // REGISTER BUS
   typedef struct {
@@ -332,6 +344,10 @@ module ctp_top_tb;
     epoch_trigger_config.delete();
     epoch_trigger_mask.delete();
     epoch_trigger_run.delete();
+    epoch_trigger_complete.delete();
+    request_low.delete();
+    request_high.delete();
+    fragment_step.delete();
     event_done_cycle.delete();
     event_overwritten.delete();
     lost_numbers.delete();
@@ -492,6 +508,7 @@ module ctp_top_tb;
       epoch_trigger_post.push_back(readout_post());
       epoch_trigger_config.push_back(readout_changes);
       epoch_trigger_run.push_back(run_count);
+      epoch_trigger_complete.push_back(step + readout_post() + WINDOW_AFTER_TRIGGER);
       count_triggers++;
       total_triggers++;
       trigger_held = 1;
@@ -543,7 +560,10 @@ module ctp_top_tb;
 
     while (model.triggers.size() > 0 && model.triggers[0].cycle <= step) begin
       ctp_model_pkg::model_trigger_t expected = model.triggers.pop_front();
-      fail($sformatf("missing trigger: model expects time %h in step %0d", expected.time_, expected.cycle));
+      if (expected.cycle >= optional_from && expected.cycle <= optional_until)
+        model.drop_trigger(expected.number);
+      else
+        fail($sformatf("missing trigger: model expects time %h in step %0d", expected.time_, expected.cycle));
     end
   endfunction
 
@@ -590,6 +610,7 @@ module ctp_top_tb;
       count_overwritten++;
     if (event_.truncated())
       count_truncated++;
+    check_request_age(event_);
 
     if (number >= epoch_trigger_time.size()) begin
       fail($sformatf("event %0d has no trigger on the pins", number));
@@ -628,6 +649,8 @@ module ctp_top_tb;
     end
     if (directed_event_keys.exists(number))
       check_contents(event_, directed_event_keys[number]);
+    if (required_keys.exists(number))
+      check_required(event_, required_keys[number]);
 
     if (verbose)
       note($sformatf("event %0d time %h hits %0d %0d %0d %0d flags %b %b %b %b", number, event_.time_,
@@ -635,6 +658,47 @@ module ctp_top_tb;
                      event_.fragment_trailer[0][17:16], event_.fragment_trailer[1][17:16],
                      event_.fragment_trailer[2][17:16], event_.fragment_trailer[3][17:16]));
     pending_events.push_back(event_);
+  endfunction
+
+  // A request that left STALE_WAIT or more cycles after its window was complete is flagged
+  // overwritten, and only such a request may carry the flag without a flagged fragment.
+  // The request left before the first fragment word, and within the bounds that a test
+  // took from the queue level.
+  function automatic void check_request_age(stream_event event_);
+    int unsigned number = event_.number;
+    longint      complete;
+    longint      latest;
+    if (number >= epoch_trigger_complete.size() || !fragment_step.exists(number))
+      return;
+    complete = epoch_trigger_complete[number];
+    latest = request_high.exists(number) ? request_high[number] : fragment_step[number];
+    if (event_.stale && latest - complete < STALE_WAIT - STALE_GUARD)
+      fail($sformatf("event %0d is flagged as a late request, but its request left within %0d cycles of its window",
+                     number, latest - complete));
+    if (request_low.exists(number) && request_low[number] - complete >= STALE_WAIT + STALE_GUARD &&
+        !event_.overwritten())
+      fail($sformatf("event %0d is not flagged, but its request left %0d cycles after its window was complete",
+                     number, request_low[number] - complete));
+    if (verbose && request_low.exists(number))
+      note($sformatf("event %0d request %0d to %0d cycles after its window, flags %b", number,
+                     request_low[number] - complete, latest - complete, event_.trailer[17:16]));
+  endfunction
+
+  function automatic void check_required(stream_event event_, bit [63:0] keys[$]);
+    if (event_.overwritten()) begin
+      fail($sformatf("event %0d is flagged overwritten, but its request left within the limit", event_.number));
+      return;
+    end
+    foreach (keys[i]) begin
+      bit seen = 0;
+      for (int q = 0; q < 4; q++)
+        foreach (event_.hits[q][j])
+          if (hit_key(9 * q + event_.hits[q][j][51:48], event_.hits[q][j][47:0]) == keys[i])
+            seen = 1;
+      if (!seen)
+        fail($sformatf("event %0d misses the late hit of link %0d bin %h", event_.number, keys[i][53:48],
+                       keys[i][39:24]));
+    end
   endfunction
 
   function automatic void check_contents(stream_event event_, bit [63:0] keys[$]);
@@ -687,6 +751,11 @@ module ctp_top_tb;
 
     stream_words.push_back(data);
     last_stream_cycle = cycle_count;
+    if (stream_words.size() == 4 && stream_words[0][63:60] == 4'b1100) begin
+      int unsigned number = stream_words[0][55:32];
+      fragment_step[number] = now_step();
+      model.request_seen(number, now_step());
+    end
     if (last) begin
       complete_event();
     end else if (stream_words.size() > MAX_EVENT_WORDS) begin
@@ -723,13 +792,18 @@ module ctp_top_tb;
 
     begin
       bit [63:0] model_hits[4][$];
+      bit [63:0] model_loose[4][$];                // the on-time bit of a hit near a run edge
       foreach (expected.words[i])
-        if (i >= 3 && is_hit(expected.words[i]))
+        if (i >= 3 && is_hit(expected.words[i])) begin
           model_hits[expected.words[i][61:60]].push_back(expected.words[i]);
+          model_loose[expected.words[i][61:60]].push_back(
+              (i < expected.edge_word.size() && expected.edge_word[i]) ? 64'h0010_0000_0000_0000 : 64'd0);
+        end
       for (int q = 0; q < 4; q++) begin
         int j = 0;
         foreach (event_.hits[q][i]) begin
-          while (j < model_hits[q].size() && model_hits[q][j] != event_.hits[q][i])
+          while (j < model_hits[q].size() && (model_hits[q][j] & ~model_loose[q][j]) !=
+                                                (event_.hits[q][i] & ~model_loose[q][j]))
             j++;
           if (j >= model_hits[q].size()) begin
             fail($sformatf("event %0d quadrant %0d returns %s, not in the model fragment or out of order",
@@ -742,7 +816,7 @@ module ctp_top_tb;
         end
         // Every on-time hit of the window presented since the trigger's own alignment is
         // returned unless the scan stopped early. Older entries may end the scan first.
-        if (!event_.fragment_trailer[q][17] && !event_.fragment_trailer[q][16]) begin
+        if (!event_.fragment_trailer[q][17] && !event_.fragment_trailer[q][16] && !event_.stale) begin
           int missing = 0;
           foreach (model_hits[q][m]) begin
             bit        seen = 0;
@@ -752,7 +826,7 @@ module ctp_top_tb;
             if (!presented[key].classified || presented[key].run != epoch_trigger_run[event_.number])
               continue;
             foreach (event_.hits[q][i])
-              if (event_.hits[q][i] == model_hits[q][m])
+              if ((event_.hits[q][i] & ~model_loose[q][m]) == (model_hits[q][m] & ~model_loose[q][m]))
                 seen = 1;
             if (!seen) begin
               if (missing == 0)
@@ -948,8 +1022,14 @@ module ctp_top_tb;
 
   // ONE CORE CYCLE
   // Pins change at the falling edge and are taken at the next rising edge. The model
-  // steps in the same call, and reset_core stands in for every cycle in reset and for
-  // the four cycles after release whose link inputs are ignored.
+  // steps in the same call. A reset takes effect at the second rising edge with its pin
+  // low, and reset_core stands in for every cycle from there and for the four cycles
+  // after release whose link inputs are ignored.
+  always @(posedge clk) begin
+    core_low_edges = core_rst_n ? 0 : (core_low_edges < 1000 ? core_low_edges + 1 : core_low_edges);
+    register_low_edges = reg_rst_n ? 0 : (register_low_edges < 1000 ? register_low_edges + 1 : register_low_edges);
+  end
+
   always @(negedge clk) begin
     bit          sample_trig_valid;
     bit [31:0]   sample_trig_time;
@@ -967,9 +1047,17 @@ module ctp_top_tb;
     bit [1:0]    sample_rresp;
     bit          core_was_low;
     bit          register_was_low;
-    bit          core_asserting;
+    bit          core_held;
+    bit          register_held;
+    bit          core_entering;
     bit          register_asserting;
+    bit          register_entering;
     longint      step;
+
+    // Four-state simulators only; Verilator has no X
+    if ($isunknown({trig_valid, trig_time, evt_valid, evt_last, evt_data, reg_phase, axi_awready, axi_wready,
+                    axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp}) && judging)
+      fail("unknown value on an output");
 
     sample_trig_valid = trig_valid;
     sample_trig_time  = trig_time;
@@ -987,15 +1075,24 @@ module ctp_top_tb;
     sample_rresp      = axi_rresp;
     core_was_low      = !core_rst_n;
     register_was_low  = !reg_rst_n;
+    core_held         = core_low_edges >= 2;
+    register_held     = register_low_edges >= 2;
     step              = model.cycle();
 
     cycle_count++;
 
-    // Reset pins
-    core_rst_n = !core_reset_request;
-    reg_rst_n = !register_reset_request;
-    core_asserting = !core_was_low && !core_rst_n;
+    // Reset pins; an assertion may already have come between the edges
+    if (core_reset_request)
+      core_rst_n = 1'b0;
+    else
+      core_rst_n = 1'b1;
+    if (register_reset_request)
+      reg_rst_n = 1'b0;
+    else
+      reg_rst_n = 1'b1;
+    core_entering = !core_rst_n && core_low_edges == 1;
     register_asserting = !register_was_low && !reg_rst_n;
+    register_entering = !reg_rst_n && register_low_edges == 1;
     if (!core_rst_n)
       core_since_release = -1;
     else if (core_was_low)
@@ -1008,12 +1105,20 @@ module ctp_top_tb;
       register_since_release = 0;
     else if (register_since_release < 1000000)
       register_since_release++;
+    if (!core_rst_n && core_low_edges == 0) begin
+      optional_from = step;
+      optional_until = step + 2;
+    end
+    if (register_entering) begin
+      optional_from = step - 1;
+      optional_until = step + ctp_model_pkg::TRIGGER_DELAY + 2;
+    end
 
     // Ports held by a reset
-    if (judging && core_was_low && (sample_trig_valid || sample_evt_valid))
+    if (judging && core_held && (sample_trig_valid || sample_evt_valid))
       fail("trig_valid or evt_valid high in core reset");
-    if (judging && register_was_low && (sample_awready || sample_wready || sample_arready || sample_bvalid ||
-                                        sample_rvalid || sample_phase))
+    if (judging && register_held && (sample_awready || sample_wready || sample_arready || sample_bvalid ||
+                                     sample_rvalid || sample_phase))
       fail("register port or reg_phase high in register reset");
     if (judging && !register_was_low && reg_rst_n && register_since_release <= 2 && sample_phase)
       fail($sformatf("reg_phase high in the cycle ending at edge %0d after register reset", register_since_release));
@@ -1024,19 +1129,19 @@ module ctp_top_tb;
     previous_reg_phase = sample_phase;
 
     // Triggers of this cycle
-    if (judging && !core_was_low)
+    if (judging && !core_held)
       check_trigger(step, sample_trig_valid, sample_trig_time);
 
     // Links and model
     drive_links(step);
-    if (!core_rst_n || core_since_release < 4)
+    if (core_entering || core_held || (core_rst_n && core_since_release < 4))
       model.reset_core();
     else
       model.step(link_valid, link_data);
-    if (!reg_rst_n)
+    if (register_entering || register_held)
       model.reset_reg();
 
-    if (core_asserting) begin
+    if (core_entering) begin
       flush_epoch();
       model.triggers.delete();
     end
@@ -1049,7 +1154,7 @@ module ctp_top_tb;
 
     // Event stream
     if (judging)
-      stream_tick(sample_evt_valid, sample_evt_last, sample_evt_data, core_was_low);
+      stream_tick(sample_evt_valid, sample_evt_last, sample_evt_data, core_held || core_entering);
 
     // Register bus
     bus_tick(sample_phase && !register_was_low, sample_awready, sample_wready, sample_bvalid, sample_bresp,
@@ -1058,6 +1163,97 @@ module ctp_top_tb;
     match_events();
     -> cycle_done;
   end
+
+  // Drops a reset pin at a time after the next rising edge, for resets that fall between the edges
+  task automatic assert_between_edges(bit core_side, real offset_ns);
+    @(posedge clk);
+    #(offset_ns);
+    if (core_side) begin
+      core_reset_request = 1;
+      core_rst_n = 1'b0;
+    end else begin
+      register_reset_request = 1;
+      reg_rst_n = 1'b0;
+    end
+  endtask
+
+`ifdef BENCH_PROBES
+  // WHITE-BOX PROBES
+  // These look inside the partitions, so they are built only with BENCH_PROBES, never into
+  // a netlist bench. Two mutants of the frozen partition leave no trace at the pins:
+  // * the scan's window start taken from the request register in every cycle, not only at
+  //   a start. The top changes the request start only with a request and sends a request
+  //   only after the previous trailer, so the window start always equals the request start
+  //   of the cycle before.
+  // * the hit store's write valid left unreset. It can then write entry 0 in the first
+  //   cycle of a reset, and every reset returns the write index to 0, so entry 0 is written
+  //   again before any read of it.
+  for (genvar q = 0; q < 4; q++) begin : g_probe
+    logic [15:0] request_start_before;
+    bit          written_zero;
+    always @(negedge clk) begin
+      if (q == 0) probe_scan(dut.u_quad0.u_readout_scan.rst_n, dut.u_quad0.u_readout_scan.window_start,
+                             dut.u_quad0.u_readout_scan.request_start, dut.u_quad0.u_link_merge.write_valid,
+                             dut.u_quad0.u_link_merge.write_index, dut.u_quad0.u_readout_scan.read_valid,
+                             dut.u_quad0.u_readout_scan.read_index, q, request_start_before, written_zero);
+      if (q == 1) probe_scan(dut.u_quad1.u_readout_scan.rst_n, dut.u_quad1.u_readout_scan.window_start,
+                             dut.u_quad1.u_readout_scan.request_start, dut.u_quad1.u_link_merge.write_valid,
+                             dut.u_quad1.u_link_merge.write_index, dut.u_quad1.u_readout_scan.read_valid,
+                             dut.u_quad1.u_readout_scan.read_index, q, request_start_before, written_zero);
+      if (q == 2) probe_scan(dut.u_quad2.u_readout_scan.rst_n, dut.u_quad2.u_readout_scan.window_start,
+                             dut.u_quad2.u_readout_scan.request_start, dut.u_quad2.u_link_merge.write_valid,
+                             dut.u_quad2.u_link_merge.write_index, dut.u_quad2.u_readout_scan.read_valid,
+                             dut.u_quad2.u_readout_scan.read_index, q, request_start_before, written_zero);
+      if (q == 3) probe_scan(dut.u_quad3.u_readout_scan.rst_n, dut.u_quad3.u_readout_scan.window_start,
+                             dut.u_quad3.u_readout_scan.request_start, dut.u_quad3.u_link_merge.write_valid,
+                             dut.u_quad3.u_link_merge.write_index, dut.u_quad3.u_readout_scan.read_valid,
+                             dut.u_quad3.u_readout_scan.read_index, q, request_start_before, written_zero);
+    end
+  end
+
+  // * the stretch counters left unreset. They count down during the reset as well, from at
+  //   most 15, so they differ from reset counters only within 15 cycles of a reset. Run
+  //   rises in the partitions no sooner than RESET_TO_RUN cycles after a reset asserts.
+  localparam int RESET_TO_RUN = 16;
+  int reset_to_run = -1;                           // cycles since the partition reset asserted, until run
+  int shortest_reset_to_run = 1000000;
+  always @(negedge clk) begin
+    if (!dut.u_quad0.rst_n && reset_to_run < 0) begin
+      reset_to_run = 0;
+    end else if (reset_to_run >= 0) begin
+      reset_to_run++;
+      if (dut.u_quad0.cfg_run && dut.u_quad0.rst_n) begin
+        if (reset_to_run < shortest_reset_to_run)
+          shortest_reset_to_run = reset_to_run;
+        if (judging && reset_to_run < RESET_TO_RUN)
+          fail($sformatf("run high in the partitions %0d cycles after a core reset", reset_to_run));
+        reset_to_run = -1;
+      end
+    end
+  end
+
+  final
+    if (shortest_reset_to_run < 1000000)
+      $display("FIGURE shortest_reset_to_run_cycles %0d", shortest_reset_to_run);
+
+  // Sampled between the edges
+  task automatic probe_scan(logic rst_n, logic [15:0] window_start, logic [15:0] request_start, logic write_valid,
+                            logic [8:0] write_index, logic read_valid, logic [8:0] read_index, int quadrant,
+                            ref logic [15:0] request_start_before, ref bit written_zero);
+    if (!rst_n) begin
+      written_zero = 0;
+    end else begin
+      if (judging && window_start != request_start_before)
+        fail($sformatf("quadrant %0d window start %h, request start of the cycle before %h", quadrant, window_start,
+                       request_start_before));
+      if (judging && read_valid && read_index == 0 && !written_zero)
+        fail($sformatf("quadrant %0d reads entry 0 before writing it after reset", quadrant));
+      if (write_valid && write_index == 0)
+        written_zero = 1;
+    end
+    request_start_before = request_start;
+  endtask
+`endif
 
   // TRAFFIC SETTINGS
   function automatic void traffic_off();
@@ -2589,6 +2785,225 @@ module ctp_top_tb;
       checkpoint("axi");
     endtask
 
+    // Requests held back by a stalled stream. Two dense events of 127-bin windows, each with
+    // late hits of its window stored before its request, overfill the event buffers, so the
+    // second scan stops and the next two requests wait until the stream runs again. The
+    // store then takes a hit every 80 cycles. The first delayed request leaves about 20,000
+    // cycles after its window and the second about 4,000. The late hits with bins in the
+    // second window come after the model's old 512-bin close and before its request.
+    task automatic test_delayed();
+      int           values[81];
+      int           link;
+      int           tank;
+      longint       start;
+      longint       columns[4] = '{100, 230, 600, 17500};
+      longint       release_step = 20600;
+      bit [15:0]    column_bins[4];
+      int unsigned  queued[$];
+      bit [63:0]    late_keys[$];
+
+      cycle_limit = 45000;
+      bench_start(8);
+      foreach (values[i])
+        values[i] = 0;
+      values[0] = 1;
+      configure(1, 0, 0, 63, 63);
+      write_thresholds(values);
+      start_run(16'($urandom), 0, 32);
+      clear_counters();
+      ready_mode = 1;
+      traffic_defaults();
+      neutral_tanks = 1;
+      traffic_full_rate();
+
+      start = now_step() + 20;
+      tank_at(0, 0, link, tank);
+      foreach (columns[k]) begin
+        columns[k] += start;
+        column_bins[k] = bt16(columns[k]);
+        void'(schedule_hit(columns[k], link, tank, 0));
+      end
+      release_step += start;
+      for (int k = 0; k < 2; k++)
+        for (longint step = columns[k] + 63 + D + 2; step < columns[k] + 63 + D + 22; step++)
+          for (int q = 0; q < 4; q++)
+            void'(schedule_bin(step, 9 * q + int'(step % 9), 25, column_bins[k] - 16'd60 + 16'($urandom % 120)));
+      wait_step(columns[1] + 100);
+      traffic_period = 720;
+      wait_step(columns[3] + 1000);
+
+      // Late hits of the last window on links of quadrants 1 to 3, and one of the first delayed window
+      for (int k = 0; k < 6; k++) begin
+        longint    when = columns[3] + 1000 + 200 * k;
+        bit [15:0] bin = column_bins[3] - 16'd60 + 16'(20 * k);
+        late_keys.push_back(schedule_bin(when, 10 + 9 * (k % 3), 25, bin));
+      end
+      void'(schedule_bin(columns[3] + 2500, 12, 25, column_bins[2]));
+      wait_step(columns[3] + 2600);
+
+      foreach (epoch_trigger_time[n])
+        for (int k = 2; k < 4; k++)
+          if (epoch_trigger_time[n][15:0] == column_bins[k])
+            queued.push_back(n);
+      if (queued.size() != 2) begin
+        fail($sformatf("%0d of the two delayed triggers came", queued.size()));
+      end else begin
+        required_keys[queued[1]] = late_keys;
+        // Nothing frees the buffers before the stream runs, so neither request leaves sooner
+        foreach (queued[i])
+          request_low[queued[i]] = release_step;
+      end
+      wait_step(release_step);
+      ready_mode = 0;
+      checkpoint("delayed requests");
+      foreach (queued[i])
+        if (!event_done_cycle.exists(queued[i]))
+          fail($sformatf("delayed event %0d did not come", queued[i]));
+        else
+          $display("FIGURE delayed_request_%0d_cycles %0d to %0d, overwritten %0d", i,
+                   release_step - epoch_trigger_complete[queued[i]],
+                   fragment_step[queued[i]] - epoch_trigger_complete[queued[i]], event_overwritten[queued[i]]);
+      required_keys.delete();
+    endtask
+
+    // Each reset alone in mid-traffic, with the pin falling at a given point of a core cycle
+    // (offset after a rising edge, as a fraction of the period) and register phase
+    task automatic reset_alone(bit core_side, bit phase, real fraction);
+      string       label = $sformatf("%s reset alone, phase %0d, %0.2f of a cycle", core_side ? "core" : "register",
+                                     phase, fraction);
+      longint      tickets[$];
+      bus_result_t result;
+
+      configure(3, 3, 40, 4, 4);
+      start_run(16'($urandom), 0, 32);
+      clear_counters();
+      traffic_defaults();
+      traffic_full_rate();
+      ready_mode = 2;
+      ready_permille = 800;
+      response_ready_permille = 700;
+      wait_cycles(500 + $urandom % 100);
+      for (int i = 0; i < 4; i++)
+        tickets.push_back(post_read(ADDR_TRIGGERS + 12'(4 * i)));
+      while (previous_reg_phase != phase)
+        @(cycle_done);
+      assert_between_edges(core_side, fraction * period_ns);
+      @(cycle_done);
+
+      if (core_side) begin
+        longint read_ticket;
+        longint write_ticket;
+        traffic_off();
+        wait_cycles(3);
+        read_ticket = post_read(ADDR_STORED);
+        write_ticket = post_write(ADDR_HOLDOFF, 32'h77, 4'hF);
+        wait_result(read_ticket, result);
+        if (result.aborted || result.resp != RESP_OKAY || result.data != 0)
+          fail($sformatf("%s: STORED read in core reset returns %0d, response %0d", label, result.data, result.resp));
+        wait_result(write_ticket, result);
+        if (result.aborted || result.resp != RESP_OKAY)
+          fail($sformatf("%s: write in core reset got response %0d", label, result.resp));
+        core_reset_request = 0;
+        ready_mode = 0;
+        @(cycle_done);
+        after_release(1, 0, 0);
+        expect_register(ADDR_HOLDOFF, 32'h77, 32'hFFFF_FFFF, label);
+        expect_register(ADDR_CONFIG, shadow[ADDR_CONFIG], register_fields(ADDR_CONFIG), label);
+        foreach (tickets[i])
+          wait_result(tickets[i], result);
+        stop_run();
+        checkpoint(label);
+      end else begin
+        wait_cycles(4);
+        register_reset_request = 0;
+        @(cycle_done);
+        foreach (tickets[i])
+          wait_result(tickets[i], result);
+        after_release(0, 1, phase);
+        expect_reset_values(label);
+        // Flags keep coming with trig_enable low, and no trigger may follow
+        wait_cycles(300);
+        settle(label);
+        clear_counters();
+      end
+    endtask
+
+    task automatic test_resetphase();
+      real fractions[3] = '{0.1, 0.45, 0.8};
+      cycle_limit = 40000;
+      bench_start(8);
+      for (int side = 0; side < 2; side++)
+        for (int phase = 0; phase < 2; phase++)
+          foreach (fractions[f])
+            reset_alone(side == 1, phase[0], fractions[f]);
+      reset_after_every_tank();
+    endtask
+
+    // Before each of 13 core resets, two hits on every link flag two tanks each, so every tank's
+    // stretch counter is loaded shortly before some reset. Run stays set with the widest window
+    // and the shortest alignment, and no trigger may follow the reset before new hits.
+    task automatic reset_after_every_tank();
+      configure(15, 1, 0, 4, 4);
+      start_run(16'($urandom), 0, 32);
+      traffic_off();
+      write_register(ADDR_ALIGN, {16'd10, 16'd0});
+      for (int round = 0; round < 13; round++) begin
+        longint first = now_step() + 20;
+        for (int l = 0; l < 36; l++) begin
+          void'(schedule_hit(first, l, (2 * round) % 25, D));
+          void'(schedule_hit(first + 9, l, (2 * round + 1) % 25, D));
+        end
+        wait_step(first + 10);
+        core_reset_request = 1;
+        wait_cycles(4);
+        core_reset_request = 0;
+        @(cycle_done);
+        after_release(1, 0, 0);
+        wait_cycles(60);
+      end
+      stop_run();
+      checkpoint("core reset after every tank");
+    endtask
+
+    // One hit in every column, each tank at every lateness from 0 to D in every ring slot.
+    // Column c belongs to link c mod 37 and the 37th column stays empty, so each link meets
+    // every slot. A lost flag shows as a missing trigger.
+    task automatic test_slots();
+      longint base;
+      int     per_link = 25 * (D + 1) * D;
+      int     columns = 37 * per_link;
+      int     scheduled = 0;
+
+      cycle_limit = columns + 4000;
+      bench_start(8);
+      configure(1, 1, 0, 0, 0);
+      start_run(16'($urandom), 0, 32);
+      clear_counters();
+      directed_events = 0;
+      directed_active = 1;
+      base = now_step() + 40;
+      while (scheduled < columns) begin
+        int chunk_end = scheduled + 370;
+        wait_step(base + scheduled - 100);
+        for (int c = scheduled; c < chunk_end && c < columns; c++) begin
+          int     link = c % 37;
+          int     k = c / 37;
+          int     lateness = (k / D) % (D + 1);
+          int     tank = k / (D * (D + 1));
+          longint step = base + c + lateness;
+          if (link == 36)
+            continue;
+          void'(schedule_hit(step, link, tank, 16'(lateness)));
+          expect_single(step, global_row(link, tank), global_column(link, tank), 16'(lateness));
+        end
+        scheduled = chunk_end;
+      end
+      wait_step(base + columns + 2 * D + 20);
+      expect_columns_done("every tank, lateness and slot");
+      directed_events = 1;
+      checkpoint("slots");
+    endtask
+
     task automatic test_random();
       cycle_limit = 30000;
       bench_start(8);
@@ -2611,6 +3026,9 @@ module ctp_top_tb;
         "resets": test_resets();
         "axi": test_axi();
         "random": test_random();
+        "delayed": test_delayed();
+        "resetphase": test_resetphase();
+        "slots": test_slots();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -2649,6 +3067,7 @@ module ctp_top_tb;
     axi_rready = 1'b0;
 
     model = new();
+    model.follow_requests = 1;
     cycle_count = 0;
     error_count = 0;
     judging = 0;
@@ -2656,6 +3075,10 @@ module ctp_top_tb;
     register_reset_request = 1;
     core_since_release = -1;
     register_since_release = -1;
+    core_low_edges = 0;
+    register_low_edges = 0;
+    optional_from = -1;
+    optional_until = -1;
     previous_reg_phase = 0;
     bt_valid = 0;
     run_stable = 0;

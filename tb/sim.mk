@@ -15,7 +15,8 @@ SIM_SOURCES := rtl/common/ctp_pkg.sv \
 
 # One run per entry, commas separating its plusargs
 SIM_RUNS := test=workload test=ring test=wrap test=readout test=backpressure test=regreset test=align \
-  test=resets,seed=1 test=resets,seed=2 test=axi test=random,seed=1 test=random,seed=2
+  test=resets,seed=1 test=resets,seed=2 test=axi test=random,seed=1 test=random,seed=2 \
+  test=delayed test=resetphase,seed=1 test=slots
 SIM_PERIOD_NS := 7.5
 
 .PHONY: sim sim-build
@@ -23,7 +24,7 @@ sim-build: $(SIM_BUILD)/obj/Vctp_top_tb
 
 $(SIM_BUILD)/obj/Vctp_top_tb: $(SIM_SOURCES)
 	mkdir -p $(SIM_BUILD)
-	verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --top-module ctp_top_tb \
+	verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL -DBENCH_PROBES --top-module ctp_top_tb \
 	  --Mdir $(SIM_BUILD)/obj $(SIM_KIT_MODELS) $(SIM_SOURCES) > $(SIM_BUILD)/verilator.log 2>&1 \
 	  || (tail -n 40 $(SIM_BUILD)/verilator.log; exit 1)
 
