@@ -15,6 +15,7 @@ include flow/scan.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/correlation.mk
+include flow/handoff.mk
 
 # DESIGN DESCRIPTIONS
 designs:
@@ -35,7 +36,7 @@ early: ctp_quad-place ctp_top-synth
 QUAD_FINAL = $(QUAD_FINAL_RESULTS)/6_final.odb
 OWN_CHECKS = scan-shift-ctp_quad scan-shift-ctp_top check-utilization check-channels \
 	check-tm2-ctp_quad check-tm2-ctp_top fourstate flat-timing
-.PHONY: layouts own-checks handoff
+.PHONY: layouts own-checks
 layouts:
 	$(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES) eco,ctp_quad-$(stage))
 	$(MAKE) --no-print-directory ctp_top-abstract-final
@@ -54,21 +55,6 @@ signoff: layouts
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
-
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, collected from the flow's results.
-HANDOFF = build/handoff
-TOP_RESULTS_DIR = $(TOP_FINAL_RESULTS)
-handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ctp_quad $(HANDOFF)/ctp_top
-	for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
-	  cp $(QUAD_FINAL_RESULTS)/$$file $(HANDOFF)/ctp_quad/ctp_quad.$${file#6_final.} || exit 1; \
-	  cp $(TOP_RESULTS_DIR)/$$file $(HANDOFF)/ctp_top/ctp_top.$${file#6_final.} || exit 1; \
-	done
-	cp $(TOP_ABSTRACT)/ctp_quad.lef $(TOP_ABSTRACT)/ctp_quad_slow.lib $(TOP_ABSTRACT)/ctp_quad_fast.lib \
-	  $(TOP_ABSTRACT)/ctp_quad_typ.lib $(HANDOFF)/ctp_quad/
-	cp constraints/ctp_quad.sdc $(HANDOFF)/ctp_quad/ctp_quad_constraints.sdc
-	cp constraints/ctp_top.sdc $(HANDOFF)/ctp_top/ctp_top_constraints.sdc
 
 # CONTINUOUS INTEGRATION
 ci:

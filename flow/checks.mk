@@ -79,3 +79,14 @@ checks-test-missing:
 	$(call expect_failure,utilization,QUAD_ODB=$(CHECKS_DIR)/missing.odb $(CHECKS_OPENROAD) scripts/check_utilization.tcl,$(CHECKS_DIR)/missing_utilization.log)
 	$(call expect_failure,channels,TOP_ODB=$(CHECKS_DIR)/missing.odb $(CHECKS_OPENROAD) scripts/check_channels.tcl,$(CHECKS_DIR)/missing_channels.log)
 	$(call expect_failure,tm2_spacing,$(check_tm2) $(CHECKS_DIR)/missing.gds,$(CHECKS_DIR)/missing_tm2.log)
+
+# CELL CLASSES
+# The final databases' placed cells by what put them there (plan, Ring depth).
+.PHONY: cell-classes
+cell-classes:
+	mkdir -p $(CHECKS_DIR)
+	cd $(CHECKS_PROJECT) && ODB=$(QUAD_FINAL_RESULTS)/6_final.odb $(CHECKS_OPENROAD) scripts/cell_classes.tcl \
+	  > $(CHECKS_DIR)/cell_classes_ctp_quad.txt 2>&1 || { tail -n 5 $(CHECKS_DIR)/cell_classes_ctp_quad.txt; exit 1; }
+	cd $(CHECKS_PROJECT) && ODB=$(TOP_FINAL_RESULTS)/6_final.odb $(CHECKS_OPENROAD) scripts/cell_classes.tcl \
+	  > $(CHECKS_DIR)/cell_classes_ctp_top.txt 2>&1 || { tail -n 5 $(CHECKS_DIR)/cell_classes_ctp_top.txt; exit 1; }
+	grep -v '^\[\|^OpenROAD\|^Features\|^license' $(CHECKS_DIR)/cell_classes_ctp_quad.txt $(CHECKS_DIR)/cell_classes_ctp_top.txt

@@ -116,6 +116,9 @@ while {[tcl::mathfunc::max {*}[lmap partition $branches {pin_arrival $partition}
   pad_loads clktrunk_tree_[incr tree_pads] sg13g2_buf_16 $loads $port_x [expr {$port_y + 20 * $dbu}]
   estimate_parasitics -placement
 }
+if {$tree_pads >= 20} {
+  utl::error FLW 996 "The top's tree would need more than 20 delay stages to meet the partition trunk."
+}
 set target [expr {[mean_of $core_registers] - $insertion}]
 utl::info FLW 993 "Partition clock pins aim at [format %.3f $target] ns: top registers at [format %.3f [mean_of $core_registers]] ns, partition insertion [format %.3f $insertion] ns, $tree_pads buffers ahead of the top's tree"
 
@@ -139,6 +142,9 @@ foreach partition $branches {
       estimate_parasitics -placement
       break
     }
+  }
+  if {$pads >= 200} {
+    utl::error FLW 997 "Padding of the partition branches ran past 200 buffers."
   }
   utl::info FLW 994 "[lindex $partition 0]/clk at [format %.3f [pin_arrival $partition]] ns, its registers at about [format %.3f [expr {[pin_arrival $partition] + $insertion}]] ns"
 }

@@ -87,10 +87,11 @@ export PRE_RESIZE_TCL = $(PROJECT_SCRIPTS)/test_mode.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_SCRIPTS)/buffer_chains.tcl
 
 # CLOCK TREE
-# The partitions' own tree latency and the clock gates' branches are balanced after the tree by
-# moving their taps (clock_taps.tcl), because the builder's latency balancing against the
-# partitions' views strung 1,356 delay buffers through the register tree. Without non-default
-# rules, because with them the band did not route globally.
+# The tree builder sees only the top's own sinks (pre_cts.tcl). The clock gates' branches are
+# balanced after the tree by moving their taps (clock_taps.tcl), and the partitions get a trunk of
+# their own, padded to the top's register latency (clock_trunk.tcl), because the builder's latency
+# balancing against the partitions' views strung 1,356 delay buffers through the register tree.
+# Without non-default rules, because with them the band did not route globally.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 250 -no_insertion_delay -apply_ndr none
 # With the fitted layer RC the estimates at the worst endpoints still spread by about 0.3 ns either

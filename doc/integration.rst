@@ -1,0 +1,474 @@
+Ozonation-CTP integration
+=========================
+
+``ctp_top`` is a strip of 5,850.72 x 1,281.42 um that sits in the chip between
+the link deserializers to the north and the readout and control block to the
+south. Four copies of the hardened partition ``ctp_quad`` stand in a row in its
+upper two thirds, one under each group of nine links, and the band below them
+holds the compare slices, the four event buffers and the centre logic. Every
+signal pin lies on the north or the south edge, and the strip is supplied
+through its TopMetal2 straps. Ports, registers and the event format are given
+in the interface note (*Ozonation-CTP interface*). Figures below name the run
+that made them (records in ``runs/``).
+
+Outline and pins
+----------------
+
+The die runs from (0, 0) to (5,850.72, 1,281.42) um. All 1,992 signal pins are
+on Metal4 at a 2.88 um pitch, and the east and west edges carry none
+(ctp_top-d4-final).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - x (um)
+     - order, west to east
+   * - north
+     - 1,764
+     - 33.12 to 5,814.72
+     - links 0 to 35, each as ``link_valid[l]`` then ``link_data[48l]`` to
+       ``link_data[48l+47]``, directly above the matching pins of its partition
+   * - south
+     - 228
+     - 2,600.16 to 3,253.92
+     - ``axi_araddr[0:11]``, ``axi_arready``, ``axi_arvalid``,
+       ``axi_awaddr[0:11]``, ``axi_awready``, ``axi_awvalid``, ``axi_bready``,
+       ``axi_bresp[0:1]``, ``axi_bvalid``, ``axi_rdata[0:31]``, ``axi_rready``,
+       ``axi_rresp[0:1]``, ``axi_rvalid``, ``axi_wdata[0:31]``, ``axi_wready``,
+       ``axi_wstrb[0:3]``, ``axi_wvalid``, ``core_rst_n``, ``evt_data[0:5]``,
+       ``clk``, ``evt_data[6:63]``, ``evt_last``, ``evt_ready``, ``evt_valid``,
+       ``reg_phase``, ``reg_rst_n``, ``scan_en``, ``scan_in[0:7]``,
+       ``scan_out[0:7]``, ``test_mode``, ``trig_time[0:31]``, ``trig_valid``
+
+Bit ranges such as ``[0:11]`` run from the lower bit in the west. The link
+pins of quadrant ``q`` lie over ``u_quadq``, so a deserializer's wires drop
+straight onto the strip's north edge in the deserializers' own order.
+
+Partition and its placements
+----------------------------
+
+``ctp_quad`` is 1,420.32 x 873.18 um (ctp_quad-d4-route). Its 441 link pins
+(nine links of 49) are on the north edge at a 2.88 um pitch and its 311 other
+pins on the south edge at 1.44 um, all on Metal4. Its ``clk`` pin is on the
+south edge at x = 595.20 um. The four copies are placed unflipped (``R0``) with
+channels of 39.84 um between them (ctp_top-d4-final):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - links
+     - lower left (um)
+     - upper right (um)
+   * - ``u_quad0``
+     - 0 to 8
+     - (24.96, 381.78)
+     - (1,445.28, 1,254.96)
+   * - ``u_quad1``
+     - 9 to 17
+     - (1,485.12, 381.78)
+     - (2,905.44, 1,254.96)
+   * - ``u_quad2``
+     - 18 to 26
+     - (2,945.28, 381.78)
+     - (4,365.60, 1,254.96)
+   * - ``u_quad3``
+     - 27 to 35
+     - (4,405.44, 381.78)
+     - (5,825.76, 1,254.96)
+
+Port budgets and pin order
+--------------------------
+
+Every partition input is captured in a register at its edge and every output
+leaves from a register, except ``rdo_ready`` (see `Known weaknesses`_), so one
+set of budgets holds for all four copies. A budget counts from the mean clock
+arrival at the partition's registers, not from its ``clk`` pin. In mode
+``shift`` every port has 10 ns of the 40 ns scan period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - latest (ns)
+     - earliest (ns)
+   * - ``link_valid``, ``link_data``
+     - north
+     - 3.9 in
+     - -0.2 in
+   * - ``bin_time``, ``cfg_*``, ``rdo_req_*``, ``rdo_ready``, ``scan_en``,
+       ``scan_in``, ``test_mode``
+     - south
+     - 2.5 in
+     - -0.4 in
+   * - ``rst_n``
+     - south
+     - 3.0 ns path from the pin, not timed against the clock
+     -
+   * - ``rdo_valid``
+     - south
+     - 6.0 out
+     - 0.0 out
+   * - ``psum_full``
+     - south
+     - 5.0 out
+     - 0.0 out
+   * - other outputs
+     - south
+     - 3.0 out
+     - 0.0 out
+
+We first wrote the budgets from the floorplan, with 3.5 ns for the links,
+2.5 ns for the south inputs and 3.0 ns for the outputs, and none earlier than
+the clock. Flat timing of the first routed pair (flat-timing-first) then read
+the real arrivals on the worst of the four copies. Links arrived up to 3.85 ns
+and south inputs as early as -0.37 ns after the copy's mean clock, and
+``rdo_valid`` and ``psum_full`` left after 5.92 and 4.83 ns. The partition
+was rebudgeted once from this (commit 6a6a310) to the values in the table. The
+other inputs and outputs needed at most 1.1 and 2.5 ns and kept the
+specification's floors.
+
+``ctp_quad_budgets.sdc`` states these budgets for mode ``func`` as a tool reads
+them, derived from the constraints that sign-off applied to the final
+partition. ``ctp_quad_pins.tsv`` lists every pin by edge in order from west to
+east, with its layer, position and the budgets of both modes. Both are
+generated from the partition's LEF and its sign-off constraints by ``make
+handoff``, which also reads the SDC back in OpenSTA against the partition's
+netlist.
+
+Clock
+-----
+
+``clk`` enters at the south edge, x = 2,925.60 um, and drives one tree for the
+top's registers and the four partitions' clock pins. The register clock
+(``reg_clk``, 15 ns) is made inside the strip by a clock gate and never
+leaves it. The chip's clock tree balances the strip against the deserializers
+and the readout block with the insertion delays below, from ``clk`` to the
+registers that face each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+     - run
+   * - top's port registers on the south edge, ``core_clk``, mean
+     - 2.156
+     - 1.368
+     - 0.931
+     - ctp_top-d4-final (sign-off)
+   * - top's register-clock port registers, ``reg_clk``, mean
+     - 2.424
+     - 1.573
+     - 1.073
+     - ctp_top-d4-final (sign-off)
+   * - partitions' registers, which capture the links, mean of each copy
+     - 2.439 to 2.749
+     - not timed
+     - 1.165 to 1.457
+     - flat-timing-final
+
+The link inputs pass only the top's north-edge input buffers before the
+partitions' link registers, so the deserializers see the partitions' figure.
+The slow figures are at 1.08 V and 125 C with maximum RC, the fast ones at
+1.32 V and -40 C with minimum RC. The partition figures come from flat timing
+with one nominal extraction at both corners, and that run timed the top after
+its second ECO round. The coming rebuild of every top stage on the final
+partition views will change all of them, so the chip's tree should be
+balanced against the figures of that build's sign-off and flat runs.
+
+Register bus on the core clock
+------------------------------
+
+The AXI4-Lite ports are timed on ``reg_clk``, which rises on every second
+rising edge of ``clk``. ``reg_phase`` is high in each core cycle that ends
+with a register-clock edge. A master on the core clock must therefore sample
+the strip's AXI4-Lite outputs and change its own AXI4-Lite outputs only at the
+rising edges of ``clk`` that end a cycle in which it saw ``reg_phase`` high.
+A handshake then behaves exactly as on the register clock. The AXI4-Lite inputs
+and outputs each have 7.5 ns outside the strip within the 15 ns register
+period, and ``reg_phase`` itself is a core output with 3.4 ns outside the
+strip. The slave takes one write and one read at a time, and a read address is
+accepted one register cycle after it is first seen valid.
+
+Resets
+------
+
+Both resets are active low and are released through two-stage synchronizers.
+Each must stay asserted for at least 4 core cycles, and ``clk`` must run
+throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone, it
+     - while asserted
+   * - ``core_rst_n``
+     - clears the core logic (time base to IDLE, ring, pipelines, trigger
+       queue, event buffer pointers, counters) and keeps the register values
+     - ``trig_valid`` and ``evt_valid`` low, links and ``evt_ready`` ignored,
+       the register bus works and the counters read zero
+   * - ``reg_rst_n``
+     - stops the register clock and returns every register to its reset
+       value, which drops run and trig_enable but leaves the core logic
+     - the AXI4-Lite ready and valid outputs and ``reg_phase`` low, counters
+       kept
+
+Both resets are being changed to be sampled on the core clock by two-stage
+synchronizers for their assertion as well. A reset then takes effect at most
+two core cycles after it is asserted, at the second rising edge of ``clk`` at
+which it is low, and the port states in the table hold from that edge. The
+releases are unchanged. Counting edge 0 as the first rising edge of ``clk``
+with the input high, the first hit after ``core_rst_n`` is accepted in the
+cycle that ends at edge 4. After ``reg_rst_n`` the register clock restarts at
+edge 3, writes are accepted from edge 7, and a read address presented by then
+is accepted at edge 9. The final layouts (ctp_quad-d4-route3,
+ctp_top-d4-final) still assert both resets asynchronously.
+
+Scan and test
+-------------
+
+``test_mode`` and ``scan_en`` are both 0 in mission mode and both 1 while
+shifting. ``test_mode`` opens every clock gate and bypasses the reset
+synchronizers, so the tester must hold both resets inactive while shifting.
+In shift mode ``clk`` carries the scan clock, timed at 40 ns, and every port
+has 10 ns of that period outside the strip.
+
+The strip has eight chains. Chain ``i`` runs from ``scan_in[i]`` through chain
+``i`` of ``u_quad0``, ``u_quad1``, ``u_quad2`` and ``u_quad3`` in turn and then
+through the top's registers to ``scan_out[i]``. A partition chain holds 561 or
+562 flops (ctp_quad-d4-route3) and a full chain 2,799 to 2,803
+(ctp_top-d4-final, ``make scan-shift-ctp_top``). In mission mode ``scan_out``
+is driven but carries nothing.
+
+Supply entry and IR drop
+------------------------
+
+The strip has one supply pair, ``VDD`` at 1.2 V and ``VSS``. Its pins are 42
+TopMetal2 straps of each net, 4 um wide, running east to west from x = 4.80
+to 5,845.92 um at a 30 um pitch, with ``VDD`` and ``VSS`` alternating every 15
+um (ctp_top-d4-final). They
+join the top's vertical TopMetal1 straps (2.2 um, 75.6 um pitch) in the band
+and in the rows above the partitions, and the partitions' TopMetal1 straps,
+which are the partitions' own supply pins, wherever they cross. The strip draws
+271.5 mW on sign-off's workload, of which each partition takes 61.3 mW
+(ctp_top-d4-final, ctp_quad-d4-route3).
+
+Of the 2.5% static drop allowed, 1.5% goes to the partition and 1.0% to the
+top. Sign-off feeds every TopMetal2 strap along its whole length as an ideal
+source and reads 0.11% at the top (ctp_top-d4-final) and 0.14% in the
+partition (ctp_quad-d4-route3). These figures hold only if the chip's grid
+holds every strap at the supply along its whole length.
+
+We tried three supply entries on the final top in sign-off's own power and IR
+checks, with the sources placed in a copy of the top's configuration. Each
+source is an ideal feed point on a TopMetal2 strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where the chip's grid meets the strip
+     - points (VDD, VSS)
+     - VDD drop
+     - VSS drop
+   * - every strap along its whole length (sign-off, ctp_top-d4-final)
+     - 42 and 42 straps
+     - 0.11%
+     - 0.11%
+   * - northernmost and southernmost strap of each net, at the strip's
+       TopMetal1 straps (75.6 um pitch)
+     - 160, 156
+     - 8.80%
+     - 4.29%
+   * - both ends of every strap (x = 6.80 and 5,843.92 um)
+     - 84, 84
+     - 1.06%
+     - 0.97%
+   * - both of the above
+     - 244, 240
+     - 0.99%
+     - 0.93%
+
+In every trial the worst point lies on a partition, which sign-off loads as one
+point at its centre with the 61.3 mW of its own run, and with the strap ends fed
+it lies on the inner two (``u_quad1``, ``u_quad2``). Note that sign-off's model
+does not join the TopMetal2 straps through the partitions' TopMetal1 straps.
+Between the band, the rows above the partitions and the straps over them,
+current then passes only through the full-height TopMetal1 straps at the die's
+ends and in the channels, and with the edge feed alone each of these carried up
+to 52 mA. A feed at the strap ends needs no such path, because the straps run
+straight over the partitions.
+
+We therefore assume that the chip's grid meets the strip all round. The chip's
+TopMetal2 straps continue the strip's at both ends of every strap, and the
+chip's TopMetal1 straps land on the northernmost and southernmost strap of each
+net. The top then reads 0.99% (VDD) against its share of 1.0%, which leaves no
+margin. Inside the partition we feed its TopMetal1 pins only where the top's
+TopMetal2 straps cross them (504 points for VDD, 551 for VSS, the same in all
+four copies). This reads 0.125% (VDD) and 0.137% (VSS) against 0.125% and
+0.136% with the whole pins fed. Both levels together come to 1.12% (VDD) and
+1.06% (VSS) of the 2.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - limit
+     - VDD
+     - VSS
+   * - top, at the partitions
+     - 1.0%
+     - 0.99%
+     - 0.93%
+   * - partition
+     - 1.5%
+     - 0.125%
+     - 0.137%
+   * - both
+     - 2.5%
+     - 1.12%
+     - 1.06%
+
+These figures come from the supply-entry trials on the databases of
+ctp_top-d4-final and ctp_quad-d4-route3, with the powers of those runs. Until
+these sources are in both levels' sign-off configurations, sign-off's own IR
+figures keep the ideal straps of the first row.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - supply layers
+   * - ``ctp_quad``
+     - Metal2 to Metal5
+     - Metal1 rails, Metal5 and TopMetal1 straps
+   * - ``ctp_top``
+     - Metal2 to TopMetal1 (157 um on TopMetal1, ctp_top-d4-final)
+     - Metal1 rails, Metal5 over the event buffers, TopMetal1 and TopMetal2
+
+The partition's abstract blocks Metal1 to TopMetal1 over its whole area. The
+chip may route nothing over the strip, because TopMetal2 carries the strip's
+straps over the whole die, 11 um apart, and every layer below belongs to the
+strip.
+Signals meet the strip only at its north and south pins, and its supply only
+at its TopMetal2 straps.
+
+DRC
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - decks
+     - run
+   * - ``ctp_quad.gds``
+     - the kit's main and extra rule decks, 862 KLayout rules
+     - ctp_quad-d4-route3
+   * - ``ctp_top.gds``
+     - the kit's main deck, 590 KLayout rules, with the partitions and SRAMs
+       as black boxes
+     - ctp_top-d4-final
+
+The top leaves out the kit's extra rule decks, as at a release of a design of
+over 10,000 cells, because with them its DRC had not finished after 95
+minutes (ctp_top-d4-signoff). The partition's GDS passes the extra rules in its
+own sign-off. Neither level was checked for density, and the kit's stricter
+antenna deck has not been run on the top GDS. We recommend running the full
+decks on the chip.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels from their final databases
+into ``build/handoff``. It fails if any input is missing, if the partition's
+views or the flat timing reports are older than the databases they describe,
+or if the synthesized netlist is not the one that the level's sign-off run
+compared with its final database.
+The SPEF and the constraints come from sign-off's own extraction and timing of
+each level (``signoff run ... --only parasitics``). ``MANIFEST`` names each
+file, the database and sign-off run it came from, and the commit at which it
+was collected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``ctp_top``
+     - ``ctp_quad``
+   * - layout
+     - ``ctp_top.gds``, with the four partitions
+     - ``ctp_quad.gds``, ``ctp_quad.lef``
+   * - timing model
+     -
+     - ``ctp_quad_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - netlist with scan, as routed
+     - ``ctp_top.v``
+     - ``ctp_quad.v``
+   * - netlist before scan insertion
+     - ``ctp_top_noscan.v``
+     - ``ctp_quad_noscan.v``
+   * - parasitics, one file a corner
+     - ``ctp_top_CORNER.spef``
+     - ``ctp_quad_CORNER.spef``
+   * - constraints, one file a mode and corner
+     - ``ctp_top_MODE_CORNER.sdc``
+     - ``ctp_quad_MODE_CORNER.sdc``
+   * - port budgets and pin order
+     -
+     - ``ctp_quad_budgets.sdc``, ``ctp_quad_pins.tsv``
+   * - flat timing across both levels
+     - ``flat/MODE_CORNER/``, ``flat/summary.txt``
+     -
+
+Each Liberty view was written in an OpenROAD session of its own with only that
+corner's libraries loaded and sign-off's parasitics of that corner. The
+netlist before scan insertion is the synthesized one that sign-off proved
+equal to the routed netlist with ``scan_en`` and ``test_mode`` at 0.
+
+Known weaknesses
+----------------
+
+* The top is not signed off. Setup misses by 0.105 ns on two endpoints, from
+  the trigger queue's read pointer to the event builder's output register
+  (ctp_top-d4-final). The partition is signed off (ctp_quad-d4-route3).
+* The top's stages before its ECO were placed and routed on the views of the
+  partition's first ECO round, while its ECO and sign-off use the views of the
+  final partition. A clean build makes every top stage on the final views.
+* The clock taps leave the partitions' registers 0.36 to 0.67 ns later than the
+  top's own (flat-timing-final). Flat timing then shows hold misses of up to
+  0.165 ns at the top's outputs, whose budgets there count from the mean of
+  every register.
+* The links reach the partitions up to 4.88 ns after the copy's mean clock in
+  flat timing, over the partition's budget of 3.9 ns. They pass flat because
+  the partition's input registers take the rest of the cycle
+  (flat-timing-final).
+* At the full hit rate, triggers closer than about 100 columns apart leave the
+  later events of a burst empty and flagged overwritten. The interface allows
+  it.
+* ``rdo_ready`` is not captured in a boundary register, because a registered
+  ready would repeat words.
+* The kit's SRAM Liberty states the ``A_DOUT`` capacitance limit in farads
+  under a pF unit (6.4e-14). Every timing view here was made with copies that
+  give 0.064 pF, and the chip's tools need the same correction.
+* Mutants pass the bar on both levels, but some survive. The partition's final
+  run lists three survivors and the top's one (ctp_quad-d4-route3,
+  ctp_top-d4-final).
+* The reference model closes each event 512 bins after its window, so a
+  legitimate late hit of a request held up by back-pressure would be reported
+  as a mismatch. No current seed reaches it.
+* The strip has 138,077 cells, 1.6 times the 84,000 of the specification at
+  the smallest ring depth (ctp_quad-d4-route3, ctp_top-d4-final).
+* The IR figures of both levels assume ideal supplies on every top-metal
+  pin. See `Supply entry and IR drop`_ for the drop with the supply entering
+  at the strip's edges.
