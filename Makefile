@@ -16,6 +16,7 @@ include flow/checks.mk
 include flow/flat.mk
 include flow/correlation.mk
 include flow/handoff.mk
+include flow/power.mk
 
 # DESIGN DESCRIPTIONS
 designs:

@@ -14,6 +14,22 @@ proc input_file {path what} {
   return [file normalize $path]
 }
 
+# A SPEF must be extracted for this session's corner and for the level it annotates.
+proc spef_file {path what design} {
+  set path [input_file $path $what]
+  if {![string match "${::corner}_*" [file tail $path]]} {
+    fail "$what '$path' is not extracted for the $::corner corner"
+  }
+  set channel [open $path]
+  set header [read $channel 4000]
+  close $channel
+  if {![regexp -line {^\*DESIGN "([^"]*)"} $header -> found]} { fail "$what '$path' has no *DESIGN line" }
+  if {$found ne $design} { fail "$what '$path' is an extraction of $found, not $design" }
+  if {![regexp -line {^\*C_UNIT (\S+ \S+)} $header -> unit]} { fail "$what '$path' has no *C_UNIT line" }
+  set ::capacitance_unit($path) $unit
+  return $path
+}
+
 proc finite {value} {
   expr {[string is double -strict $value] && $value > -1e20 && $value < 1e20}
 }
@@ -23,6 +39,12 @@ proc capture {command} {
   sta::redirect_string_begin
   uplevel 1 $command
   return [sta::redirect_string_end]
+}
+
+proc quiet_read {what command} {
+  set messages [uplevel 1 [list capture $command]]
+  set warnings [regexp -all -inline -line {^(?:Warning|Error).*$} $messages]
+  if {[llength $warnings]} { fail "reading $what gave [llength $warnings] warnings, first '[lindex $warnings 0]'" }
 }
 
 proc mean {values} {
@@ -46,15 +68,98 @@ proc domain {name} {
   return top
 }
 
+# PARTITION CONSTRAINTS
+# The partition's own SDC runs in a child interpreter whose commands only note the port delays, so
+# the budgets and their groups come from the file that the partition is signed off with.
+proc partition_budgets {path} {
+  set child [interp create]
+  $child eval {
+    set delays {}
+    set bounded {}
+    set clock_ports {}
+    rename source tcl_source
+    proc source {path} {
+      # the sign-off helper only finds the reference register
+      if {[string match /opt/signoff/* [file normalize $path]]} return
+      uplevel #0 [list tcl_source $path]
+    }
+    proc get_ports {patterns} { return [list ports $patterns] }
+    proc all_outputs {} { return [list ports * output] }
+    proc all_inputs {} { return [list ports * input] }
+    proc get_clocks {names} { return $names }
+    proc at_mean_arrival {clock} { return [list -clock $clock] }
+    proc create_clock {args} { lappend ::clock_ports [lindex $args end] }
+    proc set_max_delay {args} {
+      set index [lsearch $args -from]
+      if {$index >= 0} { lappend ::bounded [lindex $args $index+1] }
+    }
+    proc note {direction words} {
+      set sides {max min}
+      set values {}
+      for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        switch -- $word {
+          -clock - -reference_pin { incr index }
+          -max { set sides max }
+          -min { set sides min }
+          -add_delay { error "set_${direction}_delay -add_delay is not read" }
+          default { lappend values $word }
+        }
+      }
+      if {[llength $values] != 2} { error "set_${direction}_delay $words has no delay and port list" }
+      lassign $values delay ports
+      if {[lindex $ports 0] ne "ports"} { error "set_${direction}_delay $words names no ports" }
+      foreach side $sides { lappend ::delays [list $direction $side $delay $ports] }
+    }
+    proc set_input_delay {args} { note input $args }
+    proc set_output_delay {args} { note output $args }
+    foreach command {set_clock_uncertainty set_timing_derate set_case_analysis set_driving_cell set_load set_false_path} {
+      proc $command {args} {}
+    }
+  }
+  if {[catch { $child eval [list source $path] } message]} {
+    fail "the partition constraints '$path' do not read: $message"
+  }
+
+  # a group takes the name of the variable that holds its ports
+  set names {}
+  foreach name [$child eval { info globals }] {
+    if {[$child eval [list array exists ::$name]]} continue
+    set value [$child eval [list set ::$name]]
+    if {[lindex $value 0] eq "ports" && ![dict exists $names $value]} {
+      dict set names $value [string map {_ " "} $name]
+    }
+  }
+  set delays {}
+  foreach entry [$child eval { set delays }] {
+    lassign $entry direction side delay ports
+    set name [expr {[dict exists $names $ports] ? [dict get $names $ports] : [lindex $ports 1]}]
+    lappend delays [list $direction $side $delay [lindex $ports 1] $name [lindex $ports 2]]
+  }
+  set result [list delays $delays bounded [lmap ports [$child eval { set bounded }] {lindex $ports 1}] \
+                clocks [lmap ports [$child eval { set clock_ports }] {lindex $ports 1}]]
+  interp delete $child
+  return $result
+}
+
+proc port_matches {port patterns} {
+  foreach pattern $patterns {
+    if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} { return 1 }
+  }
+  return 0
+}
+
 set started [clock seconds]
 
 # SETTINGS
 set mode [setting FLAT_MODE]
 if {$mode ni {func shift}} { fail "FLAT_MODE is '$mode', not func or shift" }
 set corner [setting FLAT_CORNER]
+if {$corner ni {slow fast}} { fail "FLAT_CORNER is '$corner', not slow or fast" }
 set parasitics [setting FLAT_PARASITICS spef]
 if {$parasitics ni {spef none}} { fail "FLAT_PARASITICS is '$parasitics', not spef or none" }
 set path_count [setting FLAT_PATHS 10]
+set latency_limit [setting FLAT_LATENCY_LIMIT 0.15]
 set reports [file normalize [setting FLAT_REPORTS]]
 file mkdir $reports
 set report [open $reports/flat_timing.rpt w]
@@ -75,31 +180,34 @@ foreach path [setting FLAT_LIBERTY] { lappend liberty_files [input_file $path "L
 set quad_netlist [input_file [setting FLAT_QUAD_NETLIST] "partition netlist"]
 set top_netlist [input_file [setting FLAT_TOP_NETLIST] "top netlist"]
 set sdc_file [input_file [setting FLAT_SDC $project/constraints/ctp_top.sdc] "constraint file"]
+set quad_sdc_file [input_file [setting FLAT_QUAD_SDC $project/constraints/ctp_quad.sdc] "partition constraint file"]
 if {$parasitics eq "spef"} {
+  set top_spef [spef_file [setting FLAT_TOP_SPEF] "top SPEF" ctp_top]
   set quad_spefs {}
   foreach word [setting FLAT_QUAD_SPEF] {
     if {[regexp {^([^=]+)=(.+)$} $word -> quad path]} {
-      dict set quad_spefs $quad [input_file $path "SPEF of $quad"]
+      dict set quad_spefs $quad [spef_file $path "SPEF of $quad" ctp_quad]
     } elseif {[llength [setting FLAT_QUAD_SPEF]] == 1} {
-      set every_quad_spef [input_file $word "partition SPEF"]
+      set every_quad_spef [spef_file $word "partition SPEF" ctp_quad]
     } else {
       fail "FLAT_QUAD_SPEF word '$word' is not instance=file"
     }
   }
-  set top_spef [input_file [setting FLAT_TOP_SPEF] "top SPEF"]
 }
+set budget_setup [partition_budgets $quad_sdc_file]
 
 section INPUTS
 foreach path $liberty_files { puts $report "liberty      $path" }
 puts $report "partition    $quad_netlist"
 puts $report "top          $top_netlist"
 puts $report "constraints  $sdc_file (SIGNOFF_MODE=$mode)"
+puts $report "budgets      $quad_sdc_file (SIGNOFF_MODE=$mode)"
 
 # LIBRARIES AND NETLISTS
-foreach path $liberty_files { read_liberty $path }
-read_verilog $quad_netlist
-read_verilog $top_netlist
-link_design ctp_top
+foreach path $liberty_files { quiet_read $path { read_liberty $path } }
+quiet_read $quad_netlist { read_verilog $quad_netlist }
+quiet_read $top_netlist { read_verilog $top_netlist }
+quiet_read "the netlists" { link_design ctp_top }
 
 set quads {}
 foreach cell [get_cells -filter "ref_name == ctp_quad" *] {
@@ -149,13 +257,13 @@ if {$parasitics eq "spef"} {
   }
 
   set messages [capture { read_spef $top_spef }]
-  puts $report "top          $top_spef"
+  puts $report [format "%-12s %s (C_UNIT %s)" top $top_spef $capacitance_unit($top_spef)]
   dict for {quad path} $quad_spefs {
     append messages [capture { read_spef -path $quad $path }]
-    puts $report [format "%-12s %s" $quad $path]
+    puts $report [format "%-12s %s (C_UNIT %s)" $quad $path $capacitance_unit($path)]
   }
-  puts $report "One extraction at nominal RC for all corners: the kit's extraction rules hold a single corner."
-  set warnings [regexp -all -line {^Warning} $messages]
+  puts $report "Sign-off's extraction for the $corner corner, read by every copy under its instance path."
+  set warnings [regexp -all -line {^(?:Warning|Error)} $messages]
   if {$warnings} {
     puts $report "\n[join [lrange [split [string trim $messages] \n] 0 19] \n]"
     fail "reading the parasitics gave $warnings warnings, see $reports/flat_timing.rpt"
@@ -218,7 +326,7 @@ if {$parasitics eq "spef"} {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc $sdc_file
+quiet_read $sdc_file { read_sdc $sdc_file }
 
 set problems [capture { check_setup -verbose -no_clock -generated_clocks -loops }]
 if {[string trim $problems] ne ""} {
@@ -354,7 +462,6 @@ foreach {title pins} [list "partition port to top" $outputs "top to partition po
                              -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 }]
   }
 }
-close $paths
 
 # CLOCK LATENCY
 # A register's latency is the mean of its early and late rising arrival at the clock pin, as the
@@ -362,6 +469,7 @@ close $paths
 set latencies {}
 set early_latencies {}
 set late_latencies {}
+set pin_latency {}
 foreach pin $register_pins {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
@@ -369,16 +477,21 @@ foreach pin $register_pins {
   foreach clock [get_property $pin clocks] {
     set edge [lindex [$clock waveform] 0]
     set key [list [get_name $clock] [domain [get_full_name $pin]]]
-    dict lappend latencies $key [expr {($early + $late) / 2 - $edge}]
+    set latency [expr {($early + $late) / 2 - $edge}]
+    dict lappend latencies $key $latency
     dict lappend early_latencies $key [expr {$early - $edge}]
     dict lappend late_latencies $key [expr {$late - $edge}]
+    dict set pin_latency [get_name $clock] [get_full_name $pin] $latency
   }
 }
 
 section "CLOCK LATENCY"
-puts $report "Latency of the registers' clock pins in ns, per clock and place. Offset is the place's mean less the top's.\n"
-set row "%-10s %-9s %7s %8s %8s %8s %8s"
-puts $report [format $row clock place count min mean max offset]
+puts $report "Latency of the registers' clock pins in ns, per clock and place. Offset is the place's mean less the top's,"
+puts $report "and a copy more than [format %.3f $latency_limit] ns away is marked apart.\n"
+set row "%-10s %-9s %7s %8s %8s %8s %8s  %s"
+puts $report [format $row clock place count min mean max offset flag]
+set latency_file [open $reports/latency.txt w]
+set top_means {}
 foreach clock [lsort -unique [lmap key [dict keys $latencies] {lindex $key 0}]] {
   set top_mean ""
   set all {}
@@ -387,78 +500,117 @@ foreach clock [lsort -unique [lmap key [dict keys $latencies] {lindex $key 0}]] 
     set values [dict get $latencies [list $clock $place]]
     lappend all {*}$values
     set mean [mean $values]
-    if {$place eq "top"} { set top_mean $mean }
-    puts $report [format $row $clock $place [llength $values] [format %.3f [tcl::mathfunc::min {*}$values]] \
-      [format %.3f $mean] [format %.3f [tcl::mathfunc::max {*}$values]] \
-      [ns [expr {$top_mean eq "" ? "" : $mean - $top_mean}] - %+.3f]]
+    set offset ""
+    set flag ""
+    if {$place eq "top"} {
+      set top_mean $mean
+      dict set top_means $clock $mean
+    } elseif {$top_mean ne ""} {
+      set offset [expr {$mean - $top_mean}]
+      if {abs($offset) > $latency_limit} { set flag apart }
+    } else {
+      set flag "no top registers"
+    }
+    set cells [list $clock $place [llength $values] [format %.3f [tcl::mathfunc::min {*}$values]] \
+      [format %.3f $mean] [format %.3f [tcl::mathfunc::max {*}$values]] [ns $offset - %+.3f] $flag]
+    puts $report [format $row {*}$cells]
+    puts $latency_file [join [concat $mode $corner $parasitics [lrange $cells 0 6] [list [expr {$flag eq "" ? "-" : $flag}]]] \t]
   }
-  puts $report [format $row $clock all [llength $all] [format %.3f [tcl::mathfunc::min {*}$all]] \
-    [format %.3f [mean $all]] [format %.3f [tcl::mathfunc::max {*}$all]] -]
+  set cells [list $clock all [llength $all] [format %.3f [tcl::mathfunc::min {*}$all]] \
+    [format %.3f [mean $all]] [format %.3f [tcl::mathfunc::max {*}$all]] \
+    [ns [expr {$top_mean eq "" ? "" : [mean $all] - $top_mean}] - %+.3f] ""]
+  puts $report [format $row {*}$cells]
+  puts $latency_file [join [concat $mode $corner $parasitics [lrange $cells 0 6] -] \t]
 }
+close $latency_file
 foreach quad $quads {
   set key [list $partition_clock $quad]
   if {![dict exists $latencies $key]} { fail "no register of $quad has a $partition_clock latency" }
   set early_mean($quad) [mean [dict get $early_latencies $key]]
   set late_mean($quad) [mean [dict get $late_latencies $key]]
 }
-
-# In one flat session the constraints' mean clock arrival takes in the partitions' registers too, so the
-# top's port budgets refer to another register than in the top's own sign-off.
-puts $report "\nThe top's port budgets refer to these registers, nearest the mean arrival of all registers of the session:"
-set references {}
-foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
-  dict set references "$clock $pin" 1
-}
-foreach reference [lsort [dict keys $references]] {
-  lassign $reference clock pin
-  puts $report [format "  %-10s %s (%s)" $clock $pin [domain $pin]]
-}
 puts $report ""
 puts $report [capture { report_clock_skew -setup -digits 3 }]
 puts $report [capture { report_clock_skew -hold -digits 3 }]
 
+# PORT REFERENCE
+# In one flat session the constraints' mean clock arrival takes in the partitions' registers too, so the
+# top's port budgets count from another register than in the top's own sign-off.
+section "PORT REFERENCE"
+set references {}
+foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
+  dict set references "$clock $pin" 1
+}
+if {![dict size $references] && $parasitics eq "spef"} { fail "the top's port budgets have no reference register" }
+puts $report "The top's port budgets count from these registers, nearest the mean arrival of every register on"
+puts $report "their clock in this session, the partitions' included (latencies in ns):\n"
+set row "%-10s %-9s %8s %9s %9s %9s  %s"
+puts $report [format $row clock place latency "all mean" "top mean" "all-top" "register clock pin"]
+foreach reference [lsort [dict keys $references]] {
+  lassign $reference clock pin
+  set all {}
+  dict for {key values} $latencies {
+    if {[lindex $key 0] eq $clock} { lappend all {*}$values }
+  }
+  if {![dict exists $pin_latency $clock $pin] || ![dict exists $top_means $clock]} {
+    fail "the reference register $pin of $clock has no latency"
+  }
+  set top_mean [dict get $top_means $clock]
+  puts $report [format $row $clock [domain $pin] [format %.3f [dict get $pin_latency $clock $pin]] \
+    [format %.3f [mean $all]] [format %.3f $top_mean] [format %+.3f [expr {[mean $all] - $top_mean}]] $pin]
+}
+puts $report "\nIn the top's own sign-off the partitions are views, so only the top's registers make the mean there."
+
 # PORT BUDGETS
 # An input reads at the first cells behind the pin, so the read-off holds the wire into the copy.
 # An output reads at its driver, with the required times of the loads outside the copy only.
-proc port_group {pin} {
-  set name [get_name $pin]
-  if {[string match scan_* $name] || $name eq "test_mode"} { return "scan and test" }
-  if {[get_property $pin direction] eq "output"} { return "south outputs" }
-  if {[string match link_* $name]} { return links }
-  if {$name in {clk rst_n}} { return "" }
-  return "south inputs"
-}
-
-# larger max and smaller min of a read-off, with its port
-proc keep {name key value at} {
-  upvar 1 $name worst
-  set current [dict get $worst $key]
-  if {$current eq "" || ($key eq "max" ? $value > $current : $value < $current)} {
-    dict set worst $key $value
-    dict set worst ${key}_at $at
+set budget_groups {}
+set port_budget {}
+set bounded_ports {}
+foreach pin [get_pins -of_objects [get_cells [lindex $quads 0]]] {
+  set port [get_name $pin]
+  set direction [get_property $pin direction]
+  if {[port_matches $port [dict get $budget_setup clocks]]} continue
+  if {[port_matches $port [dict get $budget_setup bounded]]} {
+    lappend bounded_ports $port
+    continue
   }
-}
-
-proc shown {worst} {
-  set words {}
-  foreach key {max min} {
-    set value [dict get $worst $key]
-    lappend words [ns $value] [dict get $worst ${key}_at]
+  set found {}
+  foreach entry [dict get $budget_setup delays] {
+    lassign $entry entry_direction side delay patterns name only
+    if {$entry_direction ne $direction || ($only ne "" && $only ne $direction)} continue
+    if {![port_matches $port $patterns]} continue
+    dict set found $side $delay
+    if {$side eq "max"} { dict set found group $name }
   }
-  return $words
+  foreach key {max min group} {
+    if {![dict exists $found $key]} { fail "partition port $port has no -$key budget in $quad_sdc_file" }
+  }
+  dict set port_budget $port $found
+}
+set used [lsort -unique [lmap found [dict values $port_budget] {dict get $found group}]]
+foreach entry [dict get $budget_setup delays] {
+  set group [lindex $entry 4]
+  if {$group ni $budget_groups && $group in $used} { lappend budget_groups $group }
+}
+set port_names [lmap pin [get_pins -of_objects [get_cells [lindex $quads 0]]] {get_name $pin}]
+foreach entry [dict get $budget_setup delays] {
+  lassign $entry direction side delay patterns name
+  set matched 0
+  foreach port $port_names { if {[port_matches $port $patterns]} { set matched 1; break } }
+  if {!$matched && $patterns ne "*"} { fail "the $name budget of $quad_sdc_file matches no partition port" }
 }
 
-set budgets {}
+set readoffs {}
 foreach quad $quads {
   foreach pin [get_pins -of_objects [get_cells $quad]] {
-    set group [port_group $pin]
-    if {$group eq ""} continue
     set port [get_name $pin]
+    if {![dict exists $port_budget $port]} continue
     set inner [get_nets -quiet $quad/$port]
     if {$inner eq ""} { fail "$quad/$port has no net of its name inside the copy" }
     set late {}
     set early {}
-    if {$group eq "south outputs"} {
+    if {[get_property $pin direction] eq "output"} {
       set drivers [get_pins -quiet -of_objects $inner -filter "direction == output"]
       if {[llength $drivers] != 1} { fail "$quad/$port has [llength $drivers] drivers inside the copy" }
       set outer [get_nets -of_objects $pin]
@@ -494,54 +646,245 @@ foreach quad $quads {
         }
       }
     }
-    dict lappend budgets [list $group $quad] [list $port $late $early]
+    dict lappend readoffs [list [dict get $port_budget $port group] $quad] [list $port $late $early]
   }
 }
 
 section "PORT BUDGETS"
-puts $report "Read-off for the port budgets of constraints/ctp_quad.sdc in ns, on $partition_clock with a period of"
+puts $report "Read-off against the port budgets of $quad_sdc_file in ns, on $partition_clock with a period of"
 puts $report "[format %.3f $period] ns and uncertainties of [format %.3f $uncertainty(setup)] ns (setup) and [format %.3f $uncertainty(hold)] ns (hold)."
-puts $report "Each figure counts from the mean register latency of its copy: the late one for -max inputs and -min outputs,"
+puts $report "Each figure counts from the mean register latency of its own copy: the late one for -max inputs and -min outputs,"
 puts $report "the early one for -min inputs and -max outputs, as a reference register at the mean gives them."
 puts $report "Inputs read the arrival at the first cells behind the pin, less the latency (-max and -min input delay)."
 puts $report "Outputs read the required times at the copy's driver for the loads outside the copy: period plus latency less"
 puts $report "setup uncertainty and setup required time, and latency plus hold uncertainty less hold required time"
-puts $report "(-max and -min output delay). Timed counts the ports with a constrained path in this mode; only those are read.\n"
+puts $report "(-max and -min output delay). A group misses where its late figure is over its -max budget or its early"
+puts $report "figure under its -min budget. Timed counts the ports with a constrained path in this mode; only those are read.\n"
+if {[llength $bounded_ports]} {
+  puts $report "Not read: [join $bounded_ports {, }], held to a set_max_delay bound instead of a budget.\n"
+}
 puts $report [format "%-8s %8s %8s" copy early late]
 foreach quad $quads {
   puts $report [format "%-8s %8.3f %8.3f" $quad $early_mean($quad) $late_mean($quad)]
 }
 puts $report ""
-set row "%-14s %-8s %5s %5s %8s  %-24s %8s  %-24s"
-puts $report [format $row group copy ports timed max "at" min "at"]
+set row "%-14s %-8s %5s %5s %8s %7s  %-22s %8s %7s  %-22s %s"
+puts $report [format $row group copy ports timed late budget "at" early budget "at" status]
 set budget_file [open $reports/budgets.txt w]
 set port_file [open $reports/ports.txt w]
-foreach group {links "south inputs" "south outputs" "scan and test"} {
-  set overall {ports 0 timed 0 max {} max_at - min {} min_at -}
+set misses 0
+foreach group $budget_groups {
+  set limits {}
   foreach quad $quads {
-    if {![dict exists $budgets [list $group $quad]]} { fail "$quad has no port in the group $group" }
-    set worst {ports 0 timed 0 max {} max_at - min {} min_at -}
-    foreach entry [dict get $budgets [list $group $quad]] {
+    set late_worst {}
+    set late_at -
+    set early_worst {}
+    set early_at -
+    set timed 0
+    set entries [dict get $readoffs [list $group $quad]]
+    foreach entry $entries {
       lassign $entry port late early
-      puts $port_file [join [list $group $quad $port [ns [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] : ""}] -] \
-        [ns [expr {[llength $early] ? [tcl::mathfunc::min {*}$early] : ""}] -]] \t]
-      dict incr worst ports
-      if {[llength $late] || [llength $early]} { dict incr worst timed }
-      if {[llength $late]} { keep worst max [tcl::mathfunc::max {*}$late] $port }
-      if {[llength $early]} { keep worst min [tcl::mathfunc::min {*}$early] $port }
+      set budget [dict get $port_budget $port]
+      if {[dict size $limits] && ([dict get $limits max] != [dict get $budget max] || [dict get $limits min] != [dict get $budget min])} {
+        fail "the ports of the group $group have more than one budget"
+      }
+      set limits $budget
+      set port_late [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] : ""}]
+      set port_early [expr {[llength $early] ? [tcl::mathfunc::min {*}$early] : ""}]
+      puts $port_file [join [list $mode $corner $group $quad $port [ns $port_late] [ns $port_early]] \t]
+      if {$port_late ne "" || $port_early ne ""} { incr timed }
+      if {$port_late ne "" && ($late_worst eq "" || $port_late > $late_worst)} {
+        set late_worst $port_late
+        set late_at $port
+      }
+      if {$port_early ne "" && ($early_worst eq "" || $port_early < $early_worst)} {
+        set early_worst $port_early
+        set early_at $port
+      }
     }
-    foreach key {max min} {
-      if {[dict get $worst $key] ne ""} { keep overall $key [dict get $worst $key] "$quad/[dict get $worst ${key}_at]" }
+    # compared at the reports' resolution of 1 ps
+    set status pass
+    if {!$timed} {
+      set status untimed
+    } elseif {($late_worst ne "" && [format %.3f $late_worst] > [dict get $limits max] + 1e-9) ||
+              ($early_worst ne "" && [format %.3f $early_worst] < [dict get $limits min] - 1e-9)} {
+      set status MISS
+      incr misses
     }
-    dict incr overall ports [dict get $worst ports]
-    dict incr overall timed [dict get $worst timed]
-    puts $report [format $row $group $quad [dict get $worst ports] [dict get $worst timed] {*}[shown $worst]]
+    set cells [list $group $quad [llength $entries] $timed [ns $late_worst] [format %.3f [dict get $limits max]] $late_at \
+      [ns $early_worst] [format %.3f [dict get $limits min]] $early_at $status]
+    puts $report [format $row {*}$cells]
+    puts $budget_file [join [concat $mode $corner $parasitics $cells] \t]
   }
-  puts $report [format $row $group all [dict get $overall ports] [dict get $overall timed] {*}[shown $overall]]
-  puts $budget_file [join [list $mode $corner $parasitics $group {*}[shown $overall]] \t]
 }
 close $budget_file
 close $port_file
+if {$misses} { puts $report "\n$misses port groups over budget in some copy." }
+
+# RESET ASSERTION
+# Preset and clear arcs are left off for every report above and turned on only here. With them on,
+# a path runs from a synchronizer's flop through the reset pin of each register it clears and on
+# from that register's output. Registers that the same reset input clears, through this
+# synchronizer or another, are held in reset themselves, so only the paths into other registers count.
+section "RESET ASSERTION"
+set register_cells {}
+foreach cell [all_registers -edge_triggered -cells] { dict set register_cells [get_full_name $cell] 1 }
+set synchronizers [list "core reset" {u_core_reset*} "register clock gate" {u_register_clock.u_gate_reset*} \
+                     "register reset" {u_register_clock.u_register_reset*}]
+foreach quad $quads { lappend synchronizers "$quad reset" [list $quad/u_reset_sync*] }
+set sources {}
+foreach {source patterns} $synchronizers {
+  set flops {}
+  foreach pattern $patterns {
+    foreach cell [get_cells -quiet $pattern] {
+      if {[dict exists $register_cells [get_full_name $cell]]} { lappend flops $cell }
+    }
+  }
+  if {![llength $flops]} { fail "no register matches the reset synchronizer $patterns" }
+  dict set sources $source $flops
+}
+
+set sta_preset_clear_arcs_enabled 1
+if {![sta::preset_clr_arcs_enabled]} { fail "preset and clear arcs stay disabled" }
+set clear_pins [all_registers -edge_triggered -async_pins]
+
+proc register_of {pin} {
+  set name [get_full_name $pin]
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
+# Registers that a reset reaches, through the clear arcs of the registers before them. The fanout
+# search stops at a register, so each register it clears starts the next round from its outputs.
+proc cleared_by {start} {
+  set cleared {}
+  set front $start
+  while {[llength $front]} {
+    set next {}
+    foreach pin [sta::find_fanout_pins $front 1 0 0 0 0 0] {
+      if {![dict exists $::clear_names [get_full_name $pin]]} continue
+      set register [register_of $pin]
+      if {[dict exists $cleared $register]} continue
+      dict set cleared $register 1
+      lappend next {*}[get_pins -of_objects [$pin instance] -filter "direction == output"]
+    }
+    set front $next
+  }
+  return $cleared
+}
+
+# Input ports behind a synchronizer, back through the data and reset pins of the registers on the
+# way (D is the kit's data pin, and the scan pins would lead along the chain to other synchronizers).
+proc reset_inputs {start} {
+  set inputs {}
+  set seen {}
+  set front $start
+  while {[llength $front]} {
+    set next {}
+    foreach pin [sta::find_fanin_pins $front 1 0 0 0 0 0] {
+      set name [get_full_name $pin]
+      if {[get_ports -quiet $name] ne ""} {
+        dict set inputs $name 1
+        continue
+      }
+      if {[get_property $pin direction] ne "output" || [dict exists $seen $name]} continue
+      dict set seen $name 1
+      foreach other [get_pins -of_objects [$pin instance]] {
+        if {[dict exists $::clear_names [get_full_name $other]] || [get_name $other] eq "D"} { lappend next $other }
+      }
+    }
+    set front $next
+  }
+  return [lsort [dict keys $inputs]]
+}
+
+# A synchronizer whose reset pin the input drives asserts with it, one that samples it at its data
+# pin asserts on a clock edge. Either way the registers that its outputs clear are held in reset.
+set clear_names {}
+foreach pin $clear_pins { dict set clear_names [get_full_name $pin] $pin }
+set reset_inputs {}
+set reset_starts {}
+dict for {source flops} $sources {
+  set own {}
+  set outputs {}
+  foreach flop $flops {
+    foreach pin [get_pins -of_objects $flop] {
+      if {[dict exists $clear_names [get_full_name $pin]] || [get_name $pin] eq "D"} { lappend own $pin }
+      if {[get_property $pin direction] eq "output"} { lappend outputs $pin }
+    }
+  }
+  set inputs [reset_inputs $own]
+  if {![llength $inputs]} { fail "no input port reaches the $source synchronizer" }
+  dict set reset_inputs $source $inputs
+  dict lappend reset_starts $inputs {*}$outputs
+}
+set cleared_registers {}
+dict for {inputs outputs} $reset_starts {
+  dict set cleared_registers $inputs [cleared_by [concat [lmap name $inputs {[sta::top_instance] find_pin $name}] $outputs]]
+}
+
+puts $report "Worst slack in ns of the paths from each synchronizer's flops through a preset or clear arc to a register's"
+puts $report "data pin, by the clock of that register. Cleared counts the registers whose reset pins the synchronizer's"
+puts $report "reset input reaches. Held counts the data pins of those registers that the paths reach, which are left out,"
+puts $report "and outside those of every other register, which the slack and its misses cover.\n"
+set row "%-20s %-11s %-9s %5s %7s %6s %7s %9s %6s %9s %6s  %s"
+puts $report [format $row synchronizer input clock flops cleared held outside setup miss hold miss "worst setup path"]
+set reset_file [open $reports/reset.txt w]
+set paths [open $reports/paths.rpt a]
+set found 0
+dict for {source flops} $sources {
+  set inputs [dict get $reset_inputs $source]
+  set cleared [dict get $cleared_registers $inputs]
+  foreach clock [all_clocks] {
+    set data_pins [all_registers -edge_triggered -clock $clock -data_pins]
+    if {![llength $data_pins]} continue
+    set cells [list $source [join $inputs ,] [get_name $clock] [llength $flops] [dict size $cleared]]
+    set reached {}
+    set slacks {}
+    set worst_path -
+    foreach delay {max min} {
+      set path_ends [find_timing_paths -from $flops -through $clear_pins -to $data_pins -path_delay $delay \
+                       -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+      set worst ""
+      set negative 0
+      foreach path_end $path_ends {
+        set endpoint [get_property $path_end endpoint]
+        dict set reached [get_full_name $endpoint] [dict exists $cleared [register_of $endpoint]]
+        if {[dict exists $cleared [register_of $endpoint]]} continue
+        set slack [get_property $path_end slack]
+        if {$worst eq ""} {
+          set worst $path_end
+          if {$delay eq "max"} {
+            set worst_path "[get_full_name [get_property $path_end startpoint]] -> [get_full_name $endpoint]"
+          }
+        }
+        if {$slack < 0} { incr negative }
+      }
+      if {$worst eq ""} {
+        lappend slacks none 0
+        continue
+      }
+      lappend slacks [format %.3f [get_property $worst slack]] $negative
+      puts $paths "reset assertion, $source to [get_name $clock], [expr {$delay eq "max" ? "setup" : "hold"}]"
+      puts $paths [capture { report_checks -from $flops -through $clear_pins -to [get_property $worst endpoint] \
+                               -path_delay $delay -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 }]
+    }
+    if {![dict size $reached]} continue
+    incr found
+    set inside [llength [lsearch -all -exact [dict values $reached] 1]]
+    lappend cells $inside [expr {[dict size $reached] - $inside}] {*}$slacks
+    puts $report [format $row {*}$cells $worst_path]
+    puts $reset_file [join [concat $mode $corner $parasitics $cells] \t]
+  }
+}
+if {!$found} {
+  puts $reset_file [join [list $mode $corner $parasitics none - - 0 0 0 0 none 0 none 0] \t]
+}
+close $paths
+close $reset_file
+if {!$found} {
+  puts $report "none: no synchronizer reaches a data pin through a preset or clear arc in this mode."
+  if {$mode eq "func"} { fail "no reset assertion path from the synchronizers in the func mode" }
+}
 
 set seconds [expr {[clock seconds] - $started}]
 puts $report "\nflat_timing: done, $mode at the $corner corner, $cell_count cells, $seconds s"

@@ -1,4 +1,4 @@
-include = "signoff/ctp_quad.limits.toml"
+include = ["signoff/ctp_quad.limits.toml", "signoff/ctp_quad.sources.toml"]
 design = "designs/ctp_quad.json"
 
 # The flow's variants of the partition build (FLOW_VARIANT): the synthesis of 'variant' and the

@@ -1,4 +1,4 @@
-include = "signoff/ctp_top.limits.toml"
+include = ["signoff/ctp_top.limits.toml", "signoff/ctp_top.sources.toml"]
 design = "designs/ctp_top.json"
 patience = 3
 
