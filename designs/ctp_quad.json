@@ -65,10 +65,7 @@
       "+test=resets +seed=2",
       "+test=axi",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=delayed",
-      "+test=resetphase +seed=1",
-      "+test=slots"
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_quad0"
   },

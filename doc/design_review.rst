@@ -141,7 +141,8 @@ that covers the finding. Results are kept with the runs.
        OVERWRITTEN. The stronger cure, a write pointer latched per request in
        the partition when the window closes, would change the signed-off
        partition and is listed as a weakness instead.
-     - ``+test=delayed`` (fails on the RTL before the fix)
+     - ``+test=backpressure`` (its delayed-request sequence, which fails on the
+       RTL before the fix)
    * - R13
      - ``reg_rst_n`` alone cleared thresholds, ``run`` and ``trig_enable``
        between clock edges while core registers sampled them, and
@@ -153,9 +154,10 @@ that covers the finding. Results are kept with the runs.
        first stage's data pin and every register of either domain changes at
        a core clock edge. The paths from the synchronizers through the
        asynchronous clear arcs are timed in flat timing.
-     - ``+test=resetphase`` (each reset alone at both register phases and
-       three offsets within the core cycle, mid-traffic; fails on the RTL
-       before the fix), flat-timing-corners (reset assertion paths)
+     - ``+test=resets +seed=2`` (its reset-phase sequence: each reset alone at
+       both register phases and three offsets within the core cycle,
+       mid-traffic; fails on the RTL before the fix), flat-timing-corners
+       (reset assertion paths)
    * - R14
      - Clock insertion in the output and link budgets. The top's and the
        partition's port budgets count from the mean clock arrival at the

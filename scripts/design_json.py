@@ -7,8 +7,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 RUNS = ["+test=workload", "+test=ring", "+test=wrap", "+test=readout", "+test=backpressure",
         "+test=regreset", "+test=align", "+test=resets +seed=1", "+test=resets +seed=2",
-        "+test=axi", "+test=random +seed=1", "+test=random +seed=2", "+test=delayed",
-        "+test=resetphase +seed=1", "+test=slots"]
+        "+test=axi", "+test=random +seed=1", "+test=random +seed=2"]
 
 
 def listed(folder, first=None):

@@ -93,7 +93,8 @@ module ctp_top_tb;
   string       test_name;
   int unsigned seed;
   real         period_ns;
-  longint      cycle_limit;
+  longint      cycle_limit;                      // cycles from the start of the sequence
+  longint      sequence_start;
   bit          verbose;
 
   // BENCH STATE
@@ -1660,7 +1661,30 @@ module ctp_top_tb;
     endfunction
 
     // TEST STEPS
-    // Releases both resets after the given number of cycles from time zero
+    // Puts the design, model and bench back into the start state, so that a second sequence
+    // of the same run meets what it would meet at time zero. The previous sequence ends on a
+    // checkpoint, so no hit, transfer or event is outstanding here.
+    task automatic fresh_start(string name);
+      note($sformatf("sequence %s", name));
+      traffic_off();
+      traffic_defaults();
+      directed.delete();
+      directed_columns.delete();
+      directed_contents.delete();
+      directed_active = 0;
+      directed_events = 1;
+      required_keys.delete();
+      ready_mode = 0;
+      ready_permille = 1000;
+      response_ready_permille = 1000;
+      longest_recovery = 0;
+      core_reset_request = 1;
+      register_reset_request = 1;
+      sequence_start = cycle_count;
+      @(cycle_done);
+    endtask
+
+    // Releases both resets after the given number of cycles from the start state
     task automatic bench_start(int reset_cycles);
       wait_cycles(reset_cycles - 1);
       core_reset_request = 0;
@@ -3017,13 +3041,28 @@ module ctp_top_tb;
     task automatic run_test();
       case (test_name)
         "workload": test_workload();
-        "ring": test_ring();
+        "ring": begin
+          test_ring();
+          fresh_start("slots");
+          test_slots();
+        end
         "wrap": test_wrap();
         "readout": test_readout();
-        "backpressure": test_backpressure();
+        "backpressure": begin
+          test_backpressure();
+          fresh_start("delayed");
+          test_delayed();
+        end
         "regreset": test_regreset();
         "align": test_align();
-        "resets": test_resets();
+        // The phase cases follow only the second seed, to keep the runs within their time budget
+        "resets": begin
+          test_resets();
+          if (seed == 2) begin
+            fresh_start("resetphase");
+            test_resetphase();
+          end
+        end
         "axi": test_axi();
         "random": test_random();
         "delayed": test_delayed();
@@ -3130,6 +3169,7 @@ module ctp_top_tb;
     held_bresp = 0;
     held_read = 0;
     cycle_limit = 60000;
+    sequence_start = 0;
 
     // Both resets assert at once; a falling edge makes the flops clear before the first clock
     #0.1;
@@ -3149,7 +3189,7 @@ module ctp_top_tb;
 
   // WATCHDOG
   always @(cycle_done) begin
-    if (cycle_count > cycle_limit) begin
+    if (cycle_count - sequence_start > cycle_limit) begin
       $display("ERROR watchdog: %0d cycles without the test ending", cycle_count);
       $display("BENCH FAIL");
       $finish;

@@ -13,10 +13,10 @@ SIM_SOURCES := rtl/common/ctp_pkg.sv \
   tb/ctp_tb_pkg.sv \
   tb/ctp_top_tb.sv
 
-# One run per entry, commas separating its plusargs
+# One run per entry, commas separating its plusargs. Ring also runs the slot sweep, backpressure
+# the delayed requests and resets with seed 2 the reset phase cases, each after both resets.
 SIM_RUNS := test=workload test=ring test=wrap test=readout test=backpressure test=regreset test=align \
-  test=resets,seed=1 test=resets,seed=2 test=axi test=random,seed=1 test=random,seed=2 \
-  test=delayed test=resetphase,seed=1 test=slots
+  test=resets,seed=1 test=resets,seed=2 test=axi test=random,seed=1 test=random,seed=2
 SIM_PERIOD_NS := 7.5
 
 .PHONY: sim sim-build
