@@ -392,15 +392,20 @@ Resets
 ~~~~~~
 
 The core and register domains have separate resets, ``core_rst_n`` and
-``reg_rst_n``. Both are active low, asserted asynchronously and released through
-two-stage synchronizers (``ctp_reset_sync``) in their domain.
+``reg_rst_n``. Both are active low and asynchronous at the pins. Each is first
+sampled on the free-running core clock by a two-stage synchronizer
+(``ctp_reset_edge``) for its assertion as well as its release, so a reset that
+is asserted alone changes registers of either domain only at a core clock
+edge while the other domain runs (the design review, R13). Behind it, the
+registers' own asynchronous resets come from further two-stage synchronizers
+(``ctp_reset_sync``).
 
 * ``core_rst_n`` is synchronized at the top and sent to the four partitions as
   ``rst_n``. Each partition resynchronizes it in two stages, so the recovery
   paths stay short across the strip and all four leave reset in the same
   cycle. The core logic of the top is released through the same depth.
 * ``reg_rst_n`` first reaches the enable register of the register-clock gate
-  through a synchronizer on the free-running core clock. The enable is held in
+  through the synchronizer on the free-running core clock. The enable is held in
   the closed phase during reset, so ``reg_clk`` stops. The register logic is
   then released by a second synchronizer on ``reg_clk`` once that clock runs
   again. A synchronizer on ``reg_clk`` alone would either not restart the
@@ -637,18 +642,24 @@ partition output drives: 480 in each partition and 1,015 at the top
 Timing ECO
 ~~~~~~~~~~
 
-The flow's last repair works on its own parasitic estimates, which read up to
-0.4 ns better setup than sign-off's extraction at the slow corner with maximum
-RC. Each level therefore ends with a scripted ECO on its routed database: the
-parasitics that sign-off extracts from it, capacitance and slew repair, then
-setup repair with a 0.05 ns margin and hold repair with a 0.05 ns margin.
-Unchanged cells stay locked, only nets whose pins changed or moved are routed
-again, and the antenna rule is checked and repaired after each reroute. The
-touched nets are timed from Steiner estimates, which read 0.15 ns better than
-the extraction in the partition and up to 0.6 ns better at the top, so each
-further round repairs from the extraction of the one before: two rounds for
-the partition and three for the top. The last round's result is the level's
-final database.
+The flow's last repair works on its own parasitic estimates. With the
+platform's layer RC they read up to 0.6 ns better setup than sign-off's
+extraction at the slow corner with maximum RC, because its Metal2 and Metal3
+resistance is five times the extracted value, its Metal5 capacitance half, and
+its via resistance a tenth (parasitics-correlation). The top's flow therefore
+estimates with layer RC fitted to that extraction (``layer_rc.tcl``), with a
+setup margin of 0.3 ns for the spread that remains at the worst endpoints. The
+partition, built before the correlation, keeps the platform's values.
+
+Each level ends with a scripted ECO on its routed database: the parasitics
+that sign-off extracts from it, capacitance and slew repair, then setup repair
+with a margin (0.05 ns in the partition, 0.15 ns at the top) and hold repair
+with a 0.05 ns margin. Unchanged cells stay locked, only nets whose pins
+changed or moved are routed again, and the antenna rule is checked and
+repaired after each reroute. The touched nets are timed from Steiner
+estimates, so each further round repairs from the extraction of the one
+before: two rounds for the partition and three for the top. The last round's
+result is the level's final database.
 
 Main sizes and margins
 ----------------------

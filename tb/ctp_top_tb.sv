@@ -2884,7 +2884,7 @@ module ctp_top_tb;
         if (!event_done_cycle.exists(queued[i]))
           fail($sformatf("delayed event %0d did not come", queued[i]));
         else
-          $display("FIGURE delayed_request_%0d_cycles %0d to %0d, overwritten %0d", i,
+          $display("- delayed request %0d left %0d to %0d cycles after its window, overwritten %0d", i,
                    release_step - epoch_trigger_complete[queued[i]],
                    fragment_step[queued[i]] - epoch_trigger_complete[queued[i]], event_overwritten[queued[i]]);
       required_keys.delete();

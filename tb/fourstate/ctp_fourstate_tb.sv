@@ -190,8 +190,8 @@ module ctp_fourstate_tb;
   end
 
   // RESET PULSE
-  // Both resets assert asynchronously 1 ns after a clock edge and release 1 ns
-  // after the fourth edge, so each lasts four core cycles. The link inputs and
+  // Both resets are asserted 1 ns after a clock edge and released 1 ns after
+  // the fourth edge, so each lasts four core cycles. The link inputs and
   // evt_ready are unknown while the core reset is asserted, as the interface
   // lets the core ignore them.
   task automatic reset_pulse(input string name, input bit core, input bit register);
@@ -199,17 +199,20 @@ module ctp_fourstate_tb;
     #1;
     if (core) begin
       core_rst_n = skip_reset;
-      core_in_reset = 1'b1;
       link_valid = 'x;
       evt_ready = 1'bx;
     end
     if (register) begin
       reg_rst_n = skip_reset;
-      register_in_reset = 1'b1;
       register_counting = 1'b0;
     end
 
-    repeat (RESET_CYCLES) @(posedge clk);
+    // The ports hold their reset values from the second rising edge that sees the pin low
+    repeat (2) @(posedge clk);
+    #1;
+    core_in_reset = core;
+    register_in_reset = register;
+    repeat (RESET_CYCLES - 2) @(posedge clk);
     #1;
     if (core) begin
       core_rst_n = 1'b1;
