@@ -16,7 +16,7 @@ Outline and pins
 
 The die runs from (0, 0) to (5,850.72, 1,281.42) um. All 1,992 signal pins are
 on Metal4 at a 2.88 um pitch, and the east and west edges carry none
-(ctp_top-d4-final).
+(ctp_top-d4-trunk).
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ Partition and its placements
 (nine links of 49) are on the north edge at a 2.88 um pitch and its 311 other
 pins on the south edge at 1.44 um, all on Metal4. Its ``clk`` pin is on the
 south edge at x = 595.20 um. The four copies are placed unflipped (``R0``) with
-channels of 39.84 um between them (ctp_top-d4-final):
+channels of 39.84 um between them (ctp_top-d4-trunk):
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +131,11 @@ was rebudgeted once from this (commit 6a6a310) to the values in the table. The
 other inputs and outputs needed at most 1.1 and 2.5 ns and kept the
 specification's floors.
 
+On the final pair every functional port of all four copies is within these
+budgets at both corners (flat-timing-trunk). The links arrive at most 3.36 ns
+after the copy's mean clock, and ``rdo_valid`` leaves after at most 4.92 ns.
+Only the scan ports are over budget (see `Known weaknesses`_).
+
 ``ctp_quad_budgets.sdc`` states these budgets for mode ``func`` as a tool reads
 them, derived from the constraints that sign-off applied to the final
 partition. ``ctp_quad_pins.tsv`` lists every pin by edge in order from west to
@@ -142,12 +147,17 @@ netlist.
 Clock
 -----
 
-``clk`` enters at the south edge, x = 2,925.60 um, and drives one tree for the
-top's registers and the four partitions' clock pins. The register clock
-(``reg_clk``, 15 ns) is made inside the strip by a clock gate and never
-leaves it. The chip's clock tree balances the strip against the deserializers
-and the readout block with the insertion delays below, from ``clk`` to the
-registers that face each of them.
+``clk`` enters at the south edge, x = 2,925.60 um, and feeds two structures.
+The tree builder's tree drives the top's own registers, clock gates and SRAMs.
+A trunk of placed buffers, 50 um below the partitions' south edges, drives each
+partition's ``clk`` pin through a padded branch. A partition's registers lie
+its own insertion delay behind that pin, so each branch is padded until they
+see the latency of the top's registers. The register clock (``reg_clk``,
+15 ns) is made inside the strip by a clock gate and never leaves it.
+
+The chip's clock tree balances the strip against the deserializers and the
+readout block with the insertion delays below. Each is the mean clock latency,
+from ``clk``, of the registers that face that block.
 
 .. list-table::
    :header-rows: 1
@@ -157,30 +167,32 @@ registers that face each of them.
      - typical (ns)
      - fast (ns)
      - run
-   * - top's port registers on the south edge, ``core_clk``, mean
-     - 2.156
-     - 1.368
-     - 0.931
-     - ctp_top-d4-final (sign-off)
-   * - top's register-clock port registers, ``reg_clk``, mean
-     - 2.424
-     - 1.573
-     - 1.073
-     - ctp_top-d4-final (sign-off)
+   * - top's registers on ``core_clk`` (south-edge core ports), mean
+     - 2.629
+     - 1.685
+     - 1.162
+     - flat-timing-trunk, typical from ctp_top-d4-trunk (sign-off)
+   * - top's registers on ``reg_clk`` (AXI4-Lite ports), mean
+     - 2.669
+     - 1.723
+     - 1.183
+     - flat-timing-trunk, typical from ctp_top-d4-trunk (sign-off)
    * - partitions' registers, which capture the links, mean of each copy
-     - 2.439 to 2.749
+     - 2.593 to 2.757
      - not timed
-     - 1.165 to 1.457
-     - flat-timing-final
+     - 1.117 to 1.226
+     - flat-timing-trunk
 
 The link inputs pass only the top's north-edge input buffers before the
 partitions' link registers, so the deserializers see the partitions' figure.
-The slow figures are at 1.08 V and 125 C with maximum RC, the fast ones at
-1.32 V and -40 C with minimum RC. The partition figures come from flat timing
-with one nominal extraction at both corners, and that run timed the top after
-its second ECO round. The coming rebuild of every top stage on the final
-partition views will change all of them, so the chip's tree should be
-balanced against the figures of that build's sign-off and flat runs.
+The slow figures are at 1.08 V and 125 C with maximum RC, the typical ones at
+1.2 V and 25 C, and the fast ones at 1.32 V and -40 C with minimum RC, each
+with sign-off's extraction of its corner. Sign-off reads the same means for the
+top's registers as flat timing at the slow and fast corners. The four copies
+lie within -0.044 to +0.127 ns of the top's mean at both corners, inside the
+target of 0.15 ns (*Ozonation-CTP plan*, Clock tree), and ``u_quad0`` is the
+latest. In mode ``shift`` the scan clock takes the same tree and trunk, and the
+top's registers sit at 2.635 ns (slow) and 1.165 ns (fast).
 
 Register bus on the core clock
 ------------------------------
@@ -199,9 +211,11 @@ accepted one register cycle after it is first seen valid.
 Resets
 ------
 
-Both resets are active low and are released through two-stage synchronizers.
-Each must stay asserted for at least 4 core cycles, and ``clk`` must run
-throughout.
+Both resets are active low. Each is sampled on the core clock by a two-stage
+synchronizer (``ctp_reset_edge``) for its assertion as well as its release, so
+a reset takes effect at the second rising edge of ``clk`` at which it is low.
+The port states in the table hold from that edge. Each reset must stay asserted
+for at least 4 core cycles, and ``clk`` must run throughout.
 
 .. list-table::
    :header-rows: 1
@@ -220,16 +234,16 @@ throughout.
      - the AXI4-Lite ready and valid outputs and ``reg_phase`` low, counters
        kept
 
-Both resets are being changed to be sampled on the core clock by two-stage
-synchronizers for their assertion as well. A reset then takes effect at most
-two core cycles after it is asserted, at the second rising edge of ``clk`` at
-which it is low, and the port states in the table hold from that edge. The
-releases are unchanged. Counting edge 0 as the first rising edge of ``clk``
-with the input high, the first hit after ``core_rst_n`` is accepted in the
-cycle that ends at edge 4. After ``reg_rst_n`` the register clock restarts at
-edge 3, writes are accepted from edge 7, and a read address presented by then
-is accepted at edge 9. The final layouts (ctp_quad-d4-route3,
-ctp_top-d4-final) still assert both resets asynchronously.
+Counting edge 0 as the first rising edge of ``clk`` with the input high, the
+first hit after ``core_rst_n`` is accepted in the cycle that ends at edge 4.
+After ``reg_rst_n`` the register clock restarts at edge 3, writes are accepted
+from edge 7, and a read address presented by then is accepted at edge 9.
+
+Both synchronizers are in the final top (ctp_top-d4-trunk). The partition is
+unchanged (ctp_quad-d4-route3) and receives the core reset from the top's
+synchronizer as ``rst_n``. Note that the clear still spreads through the reset
+trees for longer than a core cycle at the slow corner, into registers and SRAMs
+that the reset does not clear (see `Known weaknesses`_).
 
 Scan and test
 -------------
@@ -243,8 +257,8 @@ has 10 ns of that period outside the strip.
 The strip has eight chains. Chain ``i`` runs from ``scan_in[i]`` through chain
 ``i`` of ``u_quad0``, ``u_quad1``, ``u_quad2`` and ``u_quad3`` in turn and then
 through the top's registers to ``scan_out[i]``. A partition chain holds 561 or
-562 flops (ctp_quad-d4-route3) and a full chain 2,799 to 2,803
-(ctp_top-d4-final, ``make scan-shift-ctp_top``). In mission mode ``scan_out``
+562 flops (ctp_quad-d4-route3) and a full chain 2,823 to 2,828
+(ctp_top-d4-trunk, ``make scan-shift-ctp_top``). In mission mode ``scan_out``
 is driven but carries nothing.
 
 Supply entry and IR drop
@@ -253,22 +267,62 @@ Supply entry and IR drop
 The strip has one supply pair, ``VDD`` at 1.2 V and ``VSS``. Its pins are 42
 TopMetal2 straps of each net, 4 um wide, running east to west from x = 4.80
 to 5,845.92 um at a 30 um pitch, with ``VDD`` and ``VSS`` alternating every 15
-um (ctp_top-d4-final). They
-join the top's vertical TopMetal1 straps (2.2 um, 75.6 um pitch) in the band
-and in the rows above the partitions, and the partitions' TopMetal1 straps,
-which are the partitions' own supply pins, wherever they cross. The strip draws
-271.5 mW on sign-off's workload, of which each partition takes 61.3 mW
-(ctp_top-d4-final, ctp_quad-d4-route3).
+um (ctp_top-d4-trunk). They join the top's vertical TopMetal1 straps (2.2 um,
+75.6 um pitch) in the band and in the rows above the partitions, and the
+partitions' TopMetal1 straps, which are the partitions' own supply pins,
+wherever they cross. The strip draws 274.9 mW on sign-off's workload, of which
+each partition takes 61.3 mW (ctp_top-d4-trunk, ctp_quad-d4-route3).
+
+We assume that the chip's grid meets the strip all round. The chip's TopMetal2
+straps continue the strip's at both ends of every strap, and the chip's
+TopMetal1 straps land on the northernmost and southernmost strap of each net at
+the x of the strip's TopMetal1 straps. Inside the partition the top's TopMetal2
+straps feed its TopMetal1 pins through TopVia2 wherever the two cross, at the
+same places in all four copies. Sign-off's IR check takes exactly these points
+as ideal sources, from the ``[power]`` tables in
+``signoff/ctp_top.sources.toml`` and ``signoff/ctp_quad.sources.toml``.
+``make power-sources`` writes both files from the routed databases with
+``scripts/power_sources.tcl``.
 
 Of the 2.5% static drop allowed, 1.5% goes to the partition and 1.0% to the
-top. Sign-off feeds every TopMetal2 strap along its whole length as an ideal
-source and reads 0.11% at the top (ctp_top-d4-final) and 0.14% in the
-partition (ctp_quad-d4-route3). These figures hold only if the chip's grid
-holds every strap at the supply along its whole length.
+top.
 
-We tried three supply entries on the final top in sign-off's own power and IR
-checks, with the sources placed in a copy of the top's configuration. Each
-source is an ideal feed point on a TopMetal2 strap.
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - sources (VDD, VSS)
+     - limit
+     - VDD
+     - VSS
+     - run
+   * - top, at the partitions
+     - 244, 240
+     - 1.0%
+     - 0.993%
+     - 0.926%
+     - ctp_top-d4-trunk (sign-off)
+   * - partition
+     - 504, 551
+     - 1.5%
+     - 0.125%
+     - 0.137%
+     - ctp_quad-d4-route3 (sign-off)
+   * - both
+     -
+     - 2.5%
+     - 1.118%
+     - 1.063%
+     -
+
+The top's worst points lie on the inner partitions (VDD at ``u_quad1``, VSS at
+``u_quad2``), where sign-off loads each partition as one point at its centre
+with the 61.3 mW of its own run.
+
+We chose these sources from three trials on the previous top
+(ctp_top-d4-final), run in sign-off's own power and IR checks with the sources
+placed in a copy of the top's configuration. Each source is an ideal feed point
+on a TopMetal2 strap.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +331,7 @@ source is an ideal feed point on a TopMetal2 strap.
      - points (VDD, VSS)
      - VDD drop
      - VSS drop
-   * - every strap along its whole length (sign-off, ctp_top-d4-final)
+   * - every strap along its whole length (sign-off without sources)
      - 42 and 42 straps
      - 0.11%
      - 0.11%
@@ -295,50 +349,14 @@ source is an ideal feed point on a TopMetal2 strap.
      - 0.99%
      - 0.93%
 
-In every trial the worst point lies on a partition, which sign-off loads as one
-point at its centre with the 61.3 mW of its own run, and with the strap ends fed
-it lies on the inner two (``u_quad1``, ``u_quad2``). Note that sign-off's model
-does not join the TopMetal2 straps through the partitions' TopMetal1 straps.
-Between the band, the rows above the partitions and the straps over them,
-current then passes only through the full-height TopMetal1 straps at the die's
-ends and in the channels, and with the edge feed alone each of these carried up
-to 52 mA. A feed at the strap ends needs no such path, because the straps run
-straight over the partitions.
-
-We therefore assume that the chip's grid meets the strip all round. The chip's
-TopMetal2 straps continue the strip's at both ends of every strap, and the
-chip's TopMetal1 straps land on the northernmost and southernmost strap of each
-net. The top then reads 0.99% (VDD) against its share of 1.0%, which leaves no
-margin. Inside the partition we feed its TopMetal1 pins only where the top's
-TopMetal2 straps cross them (504 points for VDD, 551 for VSS, the same in all
-four copies). This reads 0.125% (VDD) and 0.137% (VSS) against 0.125% and
-0.136% with the whole pins fed. Both levels together come to 1.12% (VDD) and
-1.06% (VSS) of the 2.5%.
-
-.. list-table::
-   :header-rows: 1
-
-   * - share
-     - limit
-     - VDD
-     - VSS
-   * - top, at the partitions
-     - 1.0%
-     - 0.99%
-     - 0.93%
-   * - partition
-     - 1.5%
-     - 0.125%
-     - 0.137%
-   * - both
-     - 2.5%
-     - 1.12%
-     - 1.06%
-
-These figures come from the supply-entry trials on the databases of
-ctp_top-d4-final and ctp_quad-d4-route3, with the powers of those runs. Until
-these sources are in both levels' sign-off configurations, sign-off's own IR
-figures keep the ideal straps of the first row.
+Note that sign-off's model does not join the TopMetal2 straps through the
+partitions' TopMetal1 straps. Between the band, the rows above the partitions
+and the straps over them, current then passes only through the full-height
+TopMetal1 straps at the die's ends and in the channels, and with the edge feed
+alone each of these carried up to 52 mA. A feed at the strap ends needs no such
+path, because the straps run straight over the partitions. In the partition,
+feeding its TopMetal1 pins only at the crossings read 0.125% (VDD) and 0.137%
+(VSS), against 0.125% and 0.136% with the whole pins fed.
 
 Routing layers
 --------------
@@ -353,7 +371,7 @@ Routing layers
      - Metal2 to Metal5
      - Metal1 rails, Metal5 and TopMetal1 straps
    * - ``ctp_top``
-     - Metal2 to TopMetal1 (157 um on TopMetal1, ctp_top-d4-final)
+     - Metal2 to TopMetal1 (142 um on TopMetal1, ctp_top-d4-trunk)
      - Metal1 rails, Metal5 over the event buffers, TopMetal1 and TopMetal2
 
 The partition's abstract blocks Metal1 to TopMetal1 over its whole area. The
@@ -378,7 +396,7 @@ DRC
    * - ``ctp_top.gds``
      - the kit's main deck, 590 KLayout rules, with the partitions and SRAMs
        as black boxes
-     - ctp_top-d4-final
+     - ctp_top-d4-trunk
 
 The top leaves out the kit's extra rule decks, as at a release of a design of
 over 10,000 cells, because with them its DRC had not finished after 95
@@ -391,14 +409,27 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels from their final databases
-into ``build/handoff``. It fails if any input is missing, if the partition's
-views or the flat timing reports are older than the databases they describe,
-or if the synthesized netlist is not the one that the level's sign-off run
-compared with its final database.
-The SPEF and the constraints come from sign-off's own extraction and timing of
-each level (``signoff run ... --only parasitics``). ``MANIFEST`` names each
-file, the database and sign-off run it came from, and the commit at which it
-was collected.
+into ``build/handoff``. The SPEF and the constraints come from sign-off's own
+extraction and timing of each level (``signoff run ... --only parasitics``).
+Each level's sign-off run is read from ``HANDOFF_SIGNOFF`` (by default
+``build/signoff/LEVEL``), which must hold the run on the final database. The
+target fails in any of these cases:
+
+* an input is missing, or a flat timing session did not finish
+* the partition's views or the flat timing reports are older than the
+  databases they describe
+* sign-off's extraction did not read the final database
+* the synthesized netlist is not the one that the level's sign-off run compared
+  with its final database
+* ``ctp_top.gds`` does not hold the partition's own layout in all four
+  placements
+* OpenSTA warns when it reads ``ctp_quad_budgets.sdc`` against the partition's
+  netlist
+
+``MANIFEST`` names each file, the database and sign-off run it came from with
+that run's verdict, and the commit at which it was collected. On the final pair
+it records ``SIGNOFF PASS`` for ctp_quad-d4-route3 and ``SIGNOFF FAIL`` for
+ctp_top-d4-trunk (see `Known weaknesses`_).
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +458,7 @@ was collected.
    * - port budgets and pin order
      -
      - ``ctp_quad_budgets.sdc``, ``ctp_quad_pins.tsv``
-   * - flat timing across both levels
+   * - flat timing across both levels, each session's log, reports and tables
      - ``flat/MODE_CORNER/``, ``flat/summary.txt``
      -
 
@@ -439,20 +470,31 @@ equal to the routed netlist with ``scan_en`` and ``test_mode`` at 0.
 Known weaknesses
 ----------------
 
-* The top is not signed off. Setup misses by 0.105 ns on two endpoints, from
-  the trigger queue's read pointer to the event builder's output register
-  (ctp_top-d4-final). The partition is signed off (ctp_quad-d4-route3).
-* The top's stages before its ECO were placed and routed on the views of the
-  partition's first ECO round, while its ECO and sign-off use the views of the
-  final partition. A clean build makes every top stage on the final views.
-* The clock taps leave the partitions' registers 0.36 to 0.67 ns later than the
-  top's own (flat-timing-final). Flat timing then shows hold misses of up to
-  0.165 ns at the top's outputs, whose budgets there count from the mean of
-  every register.
-* The links reach the partitions up to 4.88 ns after the copy's mean clock in
-  flat timing, over the partition's budget of 3.9 ns. They pass flat because
-  the partition's input registers take the rest of the cycle
-  (flat-timing-final).
+* The top is not signed off. Its sign-off ends ``SIGNOFF FAIL ctp_top (not
+  signed off): 29 passed; failed: clocks`` (ctp_top-d4-trunk). The register
+  clock's port skew at the slow corner is 0.552 ns against at most 0.5 ns,
+  because ``u_register_file.write_data_full`` is clocked at 2.117 ns against a
+  mean of 2.669 ns, and 5 of the 100 port registers are over. Every other check
+  passes or does not apply. The partition is signed off (ctp_quad-d4-route3).
+* A reset asserts at a core clock edge, but at the slow corner the clear then
+  spreads through the reset trees for longer than a cycle into registers and
+  SRAMs that the reset does not clear. A core reset reaches the enables of the
+  hit-store SRAMs (``A_MEN``) 5.505 ns late and the AXI read data register
+  3.653 ns late, and a register reset reaches the time base's alignment
+  candidate 5.760 ns late (flat-timing-trunk, func, slow). The fast corner
+  passes. The fix is to clear the counters and the register file's settings
+  synchronously through their data pins, with the register clock kept running
+  until they are cleared.
+* The partitions' scan ports are over their budgets in flat timing, although
+  no path misses (flat-timing-trunk). In func ``u_quad0/scan_in`` arrives at
+  4.24 ns against 2.5 ns, and ``scan_out`` of ``u_quad0`` to ``u_quad2`` leaves
+  at 3.09 to 3.32 ns against 3.0 ns, because each chain enters a partition
+  straight from a top pin with a 3.4 ns budget and hops from partition to
+  partition. In shift the links of every copy arrive at up to 10.36 ns and
+  ``u_quad0/scan_in`` at 10.84 ns against 10.0 ns, because the partition's
+  shift budgets equal the top's pin budgets. The fix is to stitch each top
+  chain so that top registers face the partitions' scan ports, and to set the
+  partition's shift budgets from the top's wire.
 * At the full hit rate, triggers closer than about 100 columns apart leave the
   later events of a burst empty and flagged overwritten. The interface allows
   it.
@@ -461,14 +503,33 @@ Known weaknesses
 * The kit's SRAM Liberty states the ``A_DOUT`` capacitance limit in farads
   under a pF unit (6.4e-14). Every timing view here was made with copies that
   give 0.064 pF, and the chip's tools need the same correction.
-* Mutants pass the bar on both levels, but some survive. The partition's final
-  run lists three survivors and the top's one (ctp_quad-d4-route3,
-  ctp_top-d4-final).
+* Mutants pass the bar on both levels, but some survive. The partition's
+  sign-off lists two survivors, and the top's one in the full set and two in
+  the control set (ctp_quad-d4-route3, ctp_top-d4-trunk).
 * The reference model closes each event 512 bins after its window, so a
   legitimate late hit of a request held up by back-pressure would be reported
   as a mismatch. No current seed reaches it.
-* The strip has 138,077 cells, 1.6 times the 84,000 of the specification at
-  the smallest ring depth (ctp_quad-d4-route3, ctp_top-d4-final).
-* The IR figures of both levels assume ideal supplies on every top-metal
-  pin. See `Supply entry and IR drop`_ for the drop with the supply entering
-  at the strip's edges.
+* The strip has 138,374 cells, 1.6 times the 84,000 of the specification at
+  the smallest ring depth (flat-timing-trunk).
+* The IR figures hold only if the chip's grid meets the strip at the points
+  given in `Supply entry and IR drop`_, and the top's VDD drop leaves almost no
+  margin there.
+
+The rebuild of the top fixed these weaknesses of the earlier pair:
+
+* The top missed setup by 0.105 ns from the trigger queue's read pointer to
+  the event builder's output register (ctp_top-d4-final). ctp_top-d4-trunk
+  meets setup by 0.095 ns.
+* The partitions' registers were 0.36 to 0.67 ns later than the top's, and
+  flat timing showed hold misses of up to 0.165 ns at the top's outputs
+  (flat-timing-final). With the clock trunk of ctp_top-d4-trunk every copy is
+  within 0.15 ns of the top, and flat hold passes by 0.016 ns at worst
+  (flat-timing-trunk).
+* The links reached ``u_quad2`` up to 4.88 ns after its mean clock, over the
+  budget of 3.9 ns (flat-timing-final). They are within budget in every copy
+  (flat-timing-trunk).
+* The top's stages before its ECO were placed and routed on the views of the
+  partition's first ECO round. ctp_top-d4-trunk builds every stage on the
+  final partition's views.
+* The final layouts asserted both resets asynchronously (ctp_top-d4-final).
+  ctp_top-d4-trunk samples both on the core clock.

@@ -899,6 +899,77 @@ nearest. It accepts hits up to 30 ns late.
      - 116,133
      - 52.0% (1,420 x 873 um)
 
+Placed count by class
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification's estimate of about 84,000 cells as placed counted logic
+and flops. The routed pair holds 138,374 cells at ``D = 4``: four partitions of
+27,258 (ctp_quad-d4-route3) and 29,342 at the top besides the four partition
+instances (ctp_top-d4-trunk), counted by ``make cell-classes`` from the cells'
+names. Fill cells are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - partition
+     - top
+     - in all
+   * - logic gates
+     - 15,675
+     - 11,609
+     - 74,309
+   * - flops and clock gates
+     - 4,523
+     - 4,763
+     - 22,855
+   * - SRAMs
+     - 2
+     - 4
+     - 12
+   * - clock tree, trunk and taps
+     - 1,285
+     - 1,579
+     - 6,719
+   * - repair: fanout limit of 8
+     - 3,061
+     - 2,615
+     - 14,859
+   * - repair: hold
+     - 1,273
+     - 2,194
+     - 7,286
+   * - repair: port buffers
+     - 702
+     - 1,988
+     - 4,796
+   * - repair: long wires
+     - 183
+     - 3,311
+     - 4,043
+   * - repair: slew and SRAM pins
+     - 16
+     - 93
+     - 157
+   * - repair: setup
+     - 7
+     - 73
+     - 101
+   * - antenna cells
+     - 531
+     - 1,113
+     - 3,237
+
+Logic and flops alone come to 97,164 cells, so the estimate missed by the
+gates per flag and per stretch counter (see above) before any repair. The
+31,242 repair buffers serve the kit's limits: the fanout limit of 8 on every
+net, hold, the ports, and the slew of the long band wires, which the top
+repairs to 40% of the kit's 2.5 ns limit because a weak gate on a band wire
+stays under the limit and still costs 2 ns. None of them follows from a
+margin wider than the parasitics correlation calls for. The corrected planned
+size at ``D = 4`` is therefore about 138,000 cells as placed: 97,000 of logic
+and flops, 31,000 repair buffers, 6,700 clock cells and 3,200 antenna cells.
+
 RTL freeze
 ----------
 

@@ -39,6 +39,7 @@ eco_report before
 
 # The placement and connections before the repair
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 array set placed {}
 foreach inst [$block getInsts] {
   set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -65,6 +66,43 @@ foreach net [$block getNets] {
 remove_fillers
 log_cmd global_route -start_incremental
 est::set_parasitics_src placement
+
+# EARLY REGISTERS
+# Sign-off holds every port register within 0.5 ns of its clock's mean arrival. A register that the
+# tree reaches more than ECO_SKEW_LIMIT ahead of that mean gets buffers on its clock pin until it is
+# within the limit (on ctp_top-d4-trunk the register clock's AXI registers beside the gate sat
+# 0.55 ns ahead). Late registers are left to the tree. The step runs where ECO_SKEW_LIMIT is set.
+if {[info exists ::env(ECO_SKEW_LIMIT)]} {
+  set skew_limit $::env(ECO_SKEW_LIMIT)
+  set skew_buffers 0
+  foreach clock [all_clocks] {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+    foreach pin $pins {
+      set added 0
+      while {[get_property $pin arrival_max_rise] < $mean - $skew_limit} {
+        if {[incr added] > 4} {
+          utl::error FLW 986 "ECO: [get_full_name $pin] stays more than $skew_limit ns ahead of [get_name $clock]'s mean"
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        incr skew_buffers
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name eco_clock_delay_$::env(FLOW_VARIANT)_$skew_buffers \
+          -net_name eco_clock_delay_net_$::env(FLOW_VARIANT)_$skew_buffers
+      }
+    }
+  }
+  utl::info FLW 987 "ECO: $skew_buffers clock buffers ahead of registers more than $skew_limit ns early"
+}
 
 set margin_args {}
 append_env_var margin_args CAP_MARGIN -cap_margin 1
@@ -94,7 +132,6 @@ foreach line $lines {
   }
 }
 set buffered 0
-set dbu [$block getDbUnitsPerMicron]
 dict for {id entry} $macro_pins {
   lassign $entry iterm pin
   lassign [$iterm getAvgXY] found x y

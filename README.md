@@ -170,10 +170,13 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ctp_top-synth` ... `-finish`, `ctp_top-eco` | top flow stages and the top's timing ECO (results in `build/ctp_top`) |
 | `make scan-shift-ctp_quad`, `scan-shift-ctp_top` | scan shift simulation through every chain of the routed netlists |
 | `make check-utilization`, `check-channels`, `check-tm2-ctp_quad`, `check-tm2-ctp_top` | the project's own target checks |
-| `make flat-timing` | flat timing across both levels, four sessions (mode and corner) |
+| `make flat-timing` | flat timing across both levels, four sessions (mode and corner), each with sign-off's extraction of its corner for the top and every copy; port groups against the partition's budgets at each copy, clock latency by place, reset assertion paths; fails on any miss |
+| `make parasitics-correlation` | the flow's placement and global-route estimates and its own extraction against sign-off's extraction of the routed pair, by net class and layer, and the fitted layer RC |
+| `make power-sources` | regenerates the supply feed points that sign-off's IR check uses (`signoff/*.sources.toml`) from the routed databases |
+| `make cell-classes` | the final databases' placed cells by class (logic, flops, clock, repair buffers by cause, antenna cells) |
 | `make early` | `signoff run --early` on both levels |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both, the own checks, and the hand-off views in `build/handoff` (about five hours on 4 threads) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff` |
+| `make handoff` | the hand-off views into `build/handoff`: assembled top GDS, partition LEF and Liberty per corner, netlists with and without scan, SPEF per level and corner and SDC per mode from sign-off, the partition's budgets as SDC and table, the flat timing reports, and a manifest |
 | `make ci` | the test command: everything that CI runs |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls it).
