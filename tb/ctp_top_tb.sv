@@ -2826,7 +2826,7 @@ module ctp_top_tb;
       int unsigned  queued[$];
       bit [63:0]    late_keys[$];
 
-      cycle_limit = 45000;
+      cycle_limit = 80000;
       bench_start(8);
       foreach (values[i])
         values[i] = 0;
@@ -2888,6 +2888,101 @@ module ctp_top_tb;
                    release_step - epoch_trigger_complete[queued[i]],
                    fragment_step[queued[i]] - epoch_trigger_complete[queued[i]], event_overwritten[queued[i]]);
       required_keys.delete();
+
+      // Late requests close to the limit, on each queue entry in turn. Entry 2 gets one on each
+      // side of the limit and within 1,024 cycles of it, so an age error of that size is seen.
+      stalled_pair("late pair 1", 0, 7961, 7950);
+      stalled_pair("late pair 2", 2, 8500, 7260);
+      stalled_pair("late pair 3", 1, 8100, 6850);
+    endtask
+
+    // Two requests held back by a stalled scan, with the stream released a given lead after each
+    // window is complete. Two dense events in quadrant 0 overfill its event buffer by about 60
+    // words, so the second scan stops until the stream runs and the held requests leave within
+    // about 250 cycles of the release. Fillers are single events sent ahead, to move the held
+    // requests to other queue entries.
+    task automatic stalled_pair(string label, int fillers, int first_lead, int second_lead);
+      int           link;
+      int           tank;
+      longint       start;
+      longint       columns[4];
+      longint       release_step;
+      bit [15:0]    column_bins[4];
+      int unsigned  numbers[$];
+
+      traffic_period = 720;
+      fixed_lateness = 0;
+      tank_at(0, 0, link, tank);
+
+      // FILLERS
+      for (int k = 0; k < fillers; k++) begin
+        start = now_step() + 20;
+        void'(schedule_hit(start, link, tank, 0));
+        wait_step(start + 400);
+      end
+
+      // TRIGGERS
+      // The columns keep one phase to the background traffic, so the held requests leave in
+      // the same cycle after the release in every run
+      ready_mode = 1;
+      start = now_step() + 100;
+      start += (traffic_period - start % traffic_period) % traffic_period;
+      columns[0] = start;
+      columns[1] = start + 9;
+      columns[2] = start + 400;
+      columns[3] = columns[2] + first_lead - second_lead;
+      foreach (columns[k]) begin
+        column_bins[k] = bt16(columns[k]);
+        void'(schedule_hit(columns[k], link, tank, 0));
+      end
+
+      // DENSE EVENTS
+      // One hit per cycle on the quadrant's links, on time through both windows, then late hits
+      // of both windows until the first request and of the second window alone after it
+      for (longint step = columns[0] - 63; step <= columns[0] + 125; step++) begin
+        int        hit_link = int'(step % 9);
+        bit [15:0] bin;
+        if (hit_link == link && (step > columns[1] - 9 && step < columns[1] + 9 ||
+                                 step > columns[0] - 9 && step < columns[0] + 9))
+          continue;
+        if (step <= columns[1] + 63)
+          bin = bt16(step);
+        else if (step <= columns[0] + 85)
+          bin = column_bins[0] - 16'd54 + 16'(step % 118);
+        else
+          bin = column_bins[0] + 16'd64 + 16'(step % 9);
+        void'(schedule_bin(step, hit_link, 25, bin));
+      end
+      wait_step(columns[3] + 200);
+
+      foreach (epoch_trigger_time[n])
+        foreach (column_bins[k])
+          if (epoch_trigger_time[n][15:0] == column_bins[k] && n + 4 >= epoch_trigger_time.size())
+            numbers.push_back(n);
+      if (numbers.size() != 4) begin
+        fail($sformatf("%s: %0d of the four triggers came", label, numbers.size()));
+        release_step = now_step();
+      end else begin
+        release_step = epoch_trigger_complete[numbers[2]] + first_lead;
+        if (epoch_trigger_complete[numbers[3]] + second_lead != release_step)
+          fail($sformatf("%s: the second held window is complete in step %0d, not %0d", label,
+                         epoch_trigger_complete[numbers[3]], release_step - second_lead));
+        for (int i = 2; i < 4; i++)
+          request_low[numbers[i]] = release_step;
+      end
+
+      // RELEASE
+      wait_step(release_step);
+      ready_mode = 0;
+      checkpoint(label);
+      for (int i = 2; i < numbers.size(); i++)
+        if (!event_done_cycle.exists(numbers[i]))
+          fail($sformatf("%s: held event %0d did not come", label, numbers[i]));
+        else
+          $display("- %s: request of entry %0d left %0d to %0d cycles after its window, overwritten %0d", label,
+                   numbers[i] % 4, release_step - epoch_trigger_complete[numbers[i]],
+                   fragment_step[numbers[i]] - epoch_trigger_complete[numbers[i]], event_overwritten[numbers[i]]);
+      fixed_lateness = -1;
     endtask
 
     // Each reset alone in mid-traffic, with the pin falling at a given point of a core cycle
