@@ -168,19 +168,19 @@ from ``clk``, of the registers that face that block.
      - fast (ns)
      - run
    * - top's registers on ``core_clk`` (south-edge core ports), mean
-     - 2.629
+     - 2.630
      - 1.685
      - 1.162
-     - flat-timing-trunk, typical from ctp_top-d4-trunk (sign-off)
+     - flat-timing-trunk; typical from the first sign-off of ctp_top-d4-trunk, before its clock delay step
    * - top's registers on ``reg_clk`` (AXI4-Lite ports), mean
-     - 2.669
+     - 2.674
      - 1.723
-     - 1.183
-     - flat-timing-trunk, typical from ctp_top-d4-trunk (sign-off)
+     - 1.186
+     - flat-timing-trunk; typical as above
    * - partitions' registers, which capture the links, mean of each copy
-     - 2.593 to 2.757
+     - 2.593 to 2.756
      - not timed
-     - 1.117 to 1.226
+     - 1.117 to 1.227
      - flat-timing-trunk
 
 The link inputs pass only the top's north-edge input buffers before the
@@ -189,7 +189,7 @@ The slow figures are at 1.08 V and 125 C with maximum RC, the typical ones at
 1.2 V and 25 C, and the fast ones at 1.32 V and -40 C with minimum RC, each
 with sign-off's extraction of its corner. Sign-off reads the same means for the
 top's registers as flat timing at the slow and fast corners. The four copies
-lie within -0.044 to +0.127 ns of the top's mean at both corners, inside the
+lie within -0.045 to +0.126 ns of the top's mean at both corners, inside the
 target of 0.15 ns (*Ozonation-CTP plan*, Clock tree), and ``u_quad0`` is the
 latest. In mode ``shift`` the scan clock takes the same tree and trunk, and the
 top's registers sit at 2.635 ns (slow) and 1.165 ns (fast).
@@ -479,16 +479,16 @@ Known weaknesses
 * A reset asserts at a core clock edge, but at the slow corner the clear then
   spreads through the reset trees for longer than a cycle into registers and
   SRAMs that the reset does not clear. A core reset reaches the enables of the
-  hit-store SRAMs (``A_MEN``) 5.505 ns late and the AXI read data register
-  3.653 ns late, and a register reset reaches the time base's alignment
-  candidate 5.760 ns late (flat-timing-trunk, func, slow). The fast corner
+  hit-store SRAMs (``A_MEN``) 5.518 ns late and the AXI read data register
+  3.669 ns late, and a register reset reaches the time base's alignment
+  candidate 5.877 ns late (flat-timing-trunk, func, slow). The fast corner
   passes. The fix is to clear the counters and the register file's settings
   synchronously through their data pins, with the register clock kept running
   until they are cleared.
 * The partitions' scan ports are over their budgets in flat timing, although
   no path misses (flat-timing-trunk). In func ``u_quad0/scan_in`` arrives at
   4.24 ns against 2.5 ns, and ``scan_out`` of ``u_quad0`` to ``u_quad2`` leaves
-  at 3.09 to 3.32 ns against 3.0 ns, because each chain enters a partition
+  at 3.10 to 3.32 ns against 3.0 ns, because each chain enters a partition
   straight from a top pin with a 3.4 ns budget and hops from partition to
   partition. In shift the links of every copy arrive at up to 10.36 ns and
   ``u_quad0/scan_in`` at 10.84 ns against 10.0 ns, because the partition's
@@ -509,7 +509,7 @@ Known weaknesses
 * The reference model closes each event 512 bins after its window, so a
   legitimate late hit of a request held up by back-pressure would be reported
   as a mismatch. No current seed reaches it.
-* The strip has 138,374 cells, 1.6 times the 84,000 of the specification at
+* The strip has 138,403 cells, 1.6 times the 84,000 of the specification at
   the smallest ring depth (flat-timing-trunk).
 * The IR figures hold only if the chip's grid meets the strip at the points
   given in `Supply entry and IR drop`_, and the top's VDD drop leaves almost no

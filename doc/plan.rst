@@ -903,8 +903,8 @@ Placed count by class
 ~~~~~~~~~~~~~~~~~~~~~
 
 The specification's estimate of about 84,000 cells as placed counted logic
-and flops. The routed pair holds 138,374 cells at ``D = 4``: four partitions of
-27,258 (ctp_quad-d4-route3) and 29,342 at the top besides the four partition
+and flops. The routed pair holds 138,403 cells at ``D = 4``: four partitions of
+27,258 (ctp_quad-d4-route3) and 29,371 at the top besides the four partition
 instances (ctp_top-d4-trunk), counted by ``make cell-classes`` from the cells'
 names. Fill cells are left out.
 
@@ -927,18 +927,18 @@ names. Fill cells are left out.
      - 2
      - 4
      - 12
-   * - clock tree, trunk and taps
+   * - clock tree, trunk, taps and delay buffers
      - 1,285
-     - 1,579
-     - 6,719
+     - 1,596
+     - 6,736
    * - repair: fanout limit of 8
      - 3,061
-     - 2,615
-     - 14,859
+     - 2,616
+     - 14,860
    * - repair: hold
      - 1,273
-     - 2,194
-     - 7,286
+     - 2,196
+     - 7,288
    * - repair: port buffers
      - 702
      - 1,988
@@ -953,16 +953,16 @@ names. Fill cells are left out.
      - 157
    * - repair: setup
      - 7
-     - 73
-     - 101
+     - 72
+     - 100
    * - antenna cells
      - 531
-     - 1,113
-     - 3,237
+     - 1,123
+     - 3,247
 
 Logic and flops alone come to 97,164 cells, so the estimate missed by the
 gates per flag and per stretch counter (see above) before any repair. The
-31,242 repair buffers serve the kit's limits: the fanout limit of 8 on every
+31,244 repair buffers serve the kit's limits: the fanout limit of 8 on every
 net, hold, the ports, and the slew of the long band wires, which the top
 repairs to 40% of the kit's 2.5 ns limit because a weak gate on a band wire
 stays under the limit and still costs 2 ns. None of them follows from a

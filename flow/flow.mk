@@ -89,14 +89,18 @@ eco_round = signoff run signoff/$(1).toml -D final=$(2) --only parasitics -j 4 -
 ECO_ROUNDS_ctp_quad = 2
 ECO_ROUNDS_ctp_top = 3
 define flow_eco
-.PHONY: $(1)-eco $(1)-eco1 $(1)-eco2
+.PHONY: $(1)-eco $(1)-eco1 $(1)-eco2 $(1)-eco3
 $(1)-eco1: sram-views
 	$$(call eco_round,$(1),base,eco1)
 $(1)-eco2: $(1)-eco1
 	$$(call eco_round,$(1),eco1,eco2)
-$(1)-eco: $(if $(filter 3,$(ECO_ROUNDS_$(1))),$(1)-eco2,$(1)-eco1)
-	$$(call eco_round,$(1),$(if $(filter 3,$(ECO_ROUNDS_$(1))),eco2,eco1),eco)
+$(1)-eco3: $(1)-eco2
+	$$(call eco_round,$(1),eco2,eco3)
+$(1)-eco: $(1)-eco$(eco_last_$(1))
+	$$(call eco_round,$(1),eco$(eco_last_$(1)),eco)
 endef
+# The round before the final one
+$(foreach level,$(FLOW_LEVELS),$(eval eco_last_$(level) = $(shell echo $$(($(ECO_ROUNDS_$(level)) - 1)))))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_eco,$(level))))
 
 # RESULTS

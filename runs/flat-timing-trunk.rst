@@ -3,7 +3,7 @@ flat-timing-trunk
 
 ``make flat-timing`` on the final pair: the partition of ctp_quad-d4-route3
 and the top of ctp_top-d4-trunk after its three ECO rounds (the ``eco`` result
-folders). Sign-off extracted both levels for the target (``--only
+folders, commit 857b755). Sign-off extracted both levels for the target (``--only
 parasitics``), and each session read the SPEF of its own corner for the top and
 for each copy by its instance path: the slow sessions maximum RC, the fast
 sessions minimum RC. 138,374 cells, about two and a half minutes a session,
@@ -22,20 +22,20 @@ Slack
      - hold WNS (ns)
      - pre-rebuild pair (flat-timing-corners), setup / hold
    * - func, slow
-     - +0.095
-     - +0.217
+     - +0.121
+     - +0.220
      - -0.105 / -0.054
    * - func, fast
      - +2.206
      - +0.063
      - +2.085 / -0.147
    * - shift, slow
-     - +3.303
-     - +0.215
+     - +3.298
+     - +0.213
      - +2.654 / -0.050
    * - shift, fast
-     - +7.374
-     - +0.016
+     - +7.373
+     - +0.014
      - +7.104 / -0.144
 
 Setup and hold close at both corners in both modes, with no violating endpoint
@@ -59,33 +59,33 @@ from the top's own mean. The target is 0.15 ns for every copy.
      - shift slow
      - shift fast
    * - top, core_clk or scan_clk
-     - 2.629
+     - 2.630
      - 1.162
-     - 2.635
+     - 2.636
      - 1.165
    * - u_quad0
-     - 2.757 (+0.127)
-     - 1.226 (+0.065)
-     - 2.757 (+0.122)
-     - 1.226 (+0.061)
+     - 2.756 (+0.126)
+     - 1.227 (+0.065)
+     - 2.756 (+0.120)
+     - 1.227 (+0.061)
    * - u_quad1
-     - 2.640 (+0.011)
+     - 2.641 (+0.011)
      - 1.139 (-0.023)
-     - 2.640 (+0.006)
+     - 2.641 (+0.005)
      - 1.139 (-0.026)
    * - u_quad2
-     - 2.593 (-0.036)
-     - 1.117 (-0.044)
-     - 2.593 (-0.041)
-     - 1.117 (-0.047)
+     - 2.593 (-0.037)
+     - 1.117 (-0.045)
+     - 2.593 (-0.043)
+     - 1.117 (-0.048)
    * - u_quad3
-     - 2.630 (+0.001)
-     - 1.154 (-0.008)
-     - 2.630 (-0.005)
-     - 1.154 (-0.011)
+     - 2.617 (-0.013)
+     - 1.148 (-0.015)
+     - 2.617 (-0.019)
+     - 1.148 (-0.018)
    * - top, reg_clk
-     - 2.669
-     - 1.183
+     - 2.674
+     - 1.186
      - 
      - 
 
@@ -100,9 +100,8 @@ Both SDC files count their port budgets from ``at_mean_arrival``, the register
 nearest the mean clock arrival of the registers that the session sees. In the
 top's own sign-off the partitions are views, so only the top's registers make
 the mean. In a flat session the copies' registers count too. With the trunk the
-two means differ by +0.021 ns at slow and -0.002 ns at fast (reference
-registers ``u_quad1/u_classify.tank_set[110]`` and
-``u_quad3/u_column_stretch.recency[595]``), so the top's output budgets count
+two means differ by +0.018 ns at slow and -0.004 ns at fast (the slow
+reference register is ``u_quad1/u_tank_ring.flag[581]``), so the top's output budgets count
 from the same clock flat as at sign-off. This matches the interface, which times
 every data port of ``ctp_top`` to the rising edge of one ``clk`` for the whole
 strip: with the partitions' registers at the top's latency, that clock is the
@@ -116,26 +115,26 @@ Worst arrival of each port group at each copy, from the copy's own mean clock
 (func, slow; ns)::
 
     group          copy     late   budget  at               early  budget  status
-    links          u_quad0  3.193  3.900   link_data[255]  -0.000  -0.200  pass
-    links          u_quad1  3.313  3.900   link_data[255]   0.110  -0.200  pass
-    links          u_quad2  3.362  3.900   link_data[255]   0.155  -0.200  pass
-    links          u_quad3  3.324  3.900   link_data[255]   0.120  -0.200  pass
+    links          u_quad0  3.191  3.900   link_data[255]  -0.002  -0.200  pass
+    links          u_quad1  3.310  3.900   link_data[255]   0.107  -0.200  pass
+    links          u_quad2  3.360  3.900   link_data[255]   0.153  -0.200  pass
+    links          u_quad3  3.335  3.900   link_data[255]   0.130  -0.200  pass
     south inputs   u_quad0  4.240  2.500   scan_in[0]       0.099  -0.400  MISS
-    south inputs   u_quad1  1.513  2.500   scan_in[5]       0.190  -0.400  pass
-    south inputs   u_quad2  1.499  2.500   scan_in[7]       0.389  -0.400  pass
-    south inputs   u_quad3  1.423  2.500   scan_in[6]       0.289  -0.400  pass
+    south inputs   u_quad1  1.512  2.500   scan_in[5]       0.189  -0.400  pass
+    south inputs   u_quad2  1.501  2.500   scan_in[7]       0.392  -0.400  pass
+    south inputs   u_quad3  1.434  2.500   scan_in[6]       0.302  -0.400  pass
     readout valid  u_quad0  4.469  6.000   rdo_valid        1.577   0.000  pass
-    readout valid  u_quad1  4.920  6.000   rdo_valid        1.422   0.000  pass
-    readout valid  u_quad2  4.367  6.000   rdo_valid        1.503   0.000  pass
-    readout valid  u_quad3  4.609  6.000   rdo_valid        1.050   0.000  pass
-    full sums      u_quad0  3.375  5.000   psum_full[55]    1.229   0.000  pass
-    full sums      u_quad1  3.298  5.000   psum_full[46]    0.775   0.000  pass
-    full sums      u_quad2  3.303  5.000   psum_full[64]    0.785   0.000  pass
-    full sums      u_quad3  2.501  5.000   psum_full[35]    0.564   0.000  pass
-    other outputs  u_quad0  3.203  3.000   scan_out[7]      0.785   0.000  MISS
-    other outputs  u_quad1  3.321  3.000   scan_out[7]      0.793   0.000  MISS
-    other outputs  u_quad2  3.086  3.000   scan_out[7]      0.754   0.000  MISS
-    other outputs  u_quad3  2.894  3.000   scan_out[3]      0.548   0.000  pass
+    readout valid  u_quad1  4.921  6.000   rdo_valid        1.423   0.000  pass
+    readout valid  u_quad2  4.372  6.000   rdo_valid        1.506   0.000  pass
+    readout valid  u_quad3  4.595  6.000   rdo_valid        1.034   0.000  pass
+    full sums      u_quad0  3.364  5.000   psum_full[55]    1.229   0.000  pass
+    full sums      u_quad1  3.268  5.000   psum_full[46]    0.788   0.000  pass
+    full sums      u_quad2  3.243  5.000   psum_full[64]    0.783   0.000  pass
+    full sums      u_quad3  2.487  5.000   psum_full[35]    0.549   0.000  pass
+    other outputs  u_quad0  3.202  3.000   scan_out[7]      0.785   0.000  MISS
+    other outputs  u_quad1  3.324  3.000   scan_out[7]      0.797   0.000  MISS
+    other outputs  u_quad2  3.098  3.000   scan_out[7]      0.751   0.000  MISS
+    other outputs  u_quad3  2.870  3.000   scan_out[3]      0.534   0.000  pass
 
 The links now reach every copy within 3.36 ns (4.87 ns at ``u_quad2`` before,
 through hold delay cells that the partitions' late clock had called for). The
@@ -166,12 +165,12 @@ to data pins that the same reset does not clear (``sta_preset_clear_arcs_enabled
 func, slow::
 
     synchronizer         clock     setup    worst path
-    core reset           core_clk  -5.505   u_core_reset.stage2 -> u_quad0/.../u_macro/A_MEN
-    core reset           reg_clk   -3.653   u_core_reset.stage2 -> u_register_file.u_read_data.q[5]
-    register clock gate  core_clk  -5.760   u_register_clock.u_gate_reset.stage2 -> u_timebase.candidate[63]
-    register reset       core_clk  -2.889   u_register_clock.u_register_reset.stage2 -> u_timebase.candidate[63]
+    core reset           core_clk  -5.518   u_core_reset.stage2 -> u_quad0/.../u_macro/A_MEN
+    core reset           reg_clk   -3.669   u_core_reset.stage2 -> u_register_file.u_read_data.q[5]
+    register clock gate  core_clk  -5.877   u_register_clock.u_gate_reset.stage2 -> u_timebase.candidate[63]
+    register reset       core_clk  -3.125   u_register_clock.u_register_reset.stage2 -> u_timebase.candidate[63]
     u_quad0 reset        core_clk  -2.308   u_quad0/u_reset_sync.stage2 -> u_quad0/.../u_macro/A_MEN
-    u_quad3 reset        reg_clk   -0.411   u_quad3/u_reset_sync.stage2 -> u_register_file.u_write_address.q[10]/SCD
+    u_quad3 reset        reg_clk   -0.386   u_quad3/u_reset_sync.stage2 -> u_register_file.u_write_address.q[10]/SCD
 
 Every hold figure is positive, and the fast corner passes (setup +2.353 ns at
 worst). Since both resets now assert at a core clock edge, every such path

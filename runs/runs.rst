@@ -194,6 +194,36 @@ known after global and detailed routing.
      - 
      - 
      - 
+   * - `flat-timing-corners`_
+     - f7ac339
+     - both levels, flat, pre-rebuild pair
+     - flat timing, sign-off's extraction per corner
+     - -0.105
+     - -0.11
+     - -0.147
+     - 
+     - 
+     - 
+   * - `ctp_top-d4-trunk`_
+     - 857b755
+     - ctp_top, D = 4, partition trunk
+     - GDS, three ECO rounds, sign-off @VERDICT@
+     - +0.123 (sign-off)
+     - 0.00 (sign-off)
+     - +0.020 (sign-off)
+     - 0
+     - 0
+     - 602,310 (standard cells and SRAMs)
+   * - `flat-timing-trunk`_
+     - 857b755
+     - both levels, flat
+     - flat timing, sign-off's extraction per corner
+     - +0.121
+     - 0.00
+     - +0.014
+     - 
+     - 
+     - 
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -213,3 +243,6 @@ known after global and detailed routing.
 .. _ctp_top-d4-final: ctp_top-d4-final.rst
 .. _ctp_top-d4-td-place: ctp_top-d4-td-place.rst
 .. _parasitics-correlation: parasitics-correlation.rst
+.. _flat-timing-corners: flat-timing-corners.rst
+.. _ctp_top-d4-trunk: ctp_top-d4-trunk.rst
+.. _flat-timing-trunk: flat-timing-trunk.rst

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 
 # Name prefixes of inserted cells, first match wins
 set rules {
-  {clock       clkbuf* clkload* delaybuf* clktrunk* clk_*}
+  {clock       clkbuf* clkload* delaybuf* clktrunk* clk_* eco_clock_delay*}
   {antenna     port_antenna* ANTENNA*}
   {fanout      fanout*}
   {hold        hold*}
