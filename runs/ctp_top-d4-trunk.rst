@@ -125,7 +125,15 @@ The partition's run of this batch (SIGNOFF PASS, 29 checks) was moved to the
 folder that ``levels`` reads, ``build/signoff/ctp_quad``, and the top's full
 run was repeated into ``build/signoff/ctp_top``, as ``make signoff`` does:
 
-@FINAL@
+    PASS  clocks       13 of 13 items passed, 1253 s
+    PASS  mutants      2 of 2 items passed, 1753 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS ctp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The DRC ran the kit's main deck (the extra decks are left out, as stated in the
+README), and LVS, IR, gate-level simulation, coverage and the rest passed as in
+the first run.
 
 The one surviving control mutant reloads a partition's readout window start
 in every cycle; a bench assertion (``BENCH_PROBES``) holds that the start

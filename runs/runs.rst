@@ -207,7 +207,7 @@ known after global and detailed routing.
    * - `ctp_top-d4-trunk`_
      - 857b755
      - ctp_top, D = 4, partition trunk
-     - GDS, three ECO rounds, sign-off @VERDICT@
+     - GDS, three ECO rounds, sign-off PASS
      - +0.123 (sign-off)
      - 0.00 (sign-off)
      - +0.020 (sign-off)

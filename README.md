@@ -10,85 +10,106 @@ event on a 64-bit valid/ready stream. Registers sit behind AXI4-Lite at half the
 core clock. The top level `ctp_top` holds four copies of the hardened partition
 `ctp_quad` and 12 SRAMs.
 
-![ctp_top routed with its timing ECO, run ctp_top-d4-final](runs/ctp_top-d4-final.png)
+![ctp_top routed with its timing ECO, run ctp_top-d4-trunk](runs/ctp_top-d4-trunk.png)
 
 ## Targets and measured results
 
 Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup
 uncertainty; hold is at every corner. Figures marked "sign-off" come from
 `signoff run` on the routed layout (propagated clocks, parasitics extracted at
-each corner); the others from the flow. Each figure names the run (records in
-`runs/`) or bench run that made it.
+each corner); the others from the flow or the project's own scripts. Each
+figure names the run (records in `runs/`) or bench run that made it, and the
+commit of that run.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off, PASS) | ctp_quad-d4-route3 (9ef8c1c) |
-| core clock, top | 7.5 ns | setup -0.105 ns (2 endpoints, trigger queue read pointer to the event output), hold +0.050 ns (sign-off) | ctp_top-d4-final (9ef8c1c) |
-| placed timing, both levels | within 5% (-0.375 ns) | partition +0.062 ns, top -0.04 ns | ctp_quad-d4-place (256ad9e), ctp_top-d4-place-counters (a050211) |
-| flat timing across both levels | closes | setup +0.129 ns; hold -0.165 ns, at top outputs only (own script, nominal extraction) | flat-timing-final (9ef8c1c) |
-| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload` (fc950fc) |
-| stored hits per cycle per quadrant | 1.0 | 1.0 | bench `+test=workload` (fc950fc) |
-| columns per cycle | 1.0 | 1.0 | bench `+test=workload` (fc950fc) |
-| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 | bench `+test=workload` (fc950fc) |
-| cells as placed, in all | about 84,000 | 138,077 at D = 4 (4 x 27,257 and 29,049 at the top, routed) | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
+| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off, PASS) | ctp_quad-d4-route3 (857b755) |
+| core clock, top | 7.5 ns | setup +0.123 ns, hold +0.020 ns, every mode and corner (sign-off, PASS) | ctp_top-d4-trunk (857b755) |
+| placed timing, both levels | within 5% (-0.375 ns) | partition +0.062 ns, top +0.001 ns | ctp_quad-d4-place (256ad9e), ctp_top-d4-trunk (51bd850) |
+| flat timing across both levels | closes | setup +0.121 ns, hold +0.014 ns at worst over both modes and corners, with sign-off's extraction of each corner | flat-timing-trunk (857b755) |
+| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.045 to +0.126 ns of the top's mean register latency, at both corners and in both modes | flat-timing-trunk (857b755) |
+| partition budgets in all four positions | every port group within budget | links, readout, sums and south inputs within budget at every copy; scan ports over in func and links over in shift (see Open) | flat-timing-trunk (857b755) |
+| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload` (857b755) |
+| stored hits per cycle per quadrant | 1.0 | 1.0 | bench `+test=workload` (857b755) |
+| columns per cycle | 1.0 | 1.0 | bench `+test=workload` (857b755) |
+| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 | bench `+test=workload` (857b755) |
+| cells as placed, in all | about 84,000 | 138,403 at D = 4 (4 x 27,258 and 29,371 at the top); by class in the plan, Ring depth | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-trunk (857b755) |
 | ring depth | 4 to 12, nearest 84,000 cells | D = 4, the smallest | ctp_quad-d8-place (1ad740b), ctp_quad-d4-place (256ad9e) |
 | partition utilization at the start of placement | 52% | 51.97% (`make check-utilization`) | ctp_quad-d4-route3 (9ef8c1c) |
-| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um | ctp_quad-d4-route (c04b9a7) |
-| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,300 um2 (fixed at RTL freeze) | ctp_top-d4-route (884b7f3) |
-| channels between partitions | at most 40 um | 39.84 um (`make check-channels`) | ctp_top-d4-final (9ef8c1c) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide, both levels (`make check-tm2-ctp_quad`, `check-tm2-ctp_top`) | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
-| band cut over an event buffer (R8) | routable | 66% of tracks at slices 1 and 2, no overflow | ctp_top-d4-route (884b7f3) |
-| scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 through the partitions (top), all pass | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
-| no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | synthesized netlists (fc950fc) |
-| static IR drop | 1.5% partition, 1.0% top | partition 0.14% (VSS) and 0.12% (VDD), top 0.11% (VSS and VDD), with ideal supplies on the top-metal pins (sign-off) | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
-| DRC, LVS, antennas | clean | partition pass; top pass, its DRC on the kit's main deck only (see below) | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
-| port-register skew | 0.5 ns with macros | partition pass; top pass | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-final (9ef8c1c) |
-| mutants caught | 85% of 30, 70% of 20 in control | pass on both levels | ctp_quad-d4-route3, ctp_top-d4-final (9ef8c1c) |
-| coverage | 90% of lines and branches | pass on both levels, in CI on the top | ctp_quad-d4-route3, ctp_top-d4-final (9ef8c1c) |
+| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um, 1,240,195 um2 (sign-off goal at most 1,240,200) | ctp_quad-d4-route3 (857b755) |
+| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,230 um2 (sign-off goal at most 7,497,300) | ctp_top-d4-trunk (857b755) |
+| channels between partitions | at most 40 um | 39.84 um (`make check-channels`) | ctp_top-d4-trunk (857b755) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide, both levels (`make check-tm2-ctp_quad`, `check-tm2-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-trunk (857b755) |
+| scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 of 2,823 to 2,828 flops through the partitions (top), all pass (`make scan-shift-ctp_quad`, `scan-shift-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-trunk (857b755) |
+| no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | synthesized netlists (857b755) |
+| static IR drop | 1.5% partition, 1.0% top | partition 0.137% (VSS), top 0.993% (VDD), each fed at its stated supply entry (sign-off) | ctp_quad-d4-route3 (857b755), ctp_top-d4-trunk (857b755) |
+| DRC, LVS, antennas | clean | partition pass; top pass, its DRC on the kit's main deck only (see below) | ctp_quad-d4-route3 (857b755), ctp_top-d4-trunk (857b755) |
+| port-register skew | 0.5 ns with macros | partition 0.131 ns; top 0.332 ns | ctp_quad-d4-route3 (857b755), ctp_top-d4-trunk (857b755) |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 100% in control; top 100% of 30, 95% of 20 in control | ctp_quad-d4-route3 (857b755), ctp_top-d4-trunk (857b755) |
+| coverage | 90% of lines and branches | pass on both levels, in CI on the top | ctp_quad-d4-route3 (857b755), ctp_top-d4-trunk (857b755) |
 
 The clock-path slew is not limited in the constraints, so it has no own check;
 sign-off's own clock-slew check at the typical corner (150 ps) applies.
 
 ## Status
 
-The partition `ctp_quad` is signed off: `signoff run` gives SIGNOFF PASS on
-its final database (ctp_quad-d4-route3). The top `ctp_top` is not signed off:
-its full `signoff run` gives SIGNOFF OPEN, with 29 checks passing and setup
-missing by 0.105 ns on two endpoints (ctp_top-d4-final). What is open is listed in `signoff/pending` with its figure. The
-RTL is frozen and the outline fixed (see `doc/plan.rst`, RTL freeze).
+Both levels are signed off on one build: `signoff run` gives SIGNOFF PASS on
+the partition `ctp_quad` (29 checks, ctp_quad-d4-route3, run again at 857b755
+with the current bench and supply entry) and on the top `ctp_top` (30 checks,
+ctp_top-d4-trunk, 857b755). Every top stage was built by make on the final
+partition's views, and the partition's database was built from the same
+committed partition inputs. Flat timing across both levels closes setup and
+hold at both corners in both modes with sign-off's extraction of each corner,
+but its own script still fails on two open items below (flat-timing-trunk),
+so the closure work is not complete.
+
+What is open is listed in `signoff/pending` with its figure. The RTL is frozen
+and the outline fixed (see `doc/plan.rst`, RTL freeze).
 
 Closed:
-- Specification, interface and review table (R1 to R11), the reference model,
-  which `make model` checks across the 16-bit bin wrap for every ring depth
-  from 4 to 12, and the full-size RTL of both levels.
-- The top-level testbench: 12 runs, all passing in about 11 s, with directed
-  runs for R1 to R6 and R9 and for resets.
+- Specification, interface and review table (R1 to R14, and C1 to C11 for the
+  clock structure), the reference model, which `make model` checks across the
+  16-bit bin wrap for every ring depth from 4 to 12, and the full-size RTL of
+  both levels.
+- The top-level testbench: 12 runs, all passing in about 23 s, with directed
+  runs for R1 to R6, R9, R12 (a request delayed past the write-time compare's
+  reach, and held requests on every queue entry either side of the
+  7,936-cycle threshold) and R13 (each reset alone at both register phases and
+  three offsets in the core cycle, mid-traffic), and for resets.
 - Both levels from RTL to GDS, each ending in rounds of a timing ECO on its
   routed database (two for the partition, three for the top), driven by
-  sign-off's own parasitics; the assembled top
-  GDS holds the four partitions.
-- Full scan with eight chains a level, stitched in placement order, with a
-  shift simulation through every chain on the final netlists.
-- The partition's views written from its final database, one OpenROAD session
-  a corner with sign-off's parasitics of that corner; the top's clock taps
-  balance the partitions' insertion delay from those views.
-- Antenna cells at every net that crosses the partition edge.
-- Flat timing across both levels in both modes at both corners, and the
-  partition's port budgets rebudgeted once from it.
+  sign-off's own parasitics; the assembled top GDS holds the four partitions.
+  Every top stage is built on the final partition's views.
+- A partition clock trunk from the `clk` pin, padded so that each partition's
+  registers meet the top's register latency (plan, Clock tree), reviewed
+  before it was built (C1 to C11).
+- The flow's layer RC fitted to sign-off's extraction (parasitics-correlation):
+  the platform's values read long nets and clocks 2.3 to 2.7 times too slow.
+- Timing-driven placement tried at the top and left off (ctp_top-d4-td-place).
+- Flat timing across both levels in both modes at both corners, each with
+  sign-off's extraction of that corner, with the partition budgets read at
+  every copy and the reset assertion paths timed.
+- Static IR with the supply entry stated: both ends of every TopMetal2 strap
+  and the edge straps at the top, the TopVia2 crossings in the partition
+  (`make power-sources`).
 - The project's own checks, each seen to fail on a bad input: floorplan and
   scan chains, flow constraints, utilization, channels, TopMetal2 spacing,
-  four-state reset simulation, scan shift, flat timing. All pass on the final
-  pair.
-- RTL freeze, with the outline stated, and the one RTL change after it that
-  the sign-off reports called for (the registered AXI read address).
+  four-state reset simulation, scan shift, flat timing.
+- RTL freeze, with the outline stated, and the RTL changes after it with
+  their reasons (plan, RTL freeze).
 
 Open (each with its figure in `signoff/pending`):
-- Top setup, -0.105 ns on two endpoints from the trigger queue's read pointer
-  to the event builder's output register (ctp_top-d4-final). The pointer fans
-  out through seven `buf_1` and `buf_2` buffers. Each ECO round closes the
-  worst path on its estimates, which read up to 0.6 ns better than the
-  extraction on the top, and a neighbour whose nets were routed again misses
-  instead: -0.408, -0.576, -0.111 and -0.105 ns after the flow and each round.
+- Flat timing reads the partition's scan ports over their budgets in func
+  (`u_quad0/scan_in` 4.24 ns against 2.5 ns, the scan hops between partitions
+  3.10 to 3.32 ns against 3.0 ns) and every link over its shift budget (10.19 to
+  10.36 ns against 10 ns), by construction: the chains enter a partition
+  straight from a top pin and hop between partitions, and the partition's
+  shift budgets equal the top's pin budgets. No path misses. The fix restitches
+  the top's chains and sets the shift budgets from the top's wire.
+- A reset asserted alone now changes registers only at a core clock edge, but
+  at the slow corner its clear spreads through the reset trees for longer than
+  a cycle into registers and SRAMs that it does not clear (up to -5.88 ns). The
+  fix clears the counters and the register settings through their data pins.
 
 Checks left out, and why:
 - The top's DRC runs the kit's main rules but not its extra rule decks
@@ -96,48 +117,34 @@ Checks left out, and why:
   cells): with them the top's DRC had not finished after 95 minutes. The
   partition's own sign-off runs the extra rules on the partition's GDS.
 - The kit's stricter antenna deck has not been run on the top GDS.
+- Flat timing has no typical corner and no crosstalk.
+- `make signoff` has not been run from a clean checkout on this commit. The
+  signed-off pair was built with the same make targets stage by stage: the
+  partition in an earlier session from the same partition inputs, the top from
+  synthesis in this one. No release has been made.
 
 Weaknesses:
-- The top's stages before its ECO were placed and routed on the views of the
-  partition's first ECO round; the top's ECO and sign-off use the views of the
-  final partition. A clean `make signoff` builds every top stage on the final
-  views.
-- The taps leave the partitions' registers 0.36 to 0.67 ns later than the
-  top's own (flat-timing-final); no tree buffer within 1,500 um was early
-  enough for the outer partitions. Flat timing then shows hold misses of up to
-  0.165 ns at the top's outputs, whose budgets there count from the mean of
-  every register.
-- The links reach the partitions up to 4.88 ns after the copy's mean clock in
-  flat timing, over the partition's budget of 3.9 ns; they pass flat because
-  the partition's input registers take the rest of the cycle.
 - At the full hit rate, triggers closer than about 100 columns apart leave the
   later events of a burst empty and flagged overwritten (the plan, Readout
   request). The interface allows it.
+- A readout request held up 7,936 cycles or more after its window (for example
+  by `evt_ready` held low) has its event flagged overwritten instead of keeping
+  its hits (R12). A write pointer latched in the partition for each request
+  when its window closes would keep them, but changes the signed-off partition.
 - The partition's `rdo_ready` input is not captured in a boundary register,
   unlike its other ports, because a registered ready would repeat words.
 - The kit's SRAM Liberty states the `A_DOUT` capacitance limit in farads under
   a pF unit; the flow reads corrected copies from `build/sram_views`.
-- Mutants pass the bar on both levels, but some survive and want better tests.
-  New bench cases caught four that had survived (a scan past the window
-  start, the stretch counters kept through a core reset, a stuck bit of the
-  hit store's idle counter, and `axi_awready` ignoring a pending write
-  response). The partition's final run still lists three survivors: the link
-  merge's write valid left unreset (it can only write entry 0 during reset,
-  and entry 0 is always written again before it is read), the stretch counters
-  left unreset (caught by the new core-reset case before the bench's later AXI
-  changes, not in the final run), and one bit of the tank ring's read-slot mask
-  inverted. The readout window start reloaded in every cycle
-  survived at the top; it only changes together with a request, which never
-  arrives during a scan. The first and the last were traced with monitors over
-  the 12 bench runs, not proved.
-- The reference model closes each event 512 bins after its window, so a
-  legitimate late hit of a request held up by back-pressure would be reported
-  as a mismatch. No current seed reaches it; another seed could.
+- Mutant survivors: two in the partition (the link merge's write valid and the stretch counters left unreset) and one at the top (a readout window start reloaded in every cycle) survive sign-off's mutation run. Each is argued equivalent and backed by a bench assertion that every run checks (`BENCH_PROBES`), not by a formal proof; the stretch-counter assertion measured exactly the 16 cycles it needs, with no margin. The bench killed the tank ring's read-slot mask mutant and two mutants of the late-request flag.
 - The cell count is 1.6 times the 84,000 of the specification at the smallest
-  ring depth.
-- The IR-drop figures feed each level over all its top-metal supply pins with
-  ideal supplies; no bump or pad map has been given to sign-off as sources, so
-  they understate the drop.
+  ring depth; the plan, Ring depth, breaks it down by class.
+- The top's static IR drop is 0.993% against its 1.0% share, with the supply
+  entry that the integration note states, so a weaker chip grid at the strip's
+  edges would exceed it.
+- The top's clock step leaves an unconnected net (`clk_partitions`) in the
+  database (C11).
+- The partition's ECO still estimates touched nets with the platform's layer
+  RC; it was built before the correlation.
 
 ## Documents
 
@@ -145,6 +152,9 @@ Weaknesses:
 - `doc/interface.rst`: ports, registers, event format, resets and the outcome
   wherever requests meet.
 - `doc/design_review.rst`: the review findings with their fixes and tests.
+- `doc/integration.rst`: what chip integration needs: outline, pins, budgets,
+  clock entry and insertion delay, resets, scan, supply entry, layers and the
+  hand-off views.
 - `runs/runs.rst`: the table of flow runs and a record of each run that decided something.
 - `signoff/pending`: every sign-off item not met yet, with its figure.
 - `tb/fourstate/README.rst`: the four-state reset simulation.
@@ -162,7 +172,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make model` | builds the reference model's self-check and runs it across the bin wrap for every ring depth 4 to 12 |
-| `make sim` | builds the top-level testbench and runs its 12 runs |
+| `make sim` | builds the top-level testbench and runs its 12 runs (about 23 s) |
 | `make fourstate` | the four-state reset simulation in Icarus on both synthesized netlists |
 | `make ctp_quad-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish` | partition flow stages (ORFS, flow variant `base` in `build/ctp_quad`) |
 | `make ctp_quad-eco` | the timing ECO on the routed partition in two rounds (three at the top), each from sign-off's parasitics of the round before: repair, reroute of the touched nets, final report and GDS (variants `eco1`, `eco2` and `eco`, the level's final result) |
