@@ -50,14 +50,19 @@ set outside [at_mean_arrival $clock]
 set readout_valid [get_ports rdo_valid]
 set full_sums [get_ports {psum_full[*]}]
 set other_outputs [get_ports {rdo_last rdo_data[*] scan_out[*] stat_* psum_corner[*] psum_row[*] psum_col[*]}]
+# In shift the inputs reach a copy through the top's own pins, whose budget is 10 ns, and the top's
+# wire to the copy (up to 0.84 ns, to u_quad0's scan inputs, in flat-timing-trunk). The budgets first
+# equalled the pins' 10 ns and 0 ns, which every copy missed by that wire, and early by the copy's
+# clock, up to 0.13 ns after the top's. They allow 1 ns for the wire and keep the early budgets of
+# func, which hold the same clock offset.
 if {$mode eq "shift"} {
-  set link_budget 10.0
-  set input_budget 10.0
+  set link_budget 11.0
+  set input_budget 11.0
   set readout_budget 10.0
   set sums_budget 10.0
   set output_budget 10.0
-  set early_link 0.0
-  set early_input 0.0
+  set early_link -0.2
+  set early_input -0.4
 } else {
   set link_budget 3.9
   set input_budget 2.5

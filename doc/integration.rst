@@ -86,7 +86,9 @@ Every partition input is captured in a register at its edge and every output
 leaves from a register, except ``rdo_ready`` (see `Known weaknesses`_), so one
 set of budgets holds for all four copies. A budget counts from the mean clock
 arrival at the partition's registers, not from its ``clk`` pin. In mode
-``shift`` every port has 10 ns of the 40 ns scan period.
+``shift`` every output has 10 ns of the 40 ns scan period and every input
+11 ns, which leaves the top 1 ns of wire behind its own pins' 10 ns, with the
+early budgets of ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -490,11 +492,10 @@ Known weaknesses
   4.24 ns against 2.5 ns, and ``scan_out`` of ``u_quad0`` to ``u_quad2`` leaves
   at 3.10 to 3.32 ns against 3.0 ns, because each chain enters a partition
   straight from a top pin with a 3.4 ns budget and hops from partition to
-  partition. In shift the links of every copy arrive at up to 10.36 ns and
-  ``u_quad0/scan_in`` at 10.84 ns against 10.0 ns, because the partition's
-  shift budgets equal the top's pin budgets. The fix is to stitch each top
-  chain so that top registers face the partitions' scan ports, and to set the
-  partition's shift budgets from the top's wire.
+  partition. The fix is to stitch each top chain so that top registers face
+  the partitions' scan ports. In shift the partition's input budgets first
+  equalled the top's pin budgets, which every copy missed by the top's wire;
+  they now allow 1 ns for it and keep the early budgets of func.
 * At the full hit rate, triggers closer than about 100 columns apart leave the
   later events of a burst empty and flagged overwritten. The interface allows
   it.

@@ -7,9 +7,10 @@ folders, commit 857b755). Sign-off extracted both levels for the target (``--onl
 parasitics``), and each session read the SPEF of its own corner for the top and
 for each copy by its instance path: the slow sessions maximum RC, the fast
 sessions minimum RC. 138,374 cells, about two and a half minutes a session,
-two sessions of two threads at a time. The target ends with
-``flat_timing: 24 misses`` and fails, for the reasons below. No timing path
-misses.
+two sessions of two threads at a time. The target fails on misses of the
+partition budgets and of the reset assertion paths, for the reasons below
+(24 in the first run, 14 after the shift budgets were corrected). No timing
+path misses.
 
 Slack
 -----
@@ -146,16 +147,21 @@ misses are all on scan ports and are misses by construction:
   channel, which the two partitions' budgets leave too little of. The ports
   carry nothing in func, and the flat paths pass. The fast corner gives the
   same ``scan_in`` miss at ``u_quad0`` (3.931 ns).
-* In shift the partition's budgets are 10 ns on every input, the same as the
-  top's pins, so every link (10.19 to 10.36 ns at slow, 10.04 to 10.15 ns at
-  fast) and ``u_quad0/scan_in`` (10.84 ns) miss by the top's wire. The links
-  carry nothing in shift.
+* In shift the partition's budgets were 10 ns late and 0 ns early on every
+  input, the same as the top's pins, so in a first run every link (10.19 to
+  10.36 ns at slow, 10.04 to 10.15 ns at fast) and ``u_quad0/scan_in``
+  (10.84 ns) missed by the top's wire, and the links of ``u_quad0`` came
+  0.002 ns (slow) and 0.022 ns (fast) early, by the copy's later clock. That
+  budget was wrong, not the top: a copy's inputs come through the top's pins
+  and wire. The shift budgets now allow 1 ns for the wire (11 ns) and keep the
+  early budgets of func (-0.2 and -0.4 ns), and the partition's sign-off was
+  run again with them (SIGNOFF PASS). A second run of the target then left no
+  shift miss, and ends with ``flat_timing: 14 misses``: the five func scan-port
+  misses above and the nine reset assertion misses below.
 
-The fix is in the top and in the shift budgets: stitch each top chain so that
-top registers face the partitions' scan ports, and set the partition's shift
-budgets from the top's wire. Both rebuild the top, and the second also changes
-the partition's constraints, so they stand in ``signoff/pending``
-(``flat-timing-budgets``).
+The func misses need the top restitched so that top registers face the
+partitions' scan ports, which rebuilds the top, so they stand in
+``signoff/pending`` (``flat-timing-budgets``).
 
 Reset assertion
 ---------------

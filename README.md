@@ -28,7 +28,7 @@ commit of that run.
 | placed timing, both levels | within 5% (-0.375 ns) | partition +0.062 ns, top +0.001 ns | ctp_quad-d4-place (256ad9e), ctp_top-d4-trunk (51bd850) |
 | flat timing across both levels | closes | setup +0.121 ns, hold +0.014 ns at worst over both modes and corners, with sign-off's extraction of each corner | flat-timing-trunk (857b755) |
 | partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.045 to +0.126 ns of the top's mean register latency, at both corners and in both modes | flat-timing-trunk (857b755) |
-| partition budgets in all four positions | every port group within budget | links, readout, sums and south inputs within budget at every copy; scan ports over in func and links over in shift (see Open) | flat-timing-trunk (857b755) |
+| partition budgets in all four positions | every port group within budget | every port group within budget at every copy in both modes, except the scan ports in func (see Open) | flat-timing-trunk (857b755) |
 | trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload` (857b755) |
 | stored hits per cycle per quadrant | 1.0 | 1.0 | bench `+test=workload` (857b755) |
 | columns per cycle | 1.0 | 1.0 | bench `+test=workload` (857b755) |
@@ -101,11 +101,12 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 - Flat timing reads the partition's scan ports over their budgets in func
   (`u_quad0/scan_in` 4.24 ns against 2.5 ns, the scan hops between partitions
-  3.10 to 3.32 ns against 3.0 ns) and every link over its shift budget (10.19 to
-  10.36 ns against 10 ns), by construction: the chains enter a partition
-  straight from a top pin and hop between partitions, and the partition's
-  shift budgets equal the top's pin budgets. No path misses. The fix restitches
-  the top's chains and sets the shift budgets from the top's wire.
+  3.10 to 3.32 ns against 3.0 ns), by construction: the chains enter a
+  partition straight from a top pin with a 3.4 ns budget and hop between
+  partitions. No path misses, and the ports carry nothing in func. The fix
+  restitches the top's chains. The partition's shift budgets, which had
+  equalled the top's pin budgets and so missed by the top's wire, now allow
+  1 ns for it (constraints of the partition, and its sign-off run again).
 - A reset asserted alone now changes registers only at a core clock edge, but
   at the slow corner its clear spreads through the reset trees for longer than
   a cycle into registers and SRAMs that it does not clear (up to -5.88 ns). The
