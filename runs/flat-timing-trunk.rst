@@ -3,10 +3,11 @@ flat-timing-trunk
 
 ``make flat-timing`` on the final pair: the partition of ctp_quad-d4-route3
 and the top of ctp_top-d4-trunk after its three ECO rounds (the ``eco`` result
-folders, commit 857b755). Sign-off extracted both levels for the target (``--only
+folders; the first run at commit 857b755, the second at c84bdc5 with the
+partition's corrected shift budgets). Sign-off extracted both levels for the target (``--only
 parasitics``), and each session read the SPEF of its own corner for the top and
 for each copy by its instance path: the slow sessions maximum RC, the fast
-sessions minimum RC. 138,374 cells, about two and a half minutes a session,
+sessions minimum RC. 138,403 cells, about three minutes a session,
 two sessions of two threads at a time. The target fails on misses of the
 partition budgets and of the reset assertion paths, for the reasons below
 (24 in the first run, 14 after the shift budgets were corrected). No timing

@@ -23,12 +23,12 @@ commit of that run.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off, PASS) | ctp_quad-d4-route3 (857b755) |
+| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off, PASS) | ctp_quad-d4-route3 (c84bdc5) |
 | core clock, top | 7.5 ns | setup +0.123 ns, hold +0.020 ns, every mode and corner (sign-off, PASS) | ctp_top-d4-trunk (857b755) |
 | placed timing, both levels | within 5% (-0.375 ns) | partition +0.062 ns, top +0.001 ns | ctp_quad-d4-place (256ad9e), ctp_top-d4-trunk (51bd850) |
-| flat timing across both levels | closes | setup +0.121 ns, hold +0.014 ns at worst over both modes and corners, with sign-off's extraction of each corner | flat-timing-trunk (857b755) |
-| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.045 to +0.126 ns of the top's mean register latency, at both corners and in both modes | flat-timing-trunk (857b755) |
-| partition budgets in all four positions | every port group within budget | every port group within budget at every copy in both modes, except the scan ports in func (see Open) | flat-timing-trunk (857b755) |
+| flat timing across both levels | closes | setup +0.121 ns, hold +0.014 ns at worst over both modes and corners, with sign-off's extraction of each corner | flat-timing-trunk (c84bdc5) |
+| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.045 to +0.126 ns of the top's mean register latency, at both corners and in both modes | flat-timing-trunk (c84bdc5) |
+| partition budgets in all four positions | every port group within budget | every port group within budget at every copy in both modes, except the scan ports in func (see Open) | flat-timing-trunk (c84bdc5) |
 | trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload` (857b755) |
 | stored hits per cycle per quadrant | 1.0 | 1.0 | bench `+test=workload` (857b755) |
 | columns per cycle | 1.0 | 1.0 | bench `+test=workload` (857b755) |
@@ -36,17 +36,17 @@ commit of that run.
 | cells as placed, in all | about 84,000 | 138,403 at D = 4 (4 x 27,258 and 29,371 at the top); by class in the plan, Ring depth | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-trunk (857b755) |
 | ring depth | 4 to 12, nearest 84,000 cells | D = 4, the smallest | ctp_quad-d8-place (1ad740b), ctp_quad-d4-place (256ad9e) |
 | partition utilization at the start of placement | 52% | 51.97% (`make check-utilization`) | ctp_quad-d4-route3 (9ef8c1c) |
-| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um, 1,240,195 um2 (sign-off goal at most 1,240,200) | ctp_quad-d4-route3 (857b755) |
+| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um, 1,240,195 um2 (sign-off goal at most 1,240,200) | ctp_quad-d4-route3 (c84bdc5) |
 | die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,230 um2 (sign-off goal at most 7,497,300) | ctp_top-d4-trunk (857b755) |
 | channels between partitions | at most 40 um | 39.84 um (`make check-channels`) | ctp_top-d4-trunk (857b755) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide, both levels (`make check-tm2-ctp_quad`, `check-tm2-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-trunk (857b755) |
 | scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 of 2,823 to 2,828 flops through the partitions (top), all pass (`make scan-shift-ctp_quad`, `scan-shift-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-trunk (857b755) |
 | no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | synthesized netlists (857b755) |
-| static IR drop | 1.5% partition, 1.0% top | partition 0.137% (VSS), top 0.993% (VDD), each fed at its stated supply entry (sign-off) | ctp_quad-d4-route3 (857b755), ctp_top-d4-trunk (857b755) |
-| DRC, LVS, antennas | clean | partition pass; top pass, its DRC on the kit's main deck only (see below) | ctp_quad-d4-route3 (857b755), ctp_top-d4-trunk (857b755) |
-| port-register skew | 0.5 ns with macros | partition 0.131 ns; top 0.332 ns | ctp_quad-d4-route3 (857b755), ctp_top-d4-trunk (857b755) |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 100% in control; top 100% of 30, 95% of 20 in control | ctp_quad-d4-route3 (857b755), ctp_top-d4-trunk (857b755) |
-| coverage | 90% of lines and branches | pass on both levels, in CI on the top | ctp_quad-d4-route3 (857b755), ctp_top-d4-trunk (857b755) |
+| static IR drop | 1.5% partition, 1.0% top | partition 0.137% (VSS), top 0.993% (VDD), each fed at its stated supply entry (sign-off) | ctp_quad-d4-route3 (c84bdc5), ctp_top-d4-trunk (857b755) |
+| DRC, LVS, antennas | clean | partition pass; top pass, its DRC on the kit's main deck only (see below) | ctp_quad-d4-route3 (c84bdc5), ctp_top-d4-trunk (857b755) |
+| port-register skew | 0.5 ns with macros | partition 0.131 ns; top 0.332 ns | ctp_quad-d4-route3 (c84bdc5), ctp_top-d4-trunk (857b755) |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 100% in control; top 100% of 30, 95% of 20 in control | ctp_quad-d4-route3 (c84bdc5), ctp_top-d4-trunk (857b755) |
+| coverage | 90% of lines and branches | pass on both levels, in CI on the top | ctp_quad-d4-route3 (c84bdc5), ctp_top-d4-trunk (857b755) |
 
 The clock-path slew is not limited in the constraints, so it has no own check;
 sign-off's own clock-slew check at the typical corner (150 ps) applies.
@@ -54,8 +54,8 @@ sign-off's own clock-slew check at the typical corner (150 ps) applies.
 ## Status
 
 Both levels are signed off on one build: `signoff run` gives SIGNOFF PASS on
-the partition `ctp_quad` (29 checks, ctp_quad-d4-route3, run again at 857b755
-with the current bench and supply entry) and on the top `ctp_top` (30 checks,
+the partition `ctp_quad` (29 checks, ctp_quad-d4-route3, run again at c84bdc5
+with the current bench, supply entry and shift budgets) and on the top `ctp_top` (30 checks,
 ctp_top-d4-trunk, 857b755). Every top stage was built by make on the final
 partition's views, and the partition's database was built from the same
 committed partition inputs. Flat timing across both levels closes setup and
@@ -199,5 +199,5 @@ constraints that match nothing, illegal macros, unconnected supplies) and
 orientation, scan chains, routing layers), the partition's utilization check,
 the top's synthesis, `signoff run --early` on both levels and the four-state
 simulation; every own check is also run once on a bad input that it must
-reject. It takes about 11 minutes. `build/` is a link to a cache folder that
+reject. It takes about 16 minutes. `build/` is a link to a cache folder that
 is not committed; every result is rebuilt from committed files.
