@@ -149,14 +149,17 @@ that covers the finding. Results are kept with the runs.
        ``core_rst_n`` alone did the same to the counters that the register
        side reads. A zero-delay simulation cannot show such a capture.
      - serious
-     - Fixed. Both resets are sampled on the free-running core clock for their
+     - Fixed in part. Both resets are sampled on the free-running core clock for their
        assertion too (``ctp_reset_edge``), so the raw resets reach only the
        first stage's data pin and every register of either domain changes at
        a core clock edge. The paths from the synchronizers through the
-       asynchronous clear arcs are timed in flat timing.
+       asynchronous clear arcs are timed in flat timing, where at the slow
+       corner the clear still spreads for longer than a cycle into registers
+       and SRAMs that the reset does not clear. That part is open (listed in
+       signoff/pending, flat-timing-reset-assertion).
      - ``+test=resets +seed=2`` (its reset-phase sequence: each reset alone at
        both register phases and three offsets within the core cycle,
-       mid-traffic; fails on the RTL before the fix), flat-timing-corners
+       mid-traffic; fails on the RTL before the fix), flat-timing-trunk
        (reset assertion paths)
    * - R14
      - Clock insertion in the output and link budgets. The top's and the
@@ -171,7 +174,7 @@ that covers the finding. Results are kept with the runs.
        which keeps the insertion delay out of every budget, and fixed in the
        clock structure: the partition trunk brings each partition's mean
        register latency to the top's own (plan, Clock tree).
-     - flat-timing-corners (latency and budget tables per corner and mode)
+     - flat-timing-trunk (latency and budget tables per corner and mode)
 
 Clock structure review
 ----------------------
@@ -208,7 +211,7 @@ about 0.05 ns below that midpoint.
      - holds
      - None. The balance is set on estimates, so flat timing with sign-off's
        extraction is the measure.
-     - flat-timing-corners (func and shift, slow), ctp_top-d4-trunk (FLW-0993,
+     - flat-timing-trunk (func and shift, slow), ctp_top-d4-trunk (FLW-0993,
        FLW-0994)
    * - C2
      - Fast corner. Only the slow view is read. With the platform's layer RC
@@ -222,7 +225,7 @@ about 0.05 ns below that midpoint.
      - If extraction shows the inner copies early at fast, read both views and
        pad for the smaller worst error over the two corners, or build the
        branches alike so that padding trims only the last 0.05 ns.
-     - flat-timing-corners (func and shift, fast)
+     - flat-timing-trunk (func and shift, fast)
    * - C3
      - Outer copies. The trunk spans 2,305 um to ``u_quad0`` and 2,075 um to
        ``u_quad3`` beyond a 321 um riser, five ``buf_16`` stages each. Its last
@@ -262,7 +265,7 @@ about 0.05 ns below that midpoint.
        1,460 um of wire is expected to cover.
      - holds, with C2
      - None beyond C1 and C2.
-     - flat-timing-corners (shift), scan shift simulation of ctp_top-d4-trunk
+     - flat-timing-trunk (shift), scan shift simulation of ctp_top-d4-trunk
    * - C6
      - OCV between the top and the copies. The two clock paths now share only
        the ``clk`` port, so no common path is credited. With 5% derates the
@@ -272,7 +275,7 @@ about 0.05 ns below that midpoint.
        hold.
      - holds
      - None.
-     - flat-timing-corners (boundary paths)
+     - flat-timing-trunk (boundary paths)
    * - C7
      - Hold at fast from the copies into the top. In flat-timing-final the
        copies were 0.36 to 0.67 ns late, and that lateness was hold margin on
@@ -282,7 +285,7 @@ about 0.05 ns below that midpoint.
      - moderate
      - The top's hold repair sees the trunk through the views and must add the
        delay. No repair is needed in the partition.
-     - flat-timing-corners (func and shift, fast, hold), sign-off timing of
+     - flat-timing-trunk (func and shift, fast, hold), sign-off timing of
        ctp_top-d4-trunk
    * - C8
      - Fanout and slew. Every trunk net has one or two loads, and the ``clk``
@@ -302,7 +305,7 @@ about 0.05 ns below that midpoint.
        not rebuilt leaves the copies off by that change.
      - holds
      - None beyond C2.
-     - flat-timing-corners after each partition round
+     - flat-timing-trunk after each partition round
    * - C10
      - Rebuilds. A ``buf_4`` pad adds 0.13 to 0.14 ns at slow and a root stage
        0.10 ns. Padding stops at the first stage at or above the target less
@@ -313,7 +316,7 @@ about 0.05 ns below that midpoint.
      - moderate
      - Keep the pad count with the smaller error and trim with a smaller cell.
        Make both loop limits errors.
-     - flat-timing-corners on every rebuild
+     - flat-timing-trunk on every rebuild
    * - C11
      - Leftovers. The ``clk_partitions`` net remains in the database with no
        connection. The comment on the clock tree settings in the top's flow
