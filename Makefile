@@ -32,14 +32,20 @@ early: ctp_quad-place ctp_top-synth
 	signoff run signoff/ctp_top.toml --early build/ctp_top/results/ihp-sg13g2/ctp_top/base/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/early_ctp_top
 
 # The whole build from a clean checkout: the partition to GDS, its views from the routed database,
-# the top to GDS, then sign-off and the project's own checks. Every step runs, and the target fails
-# at the end if any did.
+# the top to GDS, then sign-off and the project's own checks. The partition's sign-off runs beside
+# the top's layout, and the own checks beside the top's sign-off (4 + 8 threads at most). Every step
+# runs, the step times go to build/logs/signoff.times, and the target fails at the end if any did.
 QUAD_FINAL = $(QUAD_FINAL_RESULTS)/6_final.odb
-OWN_CHECKS = scan-shift-ctp_quad scan-shift-ctp_top check-utilization check-channels \
+OWN_CHECKS = scan-shift-ctp_quad scan-shift-ctp_top check-top-chains-test check-utilization check-channels \
 	check-tm2-ctp_quad check-tm2-ctp_top fourstate flat-timing
-.PHONY: layouts own-checks
-layouts:
+SIGNOFF_TIMES = build/logs/signoff.times
+.PHONY: layouts layouts-ctp_quad layouts-ctp_top own-checks
+layouts: layouts-ctp_quad layouts-ctp_top
+
+layouts-ctp_quad:
 	$(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES) eco,ctp_quad-$(stage))
+
+layouts-ctp_top: layouts-ctp_quad
 	$(MAKE) --no-print-directory ctp_top-abstract-final
 	$(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES) eco,ctp_top-$(stage))
 
@@ -49,12 +55,29 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-signoff: layouts
+# timed: step name, command; appends the step's start, end and exit status to the times file.
+timed = { start=$$(date +%s); $(2); code=$$?; \
+	echo "$(1) $$(date -u -d @$$start +%FT%TZ) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start )) s exit $$code" >> $(SIGNOFF_TIMES); \
+	exit $$code; }
+
+signoff:
+	mkdir -p build/logs
+	echo "commit $$(git rev-parse HEAD) $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
 	status=0; \
-	signoff run signoff/ctp_quad.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ctp_quad || status=1; \
-	signoff run signoff/ctp_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ctp_top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	( $(call timed,layouts-ctp_quad,$(MAKE) --no-print-directory layouts-ctp_quad) ) || exit 1; \
+	( $(call timed,signoff-ctp_quad,signoff run signoff/ctp_quad.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ctp_quad) ) \
+	  > build/logs/signoff_ctp_quad.log 2>&1 & partition=$$!; \
+	( $(call timed,layouts-ctp_top,$(MAKE) --no-print-directory ctp_top-abstract-final \
+	  && $(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES) eco,ctp_top-$(stage))) ) || status=1; \
+	wait $$partition || status=1; \
+	tail -n 3 build/logs/signoff_ctp_quad.log; \
+	( $(call timed,signoff-ctp_top,signoff run signoff/ctp_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ctp_top) ) \
+	  > build/logs/signoff_ctp_top.log 2>&1 & top=$$!; \
+	( $(call timed,own-checks,$(MAKE) --no-print-directory own-checks) ) || status=1; \
+	wait $$top || status=1; \
+	tail -n 3 build/logs/signoff_ctp_top.log; \
+	( $(call timed,handoff,$(MAKE) --no-print-directory handoff) ) || status=1; \
+	echo "end $$(date -u +%FT%TZ) status $$status" >> $(SIGNOFF_TIMES); \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -41,6 +41,7 @@
       "rtl/top/ctp_register_clock.sv",
       "rtl/top/ctp_register_file.sv",
       "rtl/top/ctp_reset_edge.sv",
+      "rtl/top/ctp_setting_register.sv",
       "rtl/top/ctp_slice.sv",
       "rtl/top/ctp_timebase.sv",
       "rtl/top/ctp_top.sv",

@@ -469,7 +469,8 @@ Register clock
 The register clock runs at half the core rate: a clock gate passes every second
 core pulse. ``reg_phase`` is high in the core cycle that ends with a register
 clock edge, so a master on the core clock samples and drives the AXI4-Lite ports
-in those cycles.
+in those cycles. In a register reset the gate passes every core pulse (see
+Resets).
 
 Resets
 ------
@@ -488,8 +489,8 @@ Resets
      - ``trig_valid``, ``evt_valid`` low; link inputs and ``evt_ready`` ignored;
        the AXI4-Lite slave keeps working, counters read zero
    * - ``reg_rst_n``
-     - stops the register clock, returns every register to its reset value;
-       the core logic is not reset, but run and trig_enable fall
+     - returns every register to its reset value; the core logic is not reset,
+       but run and trig_enable fall
      - 4 core cycles
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
        ``axi_rvalid``, ``reg_phase`` low; the counters, being core logic, are
@@ -506,10 +507,23 @@ Both resets are sampled on the free-running core clock by two-stage
 synchronizers, for their assertion as well as their release, so a reset that is
 asserted alone changes the logic only at a clock edge while the other domain
 runs. A reset takes effect at the second rising edge of ``clk`` at which its
-input is low, and the ports in the table above hold from then on. Take edge 0
+input is low, and the ports in the table above hold from then on.
+
+What one domain reads from the other every cycle is cleared through its data
+inputs, one edge later, at the third rising edge of ``clk`` at which the reset
+input is low. For ``core_rst_n`` these are the status counters, the time base
+with its state and the trigger queue's pointers, which the register file reads,
+so that a read in the cycles of a core reset returns either the value before the
+reset or zero, never a mix. For ``reg_rst_n`` these are the CONFIG, ALIGN,
+HOLDOFF, READOUT and THRESHOLD fields and the COMMAND clear, which the core
+samples, so that run and trig_enable fall and the other fields return to their
+reset values at that edge. In a register reset the register clock passes every
+core pulse so that these fields clear at its edges, while ``reg_phase`` stays
+low and no transfer is accepted. Take edge 0
 as the first rising edge of ``clk`` at which the reset input is high. After
 ``core_rst_n``, the first hit accepted is one presented in the cycle that ends at
-edge 4. After ``reg_rst_n``, the register clock's first rising edge is at edge 3
-and the slave accepts a write from the third register-clock edge on, which is
+edge 4. After ``reg_rst_n``, the register clock still has edges at edges 0 and
+1, while the gate's reset is asserted, then none at edge 2, and its half-rate
+edges start at edge 3. The slave accepts a write from the third register-clock edge on, which is
 edge 7. A read address presented by then is accepted one register cycle later,
 at edge 9.

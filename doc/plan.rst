@@ -405,10 +405,11 @@ registers' own asynchronous resets come from further two-stage synchronizers
   paths stay short across the strip and all four leave reset in the same
   cycle. The core logic of the top is released through the same depth.
 * ``reg_rst_n`` first reaches the enable register of the register-clock gate
-  through the synchronizer on the free-running core clock. The enable is held in
-  the closed phase during reset, so ``reg_clk`` stops. The register logic is
-  then released by a second synchronizer on ``reg_clk`` once that clock runs
-  again. A synchronizer on ``reg_clk`` alone would either not restart the
+  through the synchronizer on the free-running core clock. The phase register
+  is held low during reset, and the gate passes every core pulse so that the
+  register settings clear at a clock edge (RTL freeze). The register logic is
+  released by a second synchronizer on ``reg_clk`` once the clock runs at half
+  rate again. A synchronizer on ``reg_clk`` alone would either not restart the
   clock or release it with a short first pulse (the design review, R5).
 
 A core reset alone leaves the register bus working. The effect of each reset,
@@ -425,8 +426,11 @@ Modes
 
 Each level has eight scan chains. The partition declares ``scan_in[7:0]`` and
 ``scan_out[7:0]`` in its RTL. Top chain ``i`` runs from ``scan_in[i]`` through
-chain ``i`` of ``u_quad0`` to ``u_quad3`` in turn and then through the
-registers of the top to ``scan_out[i]``.
+a strip of the top's registers and then through chain ``i`` of ``u_quad0`` to
+``u_quad3`` in turn, with a top register on the core clock beside each
+partition scan pin, to ``scan_out[i]``. The partitions' scan ports then see a
+nearby register on either side, as their port budgets assume, instead of a top
+pin or another partition 1.4 mm away.
 
 Floorplan and clocking
 ----------------------
@@ -862,9 +866,9 @@ across both levels.
 Scan
 ~~~~
 
-A partition chain holds about 675 flops. A top chain adds the four partition
-chains and about 400 registers of the top, about 3,100 flops, which shift in
-about 125 us at 25 MHz.
+A partition chain holds about 560 flops. A top chain adds the four partition
+chains and about 580 registers of the top, about 2,830 flops, which shift in
+about 113 us at 25 MHz.
 
 Ring depth
 ----------
@@ -1014,3 +1018,26 @@ and database are unchanged):
   sees, because a popped event's next header follows at least five cycles
   later and an entry written at the head is read only after its request has
   left.
+
+Flat timing of the rebuilt pair (flat-timing-trunk) then showed the reset
+assertion spreading through the reset trees for longer than a core cycle at the
+slow corner, into registers of the domain that keeps running (-5.88 ns from the
+register reset into the time base, -3.67 ns from the core reset into the
+register read data). A third batch, again at the top level only, clears
+through data inputs what one domain reads from the other every cycle:
+
+* The register file's settings (CONFIG, ALIGN, HOLDOFF, READOUT, THRESHOLD and
+  the COMMAND clear) clear at a register clock edge from the gate's reset
+  (``settings_rst_n``, a core clock flop). In a register reset the register
+  clock gate passes every core pulse, so that the clear takes place at the
+  third core edge with the pin low.
+* The status counters, the time base with its state and the trigger queue's
+  pointers clear at a core clock edge from the core reset, so that the register
+  file's read multiplexer never sees them change between edges.
+* The reset table and the minimum lengths of the interface are unchanged, and
+  the ports still hold their reset values from the second edge (the
+  interface, Resets).
+
+Paths into the clock of the reset's own domain are left as they are. A
+register or SRAM word that no reset clears holds an arbitrary value after
+power-up too, and the four-state bench starts every one unknown.

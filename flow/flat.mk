@@ -129,7 +129,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 flat_groups = awk -F '\t' '{ printf "%-6s %-5s %14s %10s %10s %6s %10s %10s %6s\n", $$1, $$2, $$4, $$5, $$6, $$7, $$8, $$9, $$10 }'
 flat_budgets = awk -F '\t' '{ printf "%-6s %-5s %-14s %-8s %8s %7s  %-22s %8s %7s  %-22s %s\n", $$1, $$2, $$4, $$5, $$8, $$9, $$10, $$11, $$12, $$13, $$14 }'
 flat_latency = awk -F '\t' '{ printf "%-6s %-5s %-9s %-8s %6s %7s %7s %7s %7s  %s\n", $$1, $$2, $$4, $$5, $$6, $$7, $$8, $$9, $$10, ($$11 == "-" ? "" : $$11) }'
-flat_reset = awk -F '\t' '{ printf "%-6s %-5s %-20s %-11s %-9s %7s %6s %7s %9s %6s %9s %6s\n", $$1, $$2, $$4, $$5, $$6, $$8, $$9, $$10, $$11, $$12, $$13, $$14 }'
+flat_reset = awk -F '\t' '{ printf "%-6s %-5s %-20s %-11s %-9s %7s %6s %7s %9s %6s %9s %6s  %s\n", $$1, $$2, $$4, $$5, $$6, $$8, $$9, $$10, $$11, $$12, $$13, $$14, $$15 }'
 flat_misses = awk -F '\t' ' \
 	FILENAME ~ /summary.txt$$/ && $$4 == "all" && (($$5 != "none" && $$5 < 0) || ($$8 != "none" && $$8 < 0)) \
 	  { printf "miss: %s %s, setup %s ns, hold %s ns\n", $$1, $$2, $$5, $$8 } \
@@ -137,7 +137,7 @@ flat_misses = awk -F '\t' ' \
 	  { printf "miss: %s %s, %s at %s %s (late %s against %s, early %s against %s)\n", $$1, $$2, $$4, $$5, $$14, $$8, $$9, $$11, $$12 } \
 	FILENAME ~ /latency.txt$$/ && $$11 != "-" \
 	  { printf "miss: %s %s, %s at %s %s ns from the top, %s\n", $$1, $$2, $$4, $$5, $$10, $$11 } \
-	FILENAME ~ /reset.txt$$/ && (($$11 != "none" && $$11 < 0) || ($$13 != "none" && $$13 < 0)) \
+	FILENAME ~ /reset.txt$$/ && $$15 == "running" && (($$11 != "none" && $$11 < 0) || ($$13 != "none" && $$13 < 0)) \
 	  { printf "miss: %s %s, reset assertion from %s to %s, setup %s ns, hold %s ns\n", $$1, $$2, $$4, $$6, $$11, $$13 }'
 
 flat-sessions: $(addprefix flat-,$(FLAT_SESSIONS))
@@ -164,8 +164,9 @@ flat-sessions: $(addprefix flat-,$(FLAT_SESSIONS))
 	  printf '%-6s %-5s %-9s %-8s %6s %7s %7s %7s %7s  %s\n' mode corner clock place count min mean max offset flag; \
 	  for session in $(FLAT_SESSIONS); do $(flat_latency) $(FLAT_DIR)/$$session/latency.txt; done; \
 	  echo; \
-	  echo "Reset assertion through preset and clear arcs, into registers the synchronizer does not clear (ns)"; \
-	  printf '%-6s %-5s %-20s %-11s %-9s %7s %6s %7s %9s %6s %9s %6s\n' mode corner synchronizer input clock cleared held outside setup miss hold miss; \
+	  echo "Reset assertion through preset and clear arcs, into registers the synchronizer does not clear (ns);"; \
+	  echo "only rows of a clock that keeps running in that reset count as misses"; \
+	  printf '%-6s %-5s %-20s %-11s %-9s %7s %6s %7s %9s %6s %9s %6s  %s\n' mode corner synchronizer input clock cleared held outside setup miss hold miss domain; \
 	  for session in $(FLAT_SESSIONS); do $(flat_reset) $(FLAT_DIR)/$$session/reset.txt; done; \
 	  echo; \
 	  echo "Sessions"; \
@@ -201,11 +202,13 @@ FLAT_WRONG_CORNER = $(call flat_run,func,slow,$(FLAT_DIR)/wrong_corner,FLAT_PARA
 FLAT_WRONG_LEVEL = $(call flat_run,func,slow,$(FLAT_DIR)/wrong_level,FLAT_PARASITICS=spef \
 	FLAT_TOP_SPEF=$(FLAT_CASES)/slow_quad_header.spef FLAT_QUAD_SPEF=$(FLAT_CASES)/slow_quad_header.spef)
 
-# One whole session without parasitics, on a partition budget that the links can't meet. The top of
-# the mechanics run has no clock tree yet, so the copies' clocks also stand apart from the top's, and
-# its paths, the reset assertion's among them, miss by whole nanoseconds.
+# One whole session without parasitics, on a partition budget that the links can't meet and with
+# 1 ns of the core period left for setup. The top of the mechanics run has no clock tree yet, so the
+# copies' clocks also stand apart from the top's, and its paths, the reset assertion's among them,
+# miss by whole nanoseconds.
 FLAT_TIGHT = $(FLAT_DIR)/tight_budget
-FLAT_TIGHT_RUN = $(call flat_run,func,slow,$(FLAT_TIGHT),FLAT_PARASITICS=none FLAT_QUAD_SDC=$(FLAT_CASES)/tight_link_budget.sdc)
+FLAT_TIGHT_RUN = $(call flat_run,func,slow,$(FLAT_TIGHT),FLAT_PARASITICS=none FLAT_QUAD_SDC=$(FLAT_CASES)/tight_link_budget.sdc \
+	FLAT_SDC=$(FLAT_CASES)/core_clock_uncertainty.sdc)
 
 flat-timing-test:
 	$(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) flat-proofs FLAT_DIR=$(FLAT_DIR)/test \
@@ -231,8 +234,12 @@ flat-proofs: $(FLAT_NETLISTS)/ctp_quad.v $(FLAT_NETLISTS)/ctp_top.v $(FLAT_LIBER
 	  || { echo "flat_timing passed partitions clocked apart from a top without a clock tree"; exit 1; }
 	grep -q '^miss: func slow, setup .* ns, hold -' $(FLAT_TIGHT)/misses.txt \
 	  || { echo "flat_timing passed the hold of a top without a clock tree"; exit 1; }
-	grep -q '^miss: func slow, reset assertion from core reset to core_clk' $(FLAT_TIGHT)/misses.txt \
-	  || { echo "flat_timing passed the core reset's assertion on a top without a clock tree"; exit 1; }
+	grep -q '^miss: func slow, reset assertion from register clock gate to core_clk' $(FLAT_TIGHT)/misses.txt \
+	  || { echo "flat_timing passed the register reset's assertion into the running core"; exit 1; }
+	awk -F '\t' '$$4 == "core reset" && $$6 == "core_clk" && $$11 < 0 && $$15 == "in_reset" { found = 1 } END { exit !found }' \
+	  $(FLAT_TIGHT)/reset.txt || { echo "flat_timing shows no negative core reset row held in reset"; exit 1; }
+	! grep -q '^miss: func slow, reset assertion from core reset to core_clk' $(FLAT_TIGHT)/misses.txt \
+	  || { echo "flat_timing counted the core reset's own clock as running"; exit 1; }
 	mkdir -p $(FLAT_DIR)/missing_section
 	cp $(FLAT_TIGHT)/*.txt $(FLAT_DIR)/missing_section
 	sed '/^## RESET ASSERTION$$/d' $(FLAT_TIGHT)/flat_timing.rpt > $(FLAT_DIR)/missing_section/flat_timing.rpt

@@ -26,14 +26,19 @@ scan_run = timeout $(SCAN_TIMEOUT) $(1)/obj/Vscan_shift_tb > $(1)/shift.log 2>&1
 scan_verdict = grep -E '^(PASS|FAIL|chain|scan_shift:)' $(1)/shift.log | head -n 40; \
 	grep -Eq '^scan_shift: [0-9]+ passed, 0 failed$$' $(1)/shift.log
 
-.PHONY: scan-shift-ctp_quad scan-shift-ctp_top scan-shift-test
+.PHONY: scan-shift-ctp_quad scan-shift-ctp_top scan-shift-test check-top-chains-test
 scan-shift-ctp_quad:
 	$(call scan_netlist,$(SCAN_QUAD_ODB),$(SCAN_WORK)/ctp_quad)
 	$(call scan_build,$(SCAN_WORK)/ctp_quad,$(SCAN_WORK)/ctp_quad/ctp_quad.v)
 	$(call scan_run,$(SCAN_WORK)/ctp_quad); $(call scan_verdict,$(SCAN_WORK)/ctp_quad)
 
-# The top's chains run through the four partitions first, so both netlists are simulated.
+# The top's chains run through the four partitions, with a top flop on each side of every
+# partition, so both netlists are simulated after the order is read from the database.
 scan-shift-ctp_top:
+	mkdir -p $(SCAN_WORK)/ctp_top
+	CHAIN_ODB=$(SCAN_TOP_ODB) openroad -exit -no_init -threads 4 scripts/check_top_chains.tcl \
+	  > $(SCAN_WORK)/ctp_top/chains.log 2>&1 || { tail -n 5 $(SCAN_WORK)/ctp_top/chains.log; exit 1; }
+	grep 'FLW-0969' $(SCAN_WORK)/ctp_top/chains.log
 	$(call scan_netlist,$(SCAN_QUAD_ODB),$(SCAN_WORK)/ctp_top/partition)
 	$(call scan_netlist,$(SCAN_TOP_ODB),$(SCAN_WORK)/ctp_top,$(SCAN_WORK)/ctp_top/partition/ctp_quad.lengths)
 	$(call scan_build,$(SCAN_WORK)/ctp_top,$(SCAN_WORK)/ctp_top/partition/ctp_quad.v $(SCAN_WORK)/ctp_top/ctp_top.v)
@@ -50,3 +55,11 @@ scan-shift-test:
 	  echo "scan shift passed a broken chain"; exit 1; fi
 	grep -E '^(FAIL|scan_shift:)' $(SCAN_WORK)/broken/shift.log
 	grep -Eq '^scan_shift: [0-9]+ passed, 1 failed$$' $(SCAN_WORK)/broken/shift.log
+
+# The order check must stop at a top flop without its shift input.
+check-top-chains-test:
+	mkdir -p $(SCAN_WORK)/broken_top
+	if CHAIN_ODB=$(SCAN_TOP_ODB) openroad -exit -no_init -threads 4 tests/cases/break_top_chain.tcl \
+	  > $(SCAN_WORK)/broken_top/chains.log 2>&1; then \
+	  echo "check_top_chains passed a broken chain"; exit 1; fi
+	grep 'FLW-0966' $(SCAN_WORK)/broken_top/chains.log

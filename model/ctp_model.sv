@@ -178,6 +178,8 @@ package ctp_model_pkg;
     local int unsigned   event_number;
     local longint        issue_cycles[$];
     local open_trigger_t open_triggers[$];
+    local longint        fire_steps[$];      // latest decisions, for the holdoff after a cut
+    local int            fire_holdoffs[$];
 
     function new(int ring_depth = ctp_pkg::RING_DEPTH);
       follow_requests = 0;
@@ -198,6 +200,16 @@ package ctp_model_pkg;
       while (triggers.size() > 0 && triggers[$].cycle >= step_count)
         void'(triggers.pop_back());
       step_count++;
+    endfunction
+
+    // A register reset clears the settings at the third rising edge with reg_rst_n low. Call
+    // clear_settings after the step of the cycle that ends at that edge and after each later
+    // step in reset. The hardware tests trig_enable in the cycle before the trigger pin, while
+    // the model decides TRIGGER_DELAY cycles ahead, so the triggers already decided for pins
+    // after the next cycle are withdrawn.
+    function void clear_settings();
+      reset_reg();
+      cut_triggers(step_count + 1);
     endfunction
 
     function void reset_reg();
@@ -235,6 +247,8 @@ package ctp_model_pkg;
       event_number = 0;
       issue_cycles.delete();
       open_triggers.delete();
+      fire_steps.delete();
+      fire_holdoffs.delete();
       column_valid = 0;
       clear_counters();
     endfunction
@@ -378,6 +392,20 @@ package ctp_model_pkg;
           return;
         end
       triggers_count--;
+    endfunction
+
+    // Withdraws the triggers due on the pins from first_pin on. The holdoff then runs from the
+    // latest decision that stays.
+    local function void cut_triggers(longint first_pin);
+      while (triggers.size() > 0 && triggers[$].cycle >= first_pin)
+        drop_trigger(triggers[$].number);
+      while (fire_steps.size() > 0 && fire_steps[$] + TRIGGER_DELAY >= first_pin) begin
+        void'(fire_steps.pop_back());
+        void'(fire_holdoffs.pop_back());
+      end
+      holdoff_left = 0;
+      if (fire_steps.size() > 0 && fire_steps[$] + fire_holdoffs[$] >= step_count)
+        holdoff_left = fire_holdoffs[$] - int'(step_count - 1 - fire_steps[$]);
     endfunction
 
     // TIME BASE
@@ -558,6 +586,12 @@ package ctp_model_pkg;
         open_trigger_t  pending;
         bit [31:0]      column_word = base[31:0] - depth;
         holdoff_left = holdoff_reg[15:0];
+        fire_steps.push_back(n);
+        fire_holdoffs.push_back(holdoff_left);
+        if (fire_steps.size() > 2 * TRIGGER_DELAY) begin
+          void'(fire_steps.pop_front());
+          void'(fire_holdoffs.pop_front());
+        end
         trigger.cycle = n + TRIGGER_DELAY;
         trigger.time_ = column_word;
         trigger.mask = column_mask;

@@ -726,6 +726,10 @@ if {$misses} { puts $report "\n$misses port groups over budget in some copy." }
 # a path runs from a synchronizer's flop through the reset pin of each register it clears and on
 # from that register's output. Registers that the same reset input clears, through this
 # synchronizer or another, are held in reset themselves, so only the paths into other registers count.
+# A clock whose registers that input mostly clears is in reset with them: its registers and SRAMs
+# that no reset clears hold arbitrary values afterwards, as after power-up, which the four-state
+# bench starts from. Those paths are reported, and only paths into a clock that keeps running count
+# as misses. With scan_en held low in func, a scan data pin is not sampled and is left out.
 section "RESET ASSERTION"
 set register_cells {}
 foreach cell [all_registers -edge_triggered -cells] { dict set register_cells [get_full_name $cell] 1 }
@@ -822,12 +826,32 @@ dict for {inputs outputs} $reset_starts {
   dict set cleared_registers $inputs [cleared_by [concat [lmap name $inputs {[sta::top_instance] find_pin $name}] $outputs]]
 }
 
+# The reset input that clears most of a clock's registers owns that clock
+set owners {}
+foreach clock [all_clocks] {
+  set owner none
+  set most 0
+  set clock_cells [all_registers -edge_triggered -clock $clock -cells]
+  dict for {inputs cleared} $cleared_registers {
+    set count 0
+    foreach cell $clock_cells {
+      if {[dict exists $cleared [get_full_name $cell]]} { incr count }
+    }
+    if {$count > $most} {
+      set owner $inputs
+      set most $count
+    }
+  }
+  dict set owners [get_name $clock] $owner
+}
+
 puts $report "Worst slack in ns of the paths from each synchronizer's flops through a preset or clear arc to a register's"
 puts $report "data pin, by the clock of that register. Cleared counts the registers whose reset pins the synchronizer's"
 puts $report "reset input reaches. Held counts the data pins of those registers that the paths reach, which are left out,"
-puts $report "and outside those of every other register, which the slack and its misses cover.\n"
-set row "%-20s %-11s %-9s %5s %7s %6s %7s %9s %6s %9s %6s  %s"
-puts $report [format $row synchronizer input clock flops cleared held outside setup miss hold miss "worst setup path"]
+puts $report "and outside those of every other register, which the slack covers. Domain says whether the reset input"
+puts $report "clears most of that clock's registers (in reset) or not (running). Only running rows count as misses.\n"
+set row "%-20s %-11s %-9s %5s %7s %6s %7s %9s %6s %9s %6s %-8s  %s"
+puts $report [format $row synchronizer input clock flops cleared held outside setup miss hold miss domain "worst setup path"]
 set reset_file [open $reports/reset.txt w]
 set paths [open $reports/paths.rpt a]
 set found 0
@@ -836,6 +860,13 @@ dict for {source flops} $sources {
   set cleared [dict get $cleared_registers $inputs]
   foreach clock [all_clocks] {
     set data_pins [all_registers -edge_triggered -clock $clock -data_pins]
+    if {$mode eq "func"} {
+      set functional {}
+      foreach pin $data_pins {
+        if {![regexp {/SC[DE]$} [get_full_name $pin]]} { lappend functional $pin }
+      }
+      set data_pins $functional
+    }
     if {![llength $data_pins]} continue
     set cells [list $source [join $inputs ,] [get_name $clock] [llength $flops] [dict size $cleared]]
     set reached {}
@@ -872,12 +903,13 @@ dict for {source flops} $sources {
     incr found
     set inside [llength [lsearch -all -exact [dict values $reached] 1]]
     lappend cells $inside [expr {[dict size $reached] - $inside}] {*}$slacks
+    lappend cells [expr {[dict get $owners [get_name $clock]] eq $inputs ? "in_reset" : "running"}]
     puts $report [format $row {*}$cells $worst_path]
     puts $reset_file [join [concat $mode $corner $parasitics $cells] \t]
   }
 }
 if {!$found} {
-  puts $reset_file [join [list $mode $corner $parasitics none - - 0 0 0 0 none 0 none 0] \t]
+  puts $reset_file [join [list $mode $corner $parasitics none - - 0 0 0 0 none 0 none 0 none] \t]
 }
 close $paths
 close $reset_file

@@ -112,8 +112,6 @@ module ctp_top_tb;
   bit          previous_reg_phase;
   int          core_low_edges;                   // rising edges with the reset pin low
   int          register_low_edges;
-  longint      optional_from;                    // trigger pin steps in which a predicted trigger may be missing
-  longint      optional_until;
 
   // TIME BASE AS THE INTERFACE DEFINES IT
   bit          bt_valid;                         // base known from the alignment hits
@@ -242,6 +240,8 @@ module ctp_top_tb;
     longint    present_cycle;
     longint    accept_cycle;
     int        accept_edge;
+    int        accept_core_low;                  // rising edges with core_rst_n low up to the accepting one
+    int        accept_core_edge;                 // accepting edge after core reset release, -1 while low
     longint    columns;
     bit [31:0] accept_value;                     // shadowed registers only
   } bus_result_t;
@@ -255,6 +255,7 @@ module ctp_top_tb;
   bit           w_wait;
   bus_request_t write_now;
   bit           write_landing;                   // accepted at the last register edge
+  longint       write_accept_cycle;              // cycle of the latest write handshake
   bit [11:0]    landing_addr;
   bit [31:0]    landing_before;
   longint       b_pending[$];
@@ -561,10 +562,7 @@ module ctp_top_tb;
 
     while (model.triggers.size() > 0 && model.triggers[0].cycle <= step) begin
       ctp_model_pkg::model_trigger_t expected = model.triggers.pop_front();
-      if (expected.cycle >= optional_from && expected.cycle <= optional_until)
-        model.drop_trigger(expected.number);
-      else
-        fail($sformatf("missing trigger: model expects time %h in step %0d", expected.time_, expected.cycle));
+      fail($sformatf("missing trigger: model expects time %h in step %0d", expected.time_, expected.cycle));
     end
   endfunction
 
@@ -999,6 +997,7 @@ module ctp_top_tb;
       if (!aw_wait && !w_wait) begin
         bus_results[write_now.ticket].accept_cycle = cycle_count;
         bus_results[write_now.ticket].accept_edge = register_since_release;
+        write_accept_cycle = cycle_count;
         write_accepted = 1;
         landing_addr = write_now.addr;
         landing_before = shadow_value(write_now.addr);
@@ -1010,6 +1009,8 @@ module ctp_top_tb;
     if (read_busy && arready) begin
       bus_results[read_now.ticket].accept_cycle = cycle_count;
       bus_results[read_now.ticket].accept_edge = register_since_release;
+      bus_results[read_now.ticket].accept_core_low = core_rst_n ? 0 : core_low_edges + 1;
+      bus_results[read_now.ticket].accept_core_edge = core_since_release;
       bus_results[read_now.ticket].columns = model.columns;
       if ((write_landing || write_accepted) && landing_addr == read_now.addr)
         bus_results[read_now.ticket].accept_value = landing_before;
@@ -1025,7 +1026,8 @@ module ctp_top_tb;
   // Pins change at the falling edge and are taken at the next rising edge. The model
   // steps in the same call. A reset takes effect at the second rising edge with its pin
   // low, and reset_core stands in for every cycle from there and for the four cycles
-  // after release whose link inputs are ignored.
+  // after release whose link inputs are ignored. The settings clear one edge later, at
+  // the third, and the shadow follows in the cycle after that edge.
   always @(posedge clk) begin
     core_low_edges = core_rst_n ? 0 : (core_low_edges < 1000 ? core_low_edges + 1 : core_low_edges);
     register_low_edges = reg_rst_n ? 0 : (register_low_edges < 1000 ? register_low_edges + 1 : register_low_edges);
@@ -1051,8 +1053,7 @@ module ctp_top_tb;
     bit          core_held;
     bit          register_held;
     bit          core_entering;
-    bit          register_asserting;
-    bit          register_entering;
+    bit          register_cleared;
     longint      step;
 
     // Four-state simulators only; Verilator has no X
@@ -1082,6 +1083,11 @@ module ctp_top_tb;
 
     cycle_count++;
 
+`ifdef BENCH_PROBES
+    // A write accepted at the register edge before the first edge with the pin low lands at the second
+    probe_register_reset(cycle_count - write_accept_cycle == 3);
+`endif
+
     // Reset pins; an assertion may already have come between the edges
     if (core_reset_request)
       core_rst_n = 1'b0;
@@ -1092,8 +1098,7 @@ module ctp_top_tb;
     else
       reg_rst_n = 1'b1;
     core_entering = !core_rst_n && core_low_edges == 1;
-    register_asserting = !register_was_low && !reg_rst_n;
-    register_entering = !reg_rst_n && register_low_edges == 1;
+    register_cleared = register_low_edges == 3;
     if (!core_rst_n)
       core_since_release = -1;
     else if (core_was_low)
@@ -1106,14 +1111,6 @@ module ctp_top_tb;
       register_since_release = 0;
     else if (register_since_release < 1000000)
       register_since_release++;
-    if (!core_rst_n && core_low_edges == 0) begin
-      optional_from = step;
-      optional_until = step + 2;
-    end
-    if (register_entering) begin
-      optional_from = step - 1;
-      optional_until = step + ctp_model_pkg::TRIGGER_DELAY + 2;
-    end
 
     // Ports held by a reset
     if (judging && core_held && (sample_trig_valid || sample_evt_valid))
@@ -1139,14 +1136,16 @@ module ctp_top_tb;
       model.reset_core();
     else
       model.step(link_valid, link_data);
-    if (register_entering || register_held)
-      model.reset_reg();
+    if (register_held)
+      model.clear_settings();
 
     if (core_entering) begin
       flush_epoch();
       model.triggers.delete();
     end
-    if (register_asserting) begin
+    // The shadow clears after the trigger of the cycle that follows the third edge is recorded,
+    // so that trigger may carry either window
+    if (register_cleared) begin
       shadow_reset();
       bt_valid = 0;
       run_stable = 0;
@@ -1236,6 +1235,120 @@ module ctp_top_tb;
   final
     if (shortest_reset_to_run < 1000000)
       $display("FIGURE shortest_reset_to_run_cycles %0d", shortest_reset_to_run);
+
+  // * the register clock and the settings that the core samples, which have no pins. In a
+  //   register reset the clock passes every core pulse from the third edge with the pin low,
+  //   and the settings keep their values through the second edge and hold their reset values
+  //   from the third.
+  typedef struct packed {
+    logic         run;
+    logic         trig_enable;
+    logic [3:0]   window;
+    logic [31:0]  align;
+    logic [15:0]  holdoff;
+    logic [5:0]   pre;
+    logic [5:0]   post;
+    logic [485:0] threshold;
+    logic         clear;
+  } settings_t;
+
+  int        register_clock_edges;
+  int        register_clock_seen;
+  settings_t settings_first_edge;
+  bit        register_domain_ran;                  // settings before power-up are unknown
+  bit        settings_away;                        // every field but the clear away from its reset value
+  bit        clear_at_second_edge;
+
+  always @(posedge dut.reg_clk)
+    register_clock_edges++;
+
+  function automatic settings_t settings_now();
+    settings_t value;
+    value.run = dut.u_register_file.cfg_run;
+    value.trig_enable = dut.u_register_file.cfg_trig_enable;
+    value.window = dut.u_register_file.cfg_window;
+    value.align = {dut.u_register_file.align_cycles, dut.u_register_file.align_offset};
+    value.holdoff = dut.u_register_file.holdoff;
+    value.pre = dut.u_register_file.readout_pre;
+    value.post = dut.u_register_file.readout_post;
+    value.threshold = dut.u_register_file.threshold;
+    value.clear = dut.u_register_file.clear_request;
+    return value;
+  endfunction
+
+  function automatic settings_t settings_reset();
+    settings_t value = '0;
+    bit [31:0] config_value = register_reset(ADDR_CONFIG);
+    bit [31:0] readout = register_reset(ADDR_READOUT);
+    value.window = config_value[11:8];
+    value.align = register_reset(ADDR_ALIGN);
+    value.pre = readout[5:0];
+    value.post = readout[13:8];
+    return value;
+  endfunction
+
+  function automatic string settings_difference(settings_t value, settings_t expected);
+    string names = "";
+    if (value.run != expected.run) names = {names, " run"};
+    if (value.trig_enable != expected.trig_enable) names = {names, " trig_enable"};
+    if (value.window != expected.window) names = {names, " window"};
+    if (value.align != expected.align) names = {names, " ALIGN"};
+    if (value.holdoff != expected.holdoff) names = {names, " HOLDOFF"};
+    if (value.pre != expected.pre || value.post != expected.post) names = {names, " READOUT"};
+    if (value.threshold != expected.threshold) names = {names, " THRESHOLD"};
+    if (value.clear != expected.clear) names = {names, " COMMAND clear"};
+    return names;
+  endfunction
+
+  // Runs at the falling edge before the pins move, so the edge counts refer to the rising edge
+  // just past
+  function automatic void probe_register_reset(bit write_landed);
+    settings_t value;
+    settings_t cleared;
+    bit        clock_edge = register_clock_edges != register_clock_seen;
+
+    register_clock_seen = register_clock_edges;
+    if (register_low_edges == 0)
+      register_domain_ran = 1;
+    if (!judging)
+      return;
+
+    // Register clock
+    if (register_low_edges >= 3 && !clock_edge)
+      fail($sformatf("no register clock edge at rising edge %0d with reg_rst_n low", register_low_edges));
+    if (register_low_edges == 0 && register_since_release >= 2 && register_since_release <= 8 &&
+        clock_edge != register_since_release[0]) begin
+      if (clock_edge)
+        fail($sformatf("register clock edge at edge %0d after register reset, expected at 3, 5, 7 and on only",
+                       register_since_release));
+      else
+        fail($sformatf("no register clock edge at edge %0d after register reset", register_since_release));
+    end
+
+    // Settings
+    if (register_low_edges == 0)
+      return;
+    value = settings_now();
+    cleared = settings_reset();
+    if (register_low_edges == 1) begin
+      settings_first_edge = value;
+      settings_away = value.run && value.trig_enable && value.window != cleared.window &&
+                      value.align[15:0] != cleared.align[15:0] && value.align[31:16] != cleared.align[31:16] &&
+                      value.holdoff != cleared.holdoff && value.pre != cleared.pre && value.post != cleared.post;
+      for (int i = 0; i < 81; i++)
+        if (value.threshold[6*i +: 6] == 0)
+          settings_away = 0;
+    end
+    if (register_low_edges == 2) begin
+      clear_at_second_edge = value.clear;
+      if (register_domain_ran && !write_landed && value != settings_first_edge)
+        fail($sformatf("settings changed at the second edge with reg_rst_n low:%s",
+                       settings_difference(value, settings_first_edge)));
+    end
+    if (register_low_edges >= 3 && value != cleared)
+      fail($sformatf("settings away from their reset values after edge %0d with reg_rst_n low:%s", register_low_edges,
+                     settings_difference(value, cleared)));
+  endfunction
 
   // Sampled between the edges
   task automatic probe_scan(logic rst_n, logic [15:0] window_start, logic [15:0] request_start, logic write_valid,
@@ -1902,6 +2015,18 @@ module ctp_top_tb;
       expect_columns_done($sformatf("readout case %0d", q));
     endtask
 
+    // A core reset clears the counters, the time base and the queue pointers at the third edge
+    // with its pin low, so a read captured up to that edge returns the value before the reset
+    function automatic bit captured_before_clear(bus_result_t result, longint fall_cycle);
+      return result.accept_cycle < fall_cycle || (result.accept_core_low >= 1 && result.accept_core_low <= 3);
+    endfunction
+
+    function automatic string capture_text(bus_result_t result);
+      if (result.accept_core_low > 0)
+        return $sformatf("low edge %0d", result.accept_core_low);
+      return $sformatf("edge %0d after release", result.accept_core_edge);
+    endfunction
+
     // A register or core reset across one register transfer. The reset pin falls
     // offset cycles after the master first drives the transfer.
     task automatic transfer_reset(int kind, int offset);
@@ -1909,11 +2034,19 @@ module ctp_top_tb;
       bit [31:0]   written = 32'h100 + 32'(16 * kind + offset);
       bit [31:0]   stored_before = 0;
       longint      ticket;
+      longint      fall_cycle;
       bus_result_t result;
 
       traffic_off();
-      if (kind == 3)
+      if (kind == 3) begin
+        // The cases before end in core resets, so STORED needs hits of its own to tell its old value from zero
+        for (int q = 0; q < 4; q++)
+          void'(schedule_bin(now_step() + 10, 9 * q, 25, 16'($urandom)));
+        wait_cycles(30);
         read_register(ADDR_STORED, stored_before);
+        if (stored_before == 0)
+          fail($sformatf("STORED reads 0 before a core reset at offset %0d", offset));
+      end
       wait_phase_ahead();
       case (kind)
         0, 2: ticket = post_write(ADDR_HOLDOFF, written, 4'hF);
@@ -1921,6 +2054,7 @@ module ctp_top_tb;
         default: ticket = post_read(ADDR_STORED);
       endcase
       wait_cycles(offset);
+      fall_cycle = cycle_count + 1;
       if (register_side)
         register_reset_request = 1;
       else
@@ -1940,9 +2074,9 @@ module ctp_top_tb;
           fail($sformatf("transfer %0d across a core reset at offset %0d: response %0d", kind, offset, result.resp));
         case (kind)
           2: expect_register(ADDR_HOLDOFF, written, 32'hFFFF, "write across a core reset");
-          3: if (result.data != stored_before && result.data != 0)
-               fail($sformatf("STORED read across a core reset returns %0d, neither %0d nor 0", result.data,
-                              stored_before));
+          3: if (result.data != (captured_before_clear(result, fall_cycle) ? stored_before : 0))
+               fail($sformatf("STORED read across a core reset, captured at %s, returns %0d (%0d before the reset)",
+                              capture_text(result), result.data, stored_before));
           default: expect_register(ADDR_STORED, 0, 32'hFFFF_FFFF, "counters after a core reset");
         endcase
         wait_cycles(8);
@@ -1975,6 +2109,167 @@ module ctp_top_tb;
       wait_cycles(60);
       stop_run();
       checkpoint("core reset after flags");
+    endtask
+
+    // Reads of one register in every second register cycle across a core reset of the minimum
+    // length, with two triggers queued behind a held stream. The pin falls lead cycles after the
+    // third read is accepted, so leads 0 to 3 together capture reads at every edge from the first
+    // with the pin low to edge 3 after release. Covered gets bit k for low edge k and bit 5 + e for
+    // edge e after release.
+    task automatic reads_across_core_reset(bit [11:0] addr, int lead, inout int unsigned covered);
+      string       name = (addr == ADDR_STATUS) ? "STATUS" : "STORED";
+      string       label = $sformatf("%s reads across a core reset, lead %0d", name, lead);
+      bit [31:0]   old_value;
+      longint      first;
+      longint      fall_cycle;
+      longint      tickets[$];
+      bus_result_t result;
+
+      start_run(16'($urandom), 0, 32);
+      ready_mode = 1;
+      first = now_step() + 20;
+      void'(schedule_hit(first, 0, $urandom % 25, D));
+      void'(schedule_hit(first + 4, 13, $urandom % 25, D));
+      wait_step(first + 60);
+      read_register(addr, old_value);
+      if (addr == ADDR_STATUS ? (old_value[1:0] != STATE_RUN || old_value[6:4] == 0) : old_value == 0)
+        fail($sformatf("%s: reads %h before the reset, so the clear cannot be seen", label, old_value));
+
+      response_ready_permille = 1000;
+      repeat (12)
+        tickets.push_back(post_read(addr));
+      while (bus_results[tickets[2]].accept_cycle == 0)
+        @(cycle_done);
+      wait_cycles(lead);
+      fall_cycle = cycle_count + 1;
+      core_reset_request = 1;
+      wait_cycles(4);
+      core_reset_request = 0;
+      ready_mode = 0;
+      @(cycle_done);
+      after_release(1, 0, 0);
+
+      // Hits are taken again from edge 4, so later reads are not judged
+      foreach (tickets[i]) begin
+        bit cleared;
+        wait_result(tickets[i], result);
+        if (result.aborted || result.resp != RESP_OKAY) begin
+          fail($sformatf("%s: read %0d got response %0d", label, i, result.resp));
+          continue;
+        end
+        if (captured_before_clear(result, fall_cycle)) begin
+          cleared = 0;
+        end else if (result.accept_core_low >= 4 || result.accept_core_edge inside {[0:3]}) begin
+          cleared = 1;
+        end else begin
+          continue;
+        end
+        if (result.accept_cycle >= fall_cycle)
+          covered |= 1 << (result.accept_core_low > 0 ? result.accept_core_low : 5 + result.accept_core_edge);
+        if (result.data != (cleared ? 32'd0 : old_value))
+          fail($sformatf("%s: read captured at %s returns %h, expected %h", label, capture_text(result), result.data,
+                         cleared ? 32'd0 : old_value));
+      end
+      stop_run();
+    endtask
+
+    // Triggers on the pins up to the cycle that ends at the second edge of a core reset must come,
+    // and later ones are held. With a holdoff of one column the hits give a trigger in every
+    // second pin cycle, from the cycle in which the pin falls or the one after it.
+    task automatic triggers_at_core_reset(int shift);
+      string  label = $sformatf("core reset, triggers from pin %0d", shift);
+      longint fall;
+      longint triggers_before;
+
+      start_run(16'($urandom), 0, 32);
+      fall = now_step() + 40;
+      for (int k = 0; k < 2; k++)
+        void'(schedule_hit(fall - 10 + shift + 2 * k, 4 * k, $urandom % 25, D));
+      triggers_before = total_triggers;
+
+      wait_step(fall);
+      core_reset_request = 1;
+      wait_cycles(4);
+      core_reset_request = 0;
+      @(cycle_done);
+      after_release(1, 0, 0);
+      if (total_triggers - triggers_before != 1)
+        fail($sformatf("%s: %0d triggers, expected 1", label, total_triggers - triggers_before));
+      stop_run();
+    endtask
+
+    // Triggers decided on either side of the third edge of a register reset of the minimum length.
+    // With a holdoff of one column the hits give a trigger in every second pin cycle, from the
+    // first or second cycle after the one in which the pin falls. Those up to the cycle after the
+    // third edge must come and later ones must not. Every setting but the clear is away from its
+    // reset value, so the probes see each field clear at that edge.
+    task automatic triggers_at_register_reset(bit phase, int shift);
+      string  label = $sformatf("register reset at phase %0d, triggers from pin %0d", phase, 1 + shift);
+      longint fall;
+      longint triggers_before;
+
+      configure(1, 1, 1, 5, 6);
+      start_run(16'($urandom), 2, 32);
+      clear_counters();
+
+      // The pin falls in step fall, a cycle whose reg_phase is phase
+      fall = now_step() + 40;
+      if ((previous_reg_phase ^ 1'((fall - now_step() + 1) % 2)) != phase)
+        fall++;
+      for (int k = 0; k < 3; k++)
+        void'(schedule_hit(fall - 9 + shift + 2 * k, 4 * k, $urandom % 25, D));
+      triggers_before = total_triggers;
+
+      wait_step(fall);
+      register_reset_request = 1;
+      wait_cycles(4);
+      register_reset_request = 0;
+      @(cycle_done);
+      after_release(0, 1, phase);
+      expect_reset_values(label);
+      if (total_triggers - triggers_before != 2 - shift)
+        fail($sformatf("%s: %0d triggers, expected %0d", label, total_triggers - triggers_before, 2 - shift));
+`ifdef BENCH_PROBES
+      if (!settings_away)
+        fail($sformatf("%s: a setting held its reset value before the reset", label));
+`endif
+      settle(label);
+      clear_counters();
+    endtask
+
+    // A COMMAND clear accepted at the register edge just before a register reset lands at the
+    // second edge with the pin low. It is cleared only at the third, so the counters see it.
+    task automatic clear_before_register_reset();
+      bit [31:0]   stored;
+      longint      ticket;
+      bus_result_t result;
+
+      traffic_full_rate();
+      wait_cycles(50);
+      traffic_off();
+      wait_cycles(40);
+      read_register(ADDR_STORED, stored);
+      if (stored == 0)
+        fail("COMMAND before a register reset: no hits stored before it");
+
+      wait_phase_ahead();
+      ticket = post_write(ADDR_COMMAND, 32'h1, 4'hF);
+      while (bus_results[ticket].accept_cycle == 0)
+        @(cycle_done);
+      register_reset_request = 1;
+      wait_cycles(4);
+      register_reset_request = 0;
+      @(cycle_done);
+      after_release(0, 1, 0);
+      wait_result(ticket, result);
+      read_register(ADDR_STORED, stored);
+      if (stored != 0)
+        fail($sformatf("STORED reads %0d after a COMMAND clear accepted just before a register reset", stored));
+`ifdef BENCH_PROBES
+      if (!clear_at_second_edge)
+        fail("COMMAND clear low at the second edge of the register reset that followed it");
+`endif
+      checkpoint("COMMAND before a register reset");
     endtask
 
     // TESTS
@@ -2446,6 +2741,11 @@ module ctp_top_tb;
         checkpoint("after register reset");
         stop_run();
       end
+
+      for (int phase = 0; phase < 2; phase++)
+        for (int shift = 0; shift < 2; shift++)
+          triggers_at_register_reset(phase[0], shift);
+      clear_before_register_reset();
     endtask
 
     task automatic test_align();
@@ -2553,6 +2853,7 @@ module ctp_top_tb;
     endtask
 
     task automatic test_resets();
+      bit [11:0]   read_addresses[2] = '{ADDR_STORED, ADDR_STATUS};
       longint      read_ticket;
       longint      write_ticket;
       bus_result_t read_result;
@@ -2635,6 +2936,20 @@ module ctp_top_tb;
       for (int kind = 0; kind < 5; kind++)
         for (int offset = 0; offset < 4; offset++)
           transfer_reset(kind, offset);
+
+      // Triggers, counter and STATUS reads in the cycles of a core reset
+      configure(1, 1, 1, 4, 4);
+      for (int shift = 0; shift < 2; shift++)
+        triggers_at_core_reset(shift);
+      foreach (read_addresses[a]) begin
+        int unsigned covered = 0;
+        for (int lead = 0; lead < 4; lead++)
+          reads_across_core_reset(read_addresses[a], lead, covered);
+        if (covered != 9'h1FE)
+          fail($sformatf("reads of %h across a core reset missed capture edges, covered %b", read_addresses[a],
+                         covered));
+      end
+      checkpoint("triggers and reads across core resets");
 
       random_activity(600);
       checkpoint("resets end");
@@ -3211,8 +3526,6 @@ module ctp_top_tb;
     register_since_release = -1;
     core_low_edges = 0;
     register_low_edges = 0;
-    optional_from = -1;
-    optional_until = -1;
     previous_reg_phase = 0;
     bt_valid = 0;
     run_stable = 0;
@@ -3253,6 +3566,7 @@ module ctp_top_tb;
     aw_wait = 0;
     w_wait = 0;
     write_landing = 0;
+    write_accept_cycle = -1000;
     landing_addr = 0;
     landing_before = 0;
     read_busy = 0;

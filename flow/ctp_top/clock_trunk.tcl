@@ -149,3 +149,12 @@ foreach partition $branches {
   utl::info FLW 994 "[lindex $partition 0]/clk at [format %.3f [pin_arrival $partition]] ns, its registers at about [format %.3f [expr {[pin_arrival $partition] + $insertion}]] ns"
 }
 utl::info FLW 995 "Partition trunk: [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clktrunk_*]] buffers, $pads of them padding"
+
+# The partitions' pins left the placeholder net from before the tree, so it goes.
+set placeholder [$block findNet clk_partitions]
+if {$placeholder ne "NULL"} {
+  if {[llength [$placeholder getITerms]] || [llength [$placeholder getBTerms]]} {
+    utl::error FLW 998 "clk_partitions still connects [llength [$placeholder getITerms]] pins after the trunk."
+  }
+  odb::dbNet_destroy $placeholder
+}

@@ -21,10 +21,19 @@ proc pin_net {block iterm} {
   return $net
 }
 
-# Past the port buffers: the net behind a chain of buffers that are a net's only load
+# Past the port and link buffers: the net behind a chain of buffers that are a net's only load
 proc buffered {net} {
-  while {[llength [$net getITerms]] == 1} {
-    set inst [[lindex [$net getITerms] 0] getInst]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
     if {![string match *buf* [[$inst getMaster] getName]]} {
       break
     }
@@ -40,6 +49,38 @@ proc buffered {net} {
     set net $output
   }
   return $net
+}
+
+# A net left without loads goes, with the buffers that drove only it
+proc prune {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    if {![string match *buf* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input eq "NULL"} {
+      return
+    }
+    set net $input
+  }
 }
 
 if {[odb::dbStringProperty_find $block scan_chain_lengths] ne "NULL"} {
@@ -76,6 +117,61 @@ if {$unplaced > 0} {
 }
 if {[llength $flops] < 2 * $chain_count} {
   utl::error FLW 953 "[llength $flops] scan flops are too few for $chain_count chains."
+}
+
+# PARTITION PORT FLOPS
+# Every partition scan pin gets the nearest free top flop, so the partition's port budgets see a
+# register and a short wire. The register file runs on the gated register clock and the reset
+# synchronizer stages must keep their order, so neither is picked.
+set picked [dict create]
+if {[llength $partitions] > 0} {
+  set candidates {}
+  foreach flop $flops {
+    set name [[lindex $flop 0] getName]
+    if {![string match *u_register_file* $name] && ![string match *stage1* $name] && ![string match *stage2* $name]} {
+      lappend candidates $flop
+    }
+  }
+  set pins {}
+  foreach partition $partitions {
+    for {set index 0} {$index < $chain_count} {incr index} {
+      foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+        lappend pins [list [$partition getName] $name]
+      }
+    }
+  }
+  if {[llength $candidates] < [llength $pins]} {
+    utl::error FLW 964 "[llength $candidates] scan flops are too few for [llength $pins] partition scan pins."
+  }
+
+  set pairs {}
+  foreach pin $pins {
+    set box [[[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach flop $candidates {
+      lappend pairs [list [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}] $pin [lindex $flop 0]]
+    }
+  }
+  set taken [dict create]
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance pin flop
+    if {![dict exists $picked $pin] && ![dict exists $taken $flop]} {
+      dict set picked $pin $flop
+      dict set taken $flop $distance
+    }
+  }
+  set flops [lmap flop $flops {
+    if {[dict exists $taken [lindex $flop 0]]} {
+      continue
+    }
+    set flop
+  }]
+
+  set distances [dict values $taken]
+  utl::info FLW 963 [format "Picked %d flops at the partition scan pins, %.1f um away at most, %.1f um on average." \
+    [llength $distances] [expr {double([tcl::mathfunc::max {*}$distances]) / $dbu}] \
+    [expr {double([tcl::mathop::+ {*}$distances]) / [llength $distances] / $dbu}]]
 }
 
 # SERPENTINE
@@ -146,8 +242,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
 
   # Through the partitions, from the last one's scan_out
   set passed 0
+  set order {}
   while {1} {
     set net [buffered $net]
+    if {$passed == 0} {
+      set head $net
+    }
     set next ""
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq "ctp_quad"
@@ -162,6 +262,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {$passed > [llength $partitions]} {
       utl::error FLW 957 "Scan chain $index loops through the partitions."
     }
+    lappend order $next
     set net [pin_net $block [$next findITerm "scan_out\[$index\]"]]
   }
   if {$passed != [llength $partitions]} {
@@ -169,9 +270,34 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
 
   set chain [lindex $chains $index]
+  set sequence $chain
+
+  # The links from the RTL go. The chain restarts behind the port buffer, and each partition is
+  # reached through its picked flops.
+  if {$passed > 0} {
+    foreach partition $order {
+      set iterm [$partition findITerm "scan_in\[$index\]"]
+      set link [$iterm getNet]
+      $iterm disconnect
+      if {$link ne $head} {
+        prune $link
+      }
+    }
+    set net $head
+    foreach partition $order {
+      lappend sequence [dict get $picked [list [$partition getName] "scan_in\[$index\]"]] $partition \
+        [dict get $picked [list [$partition getName] "scan_out\[$index\]"]]
+    }
+  }
+
   set wire 0
   set previous ""
-  foreach flop $chain {
+  foreach flop $sequence {
+    if {$flop in $order} {
+      [$flop findITerm "scan_in\[$index\]"] connect $net
+      set net [pin_net $block [$flop findITerm "scan_out\[$index\]"]]
+      continue
+    }
     set shift_in [$flop findITerm SCD]
     set enable [$flop findITerm SCE]
     if {[$shift_in getNet] ne "NULL" || [$enable getNet] ne "NULL"} {
@@ -215,7 +341,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
 
   # The last flop's output also feeds its own logic, so the port gets a buffer of its own.
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out_buffer_$index"]
-  lassign [[lindex $chain end] getLocation] x y
+  lassign [[lindex $sequence end] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
@@ -223,12 +349,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
   [$buffer findITerm X] connect $port_net
   $port connect $port_net
 
-  lappend lengths [llength $chain]
-  utl::info FLW 960 [format "Scan chain %d: %d flops, %.0f um between flops, %s to %s." $index [llength $chain] \
-    [expr {double($wire) / $dbu}] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  lappend lengths [expr {[llength $sequence] - $passed}]
+  utl::info FLW 960 [format "Scan chain %d: %d flops, %.0f um between flops, %s to %s." $index [lindex $lengths end] \
+    [expr {double($wire) / $dbu}] [[lindex $sequence 0] getName] [[lindex $sequence end] getName]]
 }
 
 # Chain lengths stay with the design for the shift simulation
 odb::dbStringProperty_create $block scan_chain_lengths $lengths
 utl::info FLW 961 "Stitched $chain_count scan chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops\
-  ([llength $flops] in all, $columns columns each, [llength $partitions] partitions ahead)."
+  ([tcl::mathop::+ {*}$lengths] in all, $columns columns each, through [llength $partitions] partitions)."

@@ -78,7 +78,9 @@ module ctp_counters
   assign increment[8] = 6'(stored_sum);
   assign increment[9] = 6'(running);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The register file reads the counts in any cycle, so a reset clears them through their data
+  // inputs at a clock edge and not through the reset tree between edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       counter <= '0;
     end else begin

@@ -5,10 +5,12 @@ module ctp_register_clock (
   input  logic test_mode,
   output logic reg_clk,
   output logic reg_phase,                                  // high in the core cycle that ends with a reg_clk edge
-  output logic reg_rst_sync_n
+  output logic reg_rst_sync_n,
+  output logic settings_rst_n                              // core clock edges, for the clear through data inputs
 );
 
   logic gate_rst_n;
+  logic gate_enable;
 
   // GATE ENABLE
   ctp_reset_edge u_gate_reset (
@@ -18,8 +20,9 @@ module ctp_register_clock (
     .rst_out_n (gate_rst_n)
   );
 
-  // The enable is released on the free-running core clock and held closed in
-  // reset. The first reg_clk edge comes one cycle after the enable rises.
+  // The phase is released on the free-running core clock. In reset the gate
+  // passes every core pulse, so that the settings clear at a clock edge. The
+  // first reg_clk edge after reset comes one cycle after the phase rises.
   always_ff @(posedge clk or negedge gate_rst_n) begin
     if (!gate_rst_n) begin
       reg_phase <= 1'b0;
@@ -28,9 +31,12 @@ module ctp_register_clock (
     end
   end
 
+  assign gate_enable = reg_phase | ~gate_rst_n;
+  assign settings_rst_n = gate_rst_n;
+
   ctp_clock_gate u_gate (
     .clk         (clk),
-    .enable      (reg_phase),
+    .enable      (gate_enable),
     .test_enable (test_mode),
     .gclk        (reg_clk)
   );

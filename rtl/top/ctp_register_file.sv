@@ -4,6 +4,7 @@ module ctp_register_file
 (
   input  logic                       reg_clk,
   input  logic                       rst_n,
+  input  logic                       settings_rst_n,          // core clock edges, cleared at a register clock edge
   input  logic                       test_mode,
 
   // AXI4-LITE
@@ -156,8 +157,10 @@ module ctp_register_file
   end
 
   // REGISTERS
-  always_ff @(posedge reg_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The core samples these in every cycle, so a register reset clears them through their data
+  // inputs at a register clock edge, which runs at the core rate in reset, and never between edges.
+  always_ff @(posedge reg_clk) begin
+    if (!settings_rst_n) begin
       cfg_run <= 1'b0;
       cfg_trig_enable <= 1'b0;
       cfg_window <= 4'd4;
@@ -211,11 +214,11 @@ module ctp_register_file
 
   // Threshold i sits in byte i % 4 of word i / 4
   for (genvar i = 0; i < CLUSTERS; i++) begin : g_threshold
-    ctp_gated_register #(
+    ctp_setting_register #(
       .WIDTH (6)
     ) u_threshold (
       .clk       (reg_clk),
-      .rst_n     (rst_n),
+      .clear_n   (settings_rst_n),
       .test_mode (test_mode),
       .load      (write_enable & (write_address == THRESHOLD_FIRST + 10'(i / 4)) & write_strobe[i % 4]),
       .d         (write_data[8*(i % 4) +: 6]),

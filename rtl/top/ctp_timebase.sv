@@ -132,8 +132,9 @@ module ctp_timebase
   // The upper half is zero at the load on the BT scale, so the lead is added in
   // 32 bits. RUN is entered early on the remaining count so that it reaches the
   // partitions ALIGN.cycles after the first hit's pin cycle, or ALIGN_LEAD
-  // cycles after it for shorter settings.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // cycles after it for shorter settings. The register file reads the state in
+  // any cycle, so a reset clears this block through its data inputs.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       time_base <= '0;
       state <= IDLE;

@@ -78,6 +78,7 @@ module ctp_top
   logic rst_n;                                                   // top core logic, released with the partitions
   logic reg_clk;
   logic reg_rst_sync_n;
+  logic settings_rst_n;
 
   ctp_reset_edge u_core_reset (
     .clk       (clk),
@@ -100,7 +101,8 @@ module ctp_top
     .test_mode      (test_mode),
     .reg_clk        (reg_clk),
     .reg_phase      (reg_phase),
-    .reg_rst_sync_n (reg_rst_sync_n)
+    .reg_rst_sync_n (reg_rst_sync_n),
+    .settings_rst_n (settings_rst_n)
   );
 
   // SIGNALS
@@ -479,6 +481,7 @@ module ctp_top
   ctp_register_file u_register_file (
     .reg_clk         (reg_clk),
     .rst_n           (reg_rst_sync_n),
+    .settings_rst_n  (settings_rst_n),
     .test_mode       (test_mode),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),

@@ -98,7 +98,9 @@ module ctp_trigger_queue
     );
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The register file reads the level in any cycle, so a reset clears both pointers through their
+  // data inputs at a clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_wait <= '0;
       entry_overdue <= '0;
@@ -185,7 +187,7 @@ module ctp_trigger_queue
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
     end else if (head_pop) begin
