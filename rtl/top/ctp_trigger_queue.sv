@@ -98,13 +98,10 @@ module ctp_trigger_queue
     );
   end
 
-  // The register file reads the level in any cycle, so a reset clears both pointers through their
-  // data inputs at a clock edge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_wait <= '0;
       entry_overdue <= '0;
-      write_pointer <= '0;
       event_number <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -117,11 +114,20 @@ module ctp_trigger_queue
       if (enqueue) begin
         entry_wait[write_pointer[1:0]] <= WAIT_BITS'(readout_post) + WAIT_BITS'(REQUEST_WAIT - 1);
         entry_overdue[write_pointer[1:0]] <= '0;
-        write_pointer <= write_pointer + 1'b1;
       end
       if (fire) begin
         event_number <= event_number + 1'b1;
       end
+    end
+  end
+
+  // The register file reads the level in any cycle, so a reset clears both pointers through their
+  // data inputs at a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (enqueue) begin
+      write_pointer <= write_pointer + 1'b1;
     end
   end
 
