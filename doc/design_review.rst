@@ -149,18 +149,22 @@ that covers the finding. Results are kept with the runs.
        ``core_rst_n`` alone did the same to the counters that the register
        side reads. A zero-delay simulation cannot show such a capture.
      - serious
-     - Fixed in part. Both resets are sampled on the free-running core clock for their
+     - Fixed. Both resets are sampled on the free-running core clock for their
        assertion too (``ctp_reset_edge``), so the raw resets reach only the
-       first stage's data pin and every register of either domain changes at
-       a core clock edge. The paths from the synchronizers through the
-       asynchronous clear arcs are timed in flat timing, where at the slow
-       corner the clear still spreads for longer than a cycle into registers
-       and SRAMs that the reset does not clear. That part is open (listed in
-       signoff/pending, flat-timing-reset-assertion).
+       first stage's data pin. Flat timing of that build (flat-timing-trunk)
+       then showed the clear spreading through the reset trees for longer
+       than a cycle at the slow corner, into the time base from the register
+       reset and into the register read data from the core reset. What one
+       domain samples from the other is now cleared through data inputs at a
+       clock edge (the plan, RTL freeze, third batch), and the paths from the
+       synchronizers through the clear arcs are timed in flat timing into
+       every clock that keeps running in that reset.
      - ``+test=resets +seed=2`` (its reset-phase sequence: each reset alone at
        both register phases and three offsets within the core cycle,
-       mid-traffic; fails on the RTL before the fix), flat-timing-trunk
-       (reset assertion paths)
+       mid-traffic; fails on the RTL before the fix), ``+test=regreset`` and
+       ``+test=resets`` (the third-edge clear, the register clock in reset and
+       reads across a core reset; each fails on the RTL before the third
+       batch), flat-timing-resets (reset assertion paths)
    * - R14
      - Clock insertion in the output and link budgets. The top's and the
        partition's port budgets count from the mean clock arrival at the
@@ -322,5 +326,6 @@ about 0.05 ns below that midpoint.
        connection. The comment on the clock tree settings in the top's flow
        configuration still says that the partitions are tapped like the gates.
      - low
-     - Remove the net at the end of the trunk script and reword the comment.
-     - sign-off LVS of ctp_top-d4-trunk
+     - Fixed. The trunk script removes the net, and fails if a pin is still on
+       it. The comment was reworded.
+     - sign-off LVS of ctp_top-d4-resets

@@ -74,8 +74,9 @@ ECO_SETUP_MARGIN_ctp_quad = 0.05
 ECO_SETUP_MARGIN_ctp_top = 0.15
 ECO_HOLD_MARGIN = 0.05
 # The top's registers more than this ahead of their clock's mean get clock delay buffers (sign-off
-# limit 0.5 ns on port registers; ctp_top-d4-trunk had its register clock's AXI registers at 0.55).
-ECO_SKEW_ctp_top = ECO_SKEW_LIMIT=0.4
+# limit 0.5 ns on port registers; ctp_top-d4-trunk had its register clock's AXI registers at 0.55),
+# and its slow wide gates on failing paths get an output buffer (eco.tcl, SLOW WIDE GATES).
+ECO_SKEW_ctp_top = ECO_SKEW_LIMIT=0.4 ECO_GATE_SLEW=0.4
 # $(1) level, $(2) variant repaired, $(3) variant written
 eco_round = signoff run signoff/$(1).toml -D final=$(2) --only parasitics -j 4 --out $(FLOW_BUILD)/signoff/$(1)_$(3)_input && \
 	$(call flow_make,$(1),FLOW_VARIANT=$(3) ECO_ODB=$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.odb \

@@ -6,7 +6,7 @@ if {$block eq "NULL"} {
   utl::error FLW 965 "No design is loaded: set CHAIN_ODB or read the stitched top first."
 }
 
-# The scan elements behind a net, past any buffers
+# The scan elements behind a net, past any buffers and hold delay cells
 proc scan_loads {net index} {
   set found {}
   set nets [list $net]
@@ -28,7 +28,7 @@ proc scan_loads {net index} {
         lappend found [list flop $inst]
       } elseif {$master eq "ctp_quad" && $pin eq "scan_in\[$index\]"} {
         lappend found [list partition $inst]
-      } elseif {[string match *buf* $master]} {
+      } elseif {[string match *buf* $master] || [string match *dlygate* $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

@@ -826,16 +826,30 @@ dict for {inputs outputs} $reset_starts {
   dict set cleared_registers $inputs [cleared_by [concat [lmap name $inputs {[sta::top_instance] find_pin $name}] $outputs]]
 }
 
+# The master clock also reaches the registers of a clock generated from it, so each register goes
+# to the clock with the fewest registers among those that reach it.
+set clock_counts {}
+foreach clock [all_clocks] {
+  lappend clock_counts [list $clock [llength [all_registers -edge_triggered -clock $clock -cells]]]
+}
+set register_clock {}
+foreach entry [lsort -integer -index 1 $clock_counts] {
+  set clock [lindex $entry 0]
+  foreach cell [all_registers -edge_triggered -clock $clock -cells] {
+    set name [get_full_name $cell]
+    if {![dict exists $register_clock $name]} { dict set register_clock $name [get_name $clock] }
+  }
+}
+
 # The reset input that clears most of a clock's registers owns that clock
 set owners {}
 foreach clock [all_clocks] {
   set owner none
   set most 0
-  set clock_cells [all_registers -edge_triggered -clock $clock -cells]
   dict for {inputs cleared} $cleared_registers {
     set count 0
-    foreach cell $clock_cells {
-      if {[dict exists $cleared [get_full_name $cell]]} { incr count }
+    dict for {name register_clock_name} $register_clock {
+      if {$register_clock_name eq [get_name $clock] && [dict exists $cleared $name]} { incr count }
     }
     if {$count > $most} {
       set owner $inputs
@@ -859,13 +873,12 @@ dict for {source flops} $sources {
   set inputs [dict get $reset_inputs $source]
   set cleared [dict get $cleared_registers $inputs]
   foreach clock [all_clocks] {
-    set data_pins [all_registers -edge_triggered -clock $clock -data_pins]
-    if {$mode eq "func"} {
-      set functional {}
-      foreach pin $data_pins {
-        if {![regexp {/SC[DE]$} [get_full_name $pin]]} { lappend functional $pin }
-      }
-      set data_pins $functional
+    set data_pins {}
+    foreach pin [all_registers -edge_triggered -clock $clock -data_pins] {
+      set register [register_of $pin]
+      if {[dict exists $register_clock $register] && [dict get $register_clock $register] ne [get_name $clock]} continue
+      if {$mode eq "func" && [regexp {/SC[DE]$} [get_full_name $pin]]} continue
+      lappend data_pins $pin
     }
     if {![llength $data_pins]} continue
     set cells [list $source [join $inputs ,] [get_name $clock] [llength $flops] [dict size $cleared]]

@@ -60,10 +60,10 @@ modes = ["shift"]
 reason = "In shift mode test_mode bypasses the reset synchronizers, so both resets drive the registers' resets directly. The tester holds them inactive while shifting, and scan shift never relies on a reset edge."
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_quad*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched after placement through a top register beside each partition scan pin, so the partitions' scan inputs, which carry nothing with scan_en low, are rewired"
 
 # FORMAT CONSTANTS
 [[allow]]

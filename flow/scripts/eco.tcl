@@ -141,6 +141,31 @@ dict for {id entry} $macro_pins {
     -buffer_name eco_macro_pin_$buffered -net_name eco_macro_pin_net_$buffered
 }
 utl::info FLW 985 "ECO: $buffered macro pins over their slew limit got a buffer of their own"
+# SLOW WIDE GATES
+# A NAND or NOR of three or four inputs that drives a long wire is slow in its own right, and
+# repair_timing leaves it (ctp_top-d4-resets: the trigger's 81-bit cluster reduction, nor4_2 and
+# nand4_1 stages of 0.56 to 0.83 ns into 14 to 57 fF, 16 clock-gate enables of the trigger queue
+# missing by up to 0.17 ns after three rounds). Where ECO_GATE_SLEW is set, each such gate whose
+# output is within ECO_SETUP_MARGIN of failing and slews slower than ECO_GATE_SLEW gets a buffer
+# beside it for all its loads.
+if {[info exists ::env(ECO_GATE_SLEW)]} {
+  set gate_buffers 0
+  foreach pattern {sg13g2_nand3_* sg13g2_nand4_* sg13g2_nor3_* sg13g2_nor4_*} {
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ $pattern" *] {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set slack [get_property $output slack_max]
+      if {$slack eq "INF" || $slack >= $::env(ECO_SETUP_MARGIN)} continue
+      if {[get_property $output slew_max] <= $::env(ECO_GATE_SLEW)} continue
+      lassign [[sta::sta_to_db_pin $output] getAvgXY] found x y
+      incr gate_buffers
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $output] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_gate_$::env(FLOW_VARIANT)_$gate_buffers -net_name eco_gate_net_$::env(FLOW_VARIANT)_$gate_buffers
+    }
+  }
+  utl::info FLW 988 "ECO: $gate_buffers slow wide gates on failing paths got an output buffer"
+}
+
 # Buffer removal merges the two nets' global routes, which stopped the top's repair with GRT-0703
 # on routes loaded from the routed database.
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
