@@ -149,16 +149,19 @@ that covers the finding. Results are kept with the runs.
        ``core_rst_n`` alone did the same to the counters that the register
        side reads. A zero-delay simulation cannot show such a capture.
      - serious
-     - Fixed. Both resets are sampled on the free-running core clock for their
-       assertion too (``ctp_reset_edge``), so the raw resets reach only the
-       first stage's data pin. Flat timing of that build (flat-timing-trunk)
-       then showed the clear spreading through the reset trees for longer
-       than a cycle at the slow corner, into the time base from the register
-       reset and into the register read data from the core reset. What one
-       domain samples from the other is now cleared through data inputs at a
-       clock edge (the plan, RTL freeze, third batch), and the paths from the
-       synchronizers through the clear arcs are timed in flat timing into
-       every clock that keeps running in that reset.
+     - Fixed in part. Both resets are sampled on the free-running core clock
+       for their assertion too (``ctp_reset_edge``), so the raw resets reach
+       only the first stage's data pin. Flat timing of that build
+       (flat-timing-trunk) then showed the clear spreading through the reset
+       trees for longer than a cycle at the slow corner, into the time base
+       from the register reset and into the register read data from the core
+       reset. What one domain samples from the other is now cleared through
+       data inputs at a clock edge (the plan, RTL freeze, third batch), and the
+       paths from the synchronizers through the clear arcs are timed in flat
+       timing into every clock that keeps running in that reset. One path is
+       open: the register reset's clear of ``reg_phase`` reaches the counters'
+       COMMAND clear select 0.106 ns late at the slow corner (listed in
+       signoff/pending, flat-timing-reset-assertion).
      - ``+test=resets +seed=2`` (its reset-phase sequence: each reset alone at
        both register phases and three offsets within the core cycle,
        mid-traffic; fails on the RTL before the fix), ``+test=regreset`` and

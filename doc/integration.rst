@@ -16,7 +16,7 @@ Outline and pins
 
 The die runs from (0, 0) to (5,850.72, 1,281.42) um. All 1,992 signal pins are
 on Metal4 at a 2.88 um pitch, and the east and west edges carry none
-(ctp_top-d4-trunk).
+(ctp_top-d4-resets).
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ Partition and its placements
 (nine links of 49) are on the north edge at a 2.88 um pitch and its 311 other
 pins on the south edge at 1.44 um, all on Metal4. Its ``clk`` pin is on the
 south edge at x = 595.20 um. The four copies are placed unflipped (``R0``) with
-channels of 39.84 um between them (ctp_top-d4-trunk):
+channels of 39.84 um between them (ctp_top-d4-resets):
 
 .. list-table::
    :header-rows: 1
@@ -133,10 +133,11 @@ was rebudgeted once from this (commit 6a6a310) to the values in the table. The
 other inputs and outputs needed at most 1.1 and 2.5 ns and kept the
 specification's floors.
 
-On the final pair every functional port of all four copies is within these
-budgets at both corners (flat-timing-trunk). The links arrive at most 3.36 ns
-after the copy's mean clock, and ``rdo_valid`` leaves after at most 4.92 ns.
-Only the scan ports are over budget (see `Known weaknesses`_).
+On the final pair every port of all four copies is within these budgets in
+both modes at both corners (flat-timing-resets). The links arrive at most
+3.35 ns after the copy's mean clock, and ``rdo_valid`` leaves after at most
+4.73 ns. The scan ports face a top register on either side (see `Scan and
+test`_).
 
 ``ctp_quad_budgets.sdc`` states these budgets for mode ``func`` as a tool reads
 them, derived from the constraints that sign-off applied to the final
@@ -170,20 +171,20 @@ from ``clk``, of the registers that face that block.
      - fast (ns)
      - run
    * - top's registers on ``core_clk`` (south-edge core ports), mean
-     - 2.630
-     - 1.685
-     - 1.162
-     - flat-timing-trunk; typical from the first sign-off of ctp_top-d4-trunk, before its clock delay step
+     - 2.583
+     - 1.658
+     - 1.144
+     - flat-timing-resets; typical from the sign-off of ctp_top-d4-resets
    * - top's registers on ``reg_clk`` (AXI4-Lite ports), mean
-     - 2.674
-     - 1.723
-     - 1.186
-     - flat-timing-trunk; typical as above
+     - 2.633
+     - 1.688
+     - 1.149
+     - flat-timing-resets; typical as above
    * - partitions' registers, which capture the links, mean of each copy
-     - 2.593 to 2.756
+     - 2.607 to 2.713
      - not timed
-     - 1.117 to 1.227
-     - flat-timing-trunk
+     - 1.126 to 1.204
+     - flat-timing-resets
 
 The link inputs pass only the top's north-edge input buffers before the
 partitions' link registers, so the deserializers see the partitions' figure.
@@ -191,10 +192,10 @@ The slow figures are at 1.08 V and 125 C with maximum RC, the typical ones at
 1.2 V and 25 C, and the fast ones at 1.32 V and -40 C with minimum RC, each
 with sign-off's extraction of its corner. Sign-off reads the same means for the
 top's registers as flat timing at the slow and fast corners. The four copies
-lie within -0.045 to +0.126 ns of the top's mean at both corners, inside the
+lie within -0.019 to +0.131 ns of the top's mean at both corners, inside the
 target of 0.15 ns (*Ozonation-CTP plan*, Clock tree), and ``u_quad0`` is the
 latest. In mode ``shift`` the scan clock takes the same tree and trunk, and the
-top's registers sit at 2.635 ns (slow) and 1.165 ns (fast).
+top's registers sit at 2.590 ns (slow) and 1.145 ns (fast).
 
 Register bus on the core clock
 ------------------------------
@@ -216,8 +217,11 @@ Resets
 Both resets are active low. Each is sampled on the core clock by a two-stage
 synchronizer (``ctp_reset_edge``) for its assertion as well as its release, so
 a reset takes effect at the second rising edge of ``clk`` at which it is low.
-The port states in the table hold from that edge. Each reset must stay asserted
-for at least 4 core cycles, and ``clk`` must run throughout.
+The port states in the table hold from that edge. What one domain samples from
+the other (the counters, time base and trigger queue pointers that the
+registers read, and the register fields that the core reads) is cleared
+through data inputs one edge later, at the third edge. Each reset must stay
+asserted for at least 4 core cycles, and ``clk`` must run throughout.
 
 .. list-table::
    :header-rows: 1
@@ -231,21 +235,23 @@ for at least 4 core cycles, and ``clk`` must run throughout.
      - ``trig_valid`` and ``evt_valid`` low, links and ``evt_ready`` ignored,
        the register bus works and the counters read zero
    * - ``reg_rst_n``
-     - stops the register clock and returns every register to its reset
-       value, which drops run and trig_enable but leaves the core logic
+     - returns every register to its reset value, which drops run and
+       trig_enable but leaves the core logic; the register clock passes every
+       core pulse meanwhile
      - the AXI4-Lite ready and valid outputs and ``reg_phase`` low, counters
        kept
 
 Counting edge 0 as the first rising edge of ``clk`` with the input high, the
 first hit after ``core_rst_n`` is accepted in the cycle that ends at edge 4.
-After ``reg_rst_n`` the register clock restarts at edge 3, writes are accepted
-from edge 7, and a read address presented by then is accepted at edge 9.
+After ``reg_rst_n`` the register clock's half-rate edges start at edge 3,
+writes are accepted from edge 7, and a read address presented by then is
+accepted at edge 9.
 
-Both synchronizers are in the final top (ctp_top-d4-trunk). The partition is
-unchanged (ctp_quad-d4-route3) and receives the core reset from the top's
-synchronizer as ``rst_n``. Note that the clear still spreads through the reset
-trees for longer than a core cycle at the slow corner, into registers and SRAMs
-that the reset does not clear (see `Known weaknesses`_).
+Both synchronizers and the clears through data inputs are in the final top
+(ctp_top-d4-resets). The partition is unchanged (ctp_quad-d4-route3) and
+receives the core reset from the top's synchronizer as ``rst_n``. One path of
+the register reset's clear into the running core is 0.106 ns late at the slow
+corner (see `Known weaknesses`_).
 
 Scan and test
 -------------
@@ -256,12 +262,13 @@ synchronizers, so the tester must hold both resets inactive while shifting.
 In shift mode ``clk`` carries the scan clock, timed at 40 ns, and every port
 has 10 ns of that period outside the strip.
 
-The strip has eight chains. Chain ``i`` runs from ``scan_in[i]`` through chain
-``i`` of ``u_quad0``, ``u_quad1``, ``u_quad2`` and ``u_quad3`` in turn and then
-through the top's registers to ``scan_out[i]``. A partition chain holds 561 or
-562 flops (ctp_quad-d4-route3) and a full chain 2,823 to 2,828
-(ctp_top-d4-trunk, ``make scan-shift-ctp_top``). In mission mode ``scan_out``
-is driven but carries nothing.
+The strip has eight chains. Chain ``i`` runs from ``scan_in[i]`` through a
+strip of the top's registers and then through chain ``i`` of ``u_quad0``,
+``u_quad1``, ``u_quad2`` and ``u_quad3`` in turn, with a top register beside
+each partition scan pin, to ``scan_out[i]``. A partition chain holds 561 or 562
+flops (ctp_quad-d4-route3) and a full chain 2,823 to 2,828, 579 or 580 of them
+at the top (ctp_top-d4-resets, ``make scan-shift-ctp_top``). In mission mode
+``scan_out`` is driven but carries nothing.
 
 Supply entry and IR drop
 ------------------------
@@ -269,11 +276,11 @@ Supply entry and IR drop
 The strip has one supply pair, ``VDD`` at 1.2 V and ``VSS``. Its pins are 42
 TopMetal2 straps of each net, 4 um wide, running east to west from x = 4.80
 to 5,845.92 um at a 30 um pitch, with ``VDD`` and ``VSS`` alternating every 15
-um (ctp_top-d4-trunk). They join the top's vertical TopMetal1 straps (2.2 um,
+um (ctp_top-d4-resets). They join the top's vertical TopMetal1 straps (2.2 um,
 75.6 um pitch) in the band and in the rows above the partitions, and the
 partitions' TopMetal1 straps, which are the partitions' own supply pins,
-wherever they cross. The strip draws 274.9 mW on sign-off's workload, of which
-each partition takes 61.3 mW (ctp_top-d4-trunk, ctp_quad-d4-route3).
+wherever they cross. The strip draws 275.5 mW on sign-off's workload, of which
+each partition takes 61.3 mW (ctp_top-d4-resets, ctp_quad-d4-route3).
 
 We assume that the chip's grid meets the strip all round. The chip's TopMetal2
 straps continue the strip's at both ends of every strap, and the chip's
@@ -303,7 +310,7 @@ top.
      - 1.0%
      - 0.993%
      - 0.926%
-     - ctp_top-d4-trunk (sign-off)
+     - ctp_top-d4-resets (sign-off)
    * - partition
      - 504, 551
      - 1.5%
@@ -373,7 +380,7 @@ Routing layers
      - Metal2 to Metal5
      - Metal1 rails, Metal5 and TopMetal1 straps
    * - ``ctp_top``
-     - Metal2 to TopMetal1 (142 um on TopMetal1, ctp_top-d4-trunk)
+     - Metal2 to TopMetal1 (410 um on TopMetal1, ctp_top-d4-resets)
      - Metal1 rails, Metal5 over the event buffers, TopMetal1 and TopMetal2
 
 The partition's abstract blocks Metal1 to TopMetal1 over its whole area. The
@@ -398,14 +405,16 @@ DRC
    * - ``ctp_top.gds``
      - the kit's main deck, 590 KLayout rules, with the partitions and SRAMs
        as black boxes
-     - ctp_top-d4-trunk
+     - ctp_top-d4-resets
 
 The top leaves out the kit's extra rule decks, as at a release of a design of
 over 10,000 cells, because with them its DRC had not finished after 95
 minutes (ctp_top-d4-signoff). The partition's GDS passes the extra rules in its
-own sign-off. Neither level was checked for density, and the kit's stricter
-antenna deck has not been run on the top GDS. We recommend running the full
-decks on the chip.
+own sign-off. Neither level was checked for density. The kit's stricter
+antenna deck, which counts a diode only where it joins below the gate's metal,
+was run once by hand on the top GDS (ctp_top-d4-resets): one net near the
+clock pin reaches a cumulative ratio of 202.2 against 200. We recommend
+running the full decks on the chip.
 
 Hand-off views
 --------------
@@ -430,8 +439,7 @@ target fails in any of these cases:
 
 ``MANIFEST`` names each file, the database and sign-off run it came from with
 that run's verdict, and the commit at which it was collected. On the final pair
-it records ``SIGNOFF PASS`` for ctp_quad-d4-route3 and ``SIGNOFF FAIL`` for
-ctp_top-d4-trunk (see `Known weaknesses`_).
+it records ``SIGNOFF PASS`` for ctp_quad-d4-route3 and for ctp_top-d4-resets.
 
 .. list-table::
    :header-rows: 1
@@ -472,65 +480,51 @@ equal to the routed netlist with ``scan_en`` and ``test_mode`` at 0.
 Known weaknesses
 ----------------
 
-* The top is not signed off. Its sign-off ends ``SIGNOFF FAIL ctp_top (not
-  signed off): 29 passed; failed: clocks`` (ctp_top-d4-trunk). The register
-  clock's port skew at the slow corner is 0.552 ns against at most 0.5 ns,
-  because ``u_register_file.write_data_full`` is clocked at 2.117 ns against a
-  mean of 2.669 ns, and 5 of the 100 port registers are over. Every other check
-  passes or does not apply. The partition is signed off (ctp_quad-d4-route3).
-* A reset asserts at a core clock edge, but at the slow corner the clear then
-  spreads through the reset trees for longer than a cycle into registers and
-  SRAMs that the reset does not clear. A core reset reaches the enables of the
-  hit-store SRAMs (``A_MEN``) 5.518 ns late and the AXI read data register
-  3.669 ns late, and a register reset reaches the time base's alignment
-  candidate 5.877 ns late (flat-timing-trunk, func, slow). The fast corner
-  passes. The fix is to clear the counters and the register file's settings
-  synchronously through their data pins, with the register clock kept running
-  until they are cleared.
-* The partitions' scan ports are over their budgets in flat timing, although
-  no path misses (flat-timing-trunk). In func ``u_quad0/scan_in`` arrives at
-  4.24 ns against 2.5 ns, and ``scan_out`` of ``u_quad0`` to ``u_quad2`` leaves
-  at 3.10 to 3.32 ns against 3.0 ns, because each chain enters a partition
-  straight from a top pin with a 3.4 ns budget and hops from partition to
-  partition. The fix is to stitch each top chain so that top registers face
-  the partitions' scan ports. In shift the partition's input budgets first
-  equalled the top's pin budgets, which every copy missed by the top's wire;
-  they now allow 1 ns for it and keep the early budgets of func.
+* Flat timing still has one miss (flat-timing-resets, func, slow). The register
+  reset clears ``reg_phase`` at a core clock edge through a reset tree that
+  also drives the register settings' clear, and the clear reaches 35 of the
+  status counters' data inputs, through their COMMAND clear select, 0.106 ns
+  after the next edge. A count can go wrong only when a register reset asserts
+  in the core cycle after a COMMAND clear. The fast corner passes. The fix is
+  to clear the phase that the counters read through its data input.
+* The register settings clear at the third edge through a data input whose
+  other inputs still settle from the register interface's own asynchronous
+  clear. The reset term holds the value, but this is not proven at gate level.
 * At the full hit rate, triggers closer than about 100 columns apart leave the
   later events of a burst empty and flagged overwritten. The interface allows
   it.
+* A readout request held up 7,936 cycles or more after its window has its
+  event flagged overwritten instead of keeping its hits.
 * ``rdo_ready`` is not captured in a boundary register, because a registered
   ready would repeat words.
 * The kit's SRAM Liberty states the ``A_DOUT`` capacitance limit in farads
   under a pF unit (6.4e-14). Every timing view here was made with copies that
   give 0.064 pF, and the chip's tools need the same correction.
-* Mutants pass the bar on both levels, but some survive. The partition's
-  sign-off lists two survivors, and the top's one in the full set and two in
-  the control set (ctp_quad-d4-route3, ctp_top-d4-trunk).
-* The reference model closes each event 512 bins after its window, so a
-  legitimate late hit of a request held up by back-pressure would be reported
-  as a mismatch. No current seed reaches it.
-* The strip has 138,403 cells, 1.6 times the 84,000 of the specification at
-  the smallest ring depth (flat-timing-trunk).
+* Mutants pass the bar on both levels, but some survive: two in the partition
+  and one at the top, each argued equivalent and backed by a bench assertion,
+  not by a formal proof (ctp_quad-d4-route3, ctp_top-d4-resets).
+* The strip has 139,451 cells, 1.7 times the 84,000 of the specification at
+  the smallest ring depth (flat-timing-resets).
 * The IR figures hold only if the chip's grid meets the strip at the points
   given in `Supply entry and IR drop`_, and the top's VDD drop leaves almost no
   margin there.
 
-The rebuild of the top fixed these weaknesses of the earlier pair:
+The rebuilds of the top fixed these weaknesses of the earlier pairs:
 
 * The top missed setup by 0.105 ns from the trigger queue's read pointer to
-  the event builder's output register (ctp_top-d4-final). ctp_top-d4-trunk
-  meets setup by 0.095 ns.
+  the event builder's output register (ctp_top-d4-final). The head entry is now
+  registered.
 * The partitions' registers were 0.36 to 0.67 ns later than the top's, and
   flat timing showed hold misses of up to 0.165 ns at the top's outputs
-  (flat-timing-final). With the clock trunk of ctp_top-d4-trunk every copy is
-  within 0.15 ns of the top, and flat hold passes by 0.016 ns at worst
-  (flat-timing-trunk).
+  (flat-timing-final). With the clock trunk every copy is within 0.15 ns of the
+  top (flat-timing-trunk, flat-timing-resets).
 * The links reached ``u_quad2`` up to 4.88 ns after its mean clock, over the
-  budget of 3.9 ns (flat-timing-final). They are within budget in every copy
-  (flat-timing-trunk).
-* The top's stages before its ECO were placed and routed on the views of the
-  partition's first ECO round. ctp_top-d4-trunk builds every stage on the
-  final partition's views.
-* The final layouts asserted both resets asynchronously (ctp_top-d4-final).
-  ctp_top-d4-trunk samples both on the core clock.
+  budget of 3.9 ns (flat-timing-final). They are within budget in every copy.
+* The final layouts asserted both resets asynchronously (ctp_top-d4-final),
+  and then cleared registers that the other domain samples up to 5.88 ns after
+  a clock edge at the slow corner (flat-timing-trunk). Both resets now assert
+  at a core clock edge, and those registers clear through their data inputs
+  (ctp_top-d4-resets).
+* The partitions' scan ports missed their func budgets by up to 1.74 ns
+  (flat-timing-trunk). The chains now pass a top register on either side of
+  each partition (ctp_top-d4-resets).

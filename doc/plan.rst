@@ -907,9 +907,9 @@ Placed count by class
 ~~~~~~~~~~~~~~~~~~~~~
 
 The specification's estimate of about 84,000 cells as placed counted logic
-and flops. The routed pair holds 138,403 cells at ``D = 4``: four partitions of
-27,258 (ctp_quad-d4-route3) and 29,371 at the top besides the four partition
-instances (ctp_top-d4-trunk), counted by ``make cell-classes`` from the cells'
+and flops. The routed pair holds 139,451 cells at ``D = 4``: four partitions of
+27,258 (ctp_quad-d4-route3) and 30,419 at the top besides the four partition
+instances (ctp_top-d4-resets), counted by ``make cell-classes`` from the cells'
 names. Fill cells are left out.
 
 .. list-table::
@@ -921,58 +921,60 @@ names. Fill cells are left out.
      - in all
    * - logic gates
      - 15,675
-     - 11,609
-     - 74,309
+     - 12,688
+     - 75,388
    * - flops and clock gates
      - 4,523
-     - 4,763
-     - 22,855
+     - 4,753
+     - 22,845
    * - SRAMs
      - 2
      - 4
      - 12
    * - clock tree, trunk, taps and delay buffers
      - 1,285
-     - 1,596
-     - 6,736
+     - 1,593
+     - 6,733
    * - repair: fanout limit of 8
      - 3,061
-     - 2,616
-     - 14,860
+     - 2,499
+     - 14,743
    * - repair: hold
      - 1,273
-     - 2,196
-     - 7,288
+     - 2,034
+     - 7,126
    * - repair: port buffers
      - 702
      - 1,988
      - 4,796
    * - repair: long wires
      - 183
-     - 3,311
-     - 4,043
+     - 3,539
+     - 4,271
    * - repair: slew and SRAM pins
      - 16
-     - 93
-     - 157
+     - 82
+     - 146
    * - repair: setup
      - 7
-     - 72
-     - 100
+     - 106
+     - 134
    * - antenna cells
      - 531
-     - 1,123
-     - 3,247
+     - 1,133
+     - 3,257
 
-Logic and flops alone come to 97,164 cells, so the estimate missed by the
+Logic and flops alone come to 98,233 cells, so the estimate missed by the
 gates per flag and per stretch counter (see above) before any repair. The
-31,244 repair buffers serve the kit's limits: the fanout limit of 8 on every
+31,216 repair buffers serve the kit's limits: the fanout limit of 8 on every
 net, hold, the ports, and the slew of the long band wires, which the top
 repairs to 40% of the kit's 2.5 ns limit because a weak gate on a band wire
 stays under the limit and still costs 2 ns. None of them follows from a
 margin wider than the parasitics correlation calls for. The corrected planned
-size at ``D = 4`` is therefore about 138,000 cells as placed: 97,000 of logic
-and flops, 31,000 repair buffers, 6,700 clock cells and 3,200 antenna cells.
+size at ``D = 4`` is therefore about 139,000 cells as placed: 98,000 of logic
+and flops, 31,000 repair buffers, 6,700 clock cells and 3,300 antenna cells.
+The top's third RTL batch (RTL freeze) added about 1,100 gates for the clears
+through data inputs.
 
 RTL freeze
 ----------

@@ -224,6 +224,26 @@ known after global and detailed routing.
      - 
      - 
      - 
+   * - `ctp_top-d4-resets`_
+     - 7a3812d
+     - ctp_top, D = 4, clears through data inputs, chains restitched
+     - GDS, three ECO rounds, sign-off PASS
+     - +0.080 (sign-off)
+     - 0.00 (sign-off)
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 611,435 (standard cells and SRAMs)
+   * - `flat-timing-resets`_
+     - 7a3812d
+     - both levels, flat
+     - flat timing, sign-off's extraction per corner
+     - +0.080
+     - 0.00
+     - +0.054
+     - 
+     - 
+     - 
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -246,3 +266,5 @@ known after global and detailed routing.
 .. _flat-timing-corners: flat-timing-corners.rst
 .. _ctp_top-d4-trunk: ctp_top-d4-trunk.rst
 .. _flat-timing-trunk: flat-timing-trunk.rst
+.. _ctp_top-d4-resets: ctp_top-d4-resets.rst
+.. _flat-timing-resets: flat-timing-resets.rst

@@ -10,7 +10,7 @@ event on a 64-bit valid/ready stream. Registers sit behind AXI4-Lite at half the
 core clock. The top level `ctp_top` holds four copies of the hardened partition
 `ctp_quad` and 12 SRAMs.
 
-![ctp_top routed with its timing ECO, run ctp_top-d4-trunk](runs/ctp_top-d4-trunk.png)
+![ctp_top routed with its timing ECO, run ctp_top-d4-resets](runs/ctp_top-d4-resets.png)
 
 ## Targets and measured results
 
@@ -23,30 +23,30 @@ commit of that run.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off, PASS) | ctp_quad-d4-route3 (c84bdc5) |
-| core clock, top | 7.5 ns | setup +0.123 ns, hold +0.020 ns, every mode and corner (sign-off, PASS) | ctp_top-d4-trunk (857b755) |
-| placed timing, both levels | within 5% (-0.375 ns) | partition +0.062 ns, top +0.001 ns | ctp_quad-d4-place (256ad9e), ctp_top-d4-trunk (51bd850) |
-| flat timing across both levels | closes | setup +0.121 ns, hold +0.014 ns at worst over both modes and corners, with sign-off's extraction of each corner | flat-timing-trunk (c84bdc5) |
-| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.045 to +0.126 ns of the top's mean register latency, at both corners and in both modes | flat-timing-trunk (c84bdc5) |
-| partition budgets in all four positions | every port group within budget | every port group within budget at every copy in both modes, except the scan ports in func (see Open) | flat-timing-trunk (c84bdc5) |
-| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload` (857b755) |
-| stored hits per cycle per quadrant | 1.0 | 1.0 | bench `+test=workload` (857b755) |
-| columns per cycle | 1.0 | 1.0 | bench `+test=workload` (857b755) |
-| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 | bench `+test=workload` (857b755) |
-| cells as placed, in all | about 84,000 | 138,403 at D = 4 (4 x 27,258 and 29,371 at the top); by class in the plan, Ring depth | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-trunk (857b755) |
+| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off, PASS) | ctp_quad-d4-route3 (e66ad07) |
+| core clock, top | 7.5 ns | setup +0.080 ns, hold +0.054 ns, every mode and corner (sign-off, PASS) | ctp_top-d4-resets (7a3812d) |
+| placed timing, both levels | within 5% (-0.375 ns) | partition +0.062 ns, top -0.03 ns | ctp_quad-d4-place (256ad9e), ctp_top-d4-resets (e66ad07) |
+| flat timing across both levels | closes | setup +0.080 ns, hold +0.054 ns at worst over both modes and corners, with sign-off's extraction of each corner; one reset assertion path -0.106 ns (see Open) | flat-timing-resets (7a3812d) |
+| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.019 to +0.131 ns of the top's mean register latency, at both corners and in both modes | flat-timing-resets (7a3812d) |
+| partition budgets in all four positions | every port group within budget | every port group within budget at every copy in both modes and at both corners | flat-timing-resets (7a3812d) |
+| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload` (7a3812d) |
+| stored hits per cycle per quadrant | 1.0 | 1.0 | bench `+test=workload` (7a3812d) |
+| columns per cycle | 1.0 | 1.0 | bench `+test=workload` (7a3812d) |
+| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 | bench `+test=workload` (7a3812d) |
+| cells as placed, in all | about 84,000 | 139,451 at D = 4 (4 x 27,258 and 30,419 at the top); by class in the plan, Ring depth | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-resets (7a3812d) |
 | ring depth | 4 to 12, nearest 84,000 cells | D = 4, the smallest | ctp_quad-d8-place (1ad740b), ctp_quad-d4-place (256ad9e) |
 | partition utilization at the start of placement | 52% | 51.97% (`make check-utilization`) | ctp_quad-d4-route3 (9ef8c1c) |
-| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um, 1,240,195 um2 (sign-off goal at most 1,240,200) | ctp_quad-d4-route3 (c84bdc5) |
-| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,230 um2 (sign-off goal at most 7,497,300) | ctp_top-d4-trunk (857b755) |
-| channels between partitions | at most 40 um | 39.84 um (`make check-channels`) | ctp_top-d4-trunk (857b755) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide, both levels (`make check-tm2-ctp_quad`, `check-tm2-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-trunk (857b755) |
-| scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 of 2,823 to 2,828 flops through the partitions (top), all pass (`make scan-shift-ctp_quad`, `scan-shift-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-trunk (857b755) |
-| no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | synthesized netlists (857b755) |
-| static IR drop | 1.5% partition, 1.0% top | partition 0.137% (VSS), top 0.993% (VDD), each fed at its stated supply entry (sign-off) | ctp_quad-d4-route3 (c84bdc5), ctp_top-d4-trunk (857b755) |
-| DRC, LVS, antennas | clean | partition pass; top pass, its DRC on the kit's main deck only (see below) | ctp_quad-d4-route3 (c84bdc5), ctp_top-d4-trunk (857b755) |
-| port-register skew | 0.5 ns with macros | partition 0.131 ns; top 0.332 ns | ctp_quad-d4-route3 (c84bdc5), ctp_top-d4-trunk (857b755) |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 100% in control; top 100% of 30, 95% of 20 in control | ctp_quad-d4-route3 (c84bdc5), ctp_top-d4-trunk (857b755) |
-| coverage | 90% of lines and branches | pass on both levels, in CI on the top | ctp_quad-d4-route3 (c84bdc5), ctp_top-d4-trunk (857b755) |
+| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um, 1,240,195 um2 (sign-off goal at most 1,240,200) | ctp_quad-d4-route3 (e66ad07) |
+| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,230 um2 (sign-off goal at most 7,497,300) | ctp_top-d4-resets (7a3812d) |
+| channels between partitions | at most 40 um | 39.84 um (`make check-channels`) | ctp_top-d4-resets (7a3812d) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide, both levels (`make check-tm2-ctp_quad`, `check-tm2-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-resets (7a3812d) |
+| scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 of 2,823 to 2,828 flops through the partitions, with a top register beside every partition scan pin (top), all pass (`make scan-shift-ctp_quad`, `scan-shift-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-resets (7a3812d) |
+| no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | synthesized netlists (7a3812d) |
+| static IR drop | 1.5% partition, 1.0% top | partition 0.137% (VSS), top 0.993% (VDD), each fed at its stated supply entry (sign-off) | ctp_quad-d4-route3 (e66ad07), ctp_top-d4-resets (7a3812d) |
+| DRC, LVS, antennas | clean | partition pass; top pass, its DRC on the kit's main deck only (see below) | ctp_quad-d4-route3 (e66ad07), ctp_top-d4-resets (7a3812d) |
+| port-register skew | 0.5 ns with macros | partition 0.131 ns; top 0.338 ns | ctp_quad-d4-route3 (e66ad07), ctp_top-d4-resets (7a3812d) |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 100% in control; top 100% of 30, 95% of 20 in control | ctp_quad-d4-route3 (e66ad07), ctp_top-d4-resets (7a3812d) |
+| coverage | 90% of lines and branches | pass on both levels, in CI on the top | ctp_quad-d4-route3 (e66ad07), ctp_top-d4-resets (7a3812d) |
 
 The clock-path slew is not limited in the constraints, so it has no own check;
 sign-off's own clock-slew check at the typical corner (150 ps) applies.
@@ -54,14 +54,15 @@ sign-off's own clock-slew check at the typical corner (150 ps) applies.
 ## Status
 
 Both levels are signed off on one build: `signoff run` gives SIGNOFF PASS on
-the partition `ctp_quad` (29 checks, ctp_quad-d4-route3, run again at c84bdc5
-with the current bench, supply entry and shift budgets) and on the top `ctp_top` (30 checks,
-ctp_top-d4-trunk, 857b755). Every top stage was built by make on the final
-partition's views, and the partition's database was built from the same
-committed partition inputs. Flat timing across both levels closes setup and
-hold at both corners in both modes with sign-off's extraction of each corner,
-but its own script still fails on two open items below (flat-timing-trunk),
-so the closure work is not complete.
+the partition `ctp_quad` (29 checks, ctp_quad-d4-route3, run again at e66ad07
+with the bench of the current RTL) and on the top `ctp_top` (30 checks,
+ctp_top-d4-resets, 7a3812d). Every top stage was built by make from synthesis
+on the final partition's views, and a clean-checkout build of the partition
+(at e66ad07) gave the same netlist. Flat timing across both levels closes
+setup and hold at both corners in both modes with sign-off's extraction of
+each corner, and every partition port group is within budget at all four
+copies, but its own script still fails on one reset assertion path (below,
+flat-timing-resets), so the closure work is not complete.
 
 What is open is listed in `signoff/pending` with its figure. The RTL is frozen
 and the outline fixed (see `doc/plan.rst`, RTL freeze).
@@ -71,11 +72,13 @@ Closed:
   clock structure), the reference model, which `make model` checks across the
   16-bit bin wrap for every ring depth from 4 to 12, and the full-size RTL of
   both levels.
-- The top-level testbench: 12 runs, all passing in about 23 s, with directed
+- The top-level testbench: 12 runs, all passing in about 30 s, with directed
   runs for R1 to R6, R9, R12 (a request delayed past the write-time compare's
   reach, and held requests on every queue entry either side of the
   7,936-cycle threshold) and R13 (each reset alone at both register phases and
-  three offsets in the core cycle, mid-traffic), and for resets.
+  three offsets in the core cycle, mid-traffic; the clear of what the other
+  domain samples at the third edge; the register clock in reset; reads across
+  a core reset), and for resets.
 - Both levels from RTL to GDS, each ending in rounds of a timing ECO on its
   routed database (two for the partition, three for the top), driven by
   sign-off's own parasitics; the assembled top GDS holds the four partitions.
@@ -83,46 +86,50 @@ Closed:
 - A partition clock trunk from the `clk` pin, padded so that each partition's
   registers meet the top's register latency (plan, Clock tree), reviewed
   before it was built (C1 to C11).
+- The top's chains pass a top register on either side of every partition, so
+  the partition's scan ports meet their budgets in flat timing.
+- What one reset domain samples from the other is cleared through data inputs
+  at a clock edge (plan, RTL freeze, third batch).
 - The flow's layer RC fitted to sign-off's extraction (parasitics-correlation):
   the platform's values read long nets and clocks 2.3 to 2.7 times too slow.
 - Timing-driven placement tried at the top and left off (ctp_top-d4-td-place).
 - Flat timing across both levels in both modes at both corners, each with
   sign-off's extraction of that corner, with the partition budgets read at
-  every copy and the reset assertion paths timed.
+  every copy and the reset assertion paths timed into every clock that keeps
+  running.
 - Static IR with the supply entry stated: both ends of every TopMetal2 strap
   and the edge straps at the top, the TopVia2 crossings in the partition
   (`make power-sources`).
 - The project's own checks, each seen to fail on a bad input: floorplan and
-  scan chains, flow constraints, utilization, channels, TopMetal2 spacing,
-  four-state reset simulation, scan shift, flat timing.
+  scan chains, the top's chain order, flow constraints, utilization, channels,
+  TopMetal2 spacing, four-state reset simulation, scan shift, flat timing.
+- Hand-off views and integration notes (`make handoff`, `doc/integration.rst`).
 - RTL freeze, with the outline stated, and the RTL changes after it with
   their reasons (plan, RTL freeze).
 
 Open (each with its figure in `signoff/pending`):
-- Flat timing reads the partition's scan ports over their budgets in func
-  (`u_quad0/scan_in` 4.24 ns against 2.5 ns, the scan hops between partitions
-  3.10 to 3.32 ns against 3.0 ns), by construction: the chains enter a
-  partition straight from a top pin with a 3.4 ns budget and hop between
-  partitions. No path misses, and the ports carry nothing in func. The fix
-  restitches the top's chains. The partition's shift budgets, which had
-  equalled the top's pin budgets and so missed by the top's wire, now allow
-  1 ns for it (constraints of the partition, and its sign-off run again).
-- A reset asserted alone now changes registers only at a core clock edge, but
-  at the slow corner its clear spreads through the reset trees for longer than
-  a cycle into registers and SRAMs that it does not clear (up to -5.88 ns). The
-  fix clears the counters and the register settings through their data pins.
+- Flat timing times one reset assertion path into the running core 0.106 ns
+  late at the slow corner: the register reset's clear of `reg_phase` reaches
+  35 of the status counters' data inputs through their COMMAND clear select.
+  It can change a count only when a register reset asserts in the core cycle
+  after a COMMAND clear. The fix clears the phase that the counters read
+  through its data input.
+- Release 1.0 is not made: `make signoff` has not yet run to its end from a
+  clean checkout of this commit (a clean build of an earlier commit was
+  stopped after the partition, whose netlist it reproduced).
 
 Checks left out, and why:
 - The top's DRC runs the kit's main rules but not its extra rule decks
   (`decks.extra_rules = false`, as at a release of a design over 10,000
   cells): with them the top's DRC had not finished after 95 minutes. The
   partition's own sign-off runs the extra rules on the partition's GDS.
-- The kit's stricter antenna deck has not been run on the top GDS.
+- The kit's stricter antenna deck was run once by hand on the top GDS
+  (ctp_top-d4-resets): one net at a ratio of 202.2 against 200. It is not a
+  make target.
 - Flat timing has no typical corner and no crosstalk.
-- `make signoff` has not been run from a clean checkout on this commit. The
-  signed-off pair was built with the same make targets stage by stage: the
-  partition in an earlier session from the same partition inputs, the top from
-  synthesis in this one. No release has been made.
+- The reset assertion rows of the domain in reset are reported, not counted:
+  what no reset clears there holds an arbitrary value afterwards, as after
+  power-up, which the four-state run starts from.
 
 Weaknesses:
 - At the full hit rate, triggers closer than about 100 columns apart leave the
@@ -137,13 +144,18 @@ Weaknesses:
 - The kit's SRAM Liberty states the `A_DOUT` capacitance limit in farads under
   a pF unit; the flow reads corrected copies from `build/sram_views`.
 - Mutant survivors: two in the partition (the link merge's write valid and the stretch counters left unreset) and one at the top (a readout window start reloaded in every cycle) survive sign-off's mutation run. Each is argued equivalent and backed by a bench assertion that every run checks (`BENCH_PROBES`), not by a formal proof; the stretch-counter assertion measured exactly the 16 cycles it needs, with no margin. The bench killed the tank ring's read-slot mask mutant and two mutants of the late-request flag.
-- The cell count is 1.6 times the 84,000 of the specification at the smallest
+- The cell count is 1.7 times the 84,000 of the specification at the smallest
   ring depth; the plan, Ring depth, breaks it down by class.
 - The top's static IR drop is 0.993% against its 1.0% share, with the supply
   entry that the integration note states, so a weaker chip grid at the strip's
   edges would exceed it.
-- The top's clock step leaves an unconnected net (`clk_partitions`) in the
-  database (C11).
+- The register settings clear at the third edge through a data input whose
+  other inputs still settle from the register interface's own asynchronous
+  clear; the reset term holds the value, but this is not proven at gate level.
+- The top's ECO buffers wide NAND and NOR gates on failing paths by rule
+  (`ECO_GATE_SLEW`), because `repair_timing` left the trigger's cluster
+  reduction 0.17 ns short after three rounds (ctp_top-d4-resets). A register
+  stage in that reduction would remove the need, but adds a cycle.
 - The partition's ECO still estimates touched nets with the platform's layer
   RC; it was built before the correlation.
 
