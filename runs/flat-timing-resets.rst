@@ -59,12 +59,12 @@ now face a top register on either side::
    * - figure, func slow
      - flat-timing-trunk
      - flat-timing-resets
-   * - ``u_quad0/scan_in`` arrival (budget 2.5 ns)
-     - 4.240
-     - under 0.93 (no scan pin is the group's latest)
-   * - partition ``scan_out`` hops (budget 3.0 ns)
-     - 3.10 to 3.32
-     - under 2.68 (no scan pin is the group's latest)
+   * - ``scan_in`` arrival (budget 2.5 ns)
+     - 4.240 (``u_quad0``)
+     - at most 0.927, the south inputs' latest at any copy (``u_quad2/scan_in[5]`` at 0.821 is its copy's latest)
+   * - ``scan_out`` (budget 3.0 ns)
+     - 3.10 to 3.32 (hops between partitions)
+     - at most 2.680, the other outputs' latest at any copy
 
 Clock latency
 -------------
