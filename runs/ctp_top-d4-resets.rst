@@ -162,4 +162,9 @@ two gate inputs near the clock pin at the south edge (x 2,827 um), at a
 cumulative ratio of 202.2 against 200 (Ant.b), within the 220 that such a
 ratio may reach here. It is not a make target.
 
+``signoff run --release`` on this pair, into folders of its own (commit
+4815dec): ``SIGNOFF PASS ctp_top: 31 passed`` and ``SIGNOFF PASS ctp_quad: 30
+passed``. This is the release bars on this build, not the clean-checkout
+release run.
+
 What was not checked: the top's DRC runs the kit's main deck only, as before.

@@ -116,7 +116,10 @@ Open (each with its figure in `signoff/pending`):
   through its data input.
 - Release 1.0 is not made: `make signoff` has not yet run to its end from a
   clean checkout of this commit (a clean build of an earlier commit was
-  stopped after the partition, whose netlist it reproduced).
+  stopped after the partition, whose netlist it reproduced). On this build,
+  not a clean checkout, `signoff run --release` gives SIGNOFF PASS on both
+  levels (ctp_quad 30 checks, ctp_top 31 checks, at 4815dec); sign-off's
+  release bars do not read the project's own flat-timing miss above.
 
 Checks left out, and why:
 - The top's DRC runs the kit's main rules but not its extra rule decks
