@@ -665,6 +665,15 @@ estimates, so each further round repairs from the extraction of the one
 before: two rounds for the partition and three for the top. The last round's
 result is the level's final database.
 
+The top's ECO also has two steps of its own ahead of the repair. A register
+that the tree reaches more than 0.4 ns ahead of its clock's mean gets a clock
+delay buffer, which keeps the port-register skew under sign-off's 0.5 ns
+(ctp_top-d4-trunk). A NAND or NOR of three or four inputs whose output is on a
+path within the setup margin and slews slower than 0.4 ns gets a buffer beside
+it, because the repair leaves such a gate driving a long band wire
+(ctp_top-d4-resets: the trigger's cluster reduction into the trigger queue's
+clock-gate enables).
+
 Main sizes and margins
 ----------------------
 
