@@ -1232,6 +1232,18 @@ module ctp_top_tb;
     end
   end
 
+  // * the core's copy of the register clock phase, which the counters' clear reads and which
+  //   clears through its data input: it equals reg_phase after every core clock edge, through
+  //   register resets at any phase too.
+  int phase_copy_checks;
+  always @(negedge clk)
+    if (judging && !$isunknown(dut.reg_phase)) begin
+      phase_copy_checks++;
+      if (dut.u_register_clock.count_phase !== dut.reg_phase)
+        fail($sformatf("the counters' phase is %b while reg_phase is %b", dut.u_register_clock.count_phase,
+                       dut.reg_phase));
+    end
+
   final
     if (shortest_reset_to_run < 1000000)
       $display("FIGURE shortest_reset_to_run_cycles %0d", shortest_reset_to_run);

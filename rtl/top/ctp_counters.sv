@@ -7,7 +7,7 @@ module ctp_counters
 
   // CLEAR
   input  logic                  clear_request,             // register clock, high for one register cycle
-  input  logic                  reg_phase,
+  input  logic                  phase,                     // high in the core cycle that ends with a reg_clk edge
 
   // PARTITION COUNTS FROM THE SLICES
   input  logic [QUADS-1:0][3:0] late,
@@ -65,7 +65,7 @@ module ctp_counters
   // The clear request spans two core cycles. Acting only in the first one, after
   // the register edge of the write, keeps the counts of the second. The clear
   // selects after the adder, so the register-clock phase does not pass the carry chain.
-  assign clear = clear_request & ~reg_phase;
+  assign clear = clear_request & ~phase;
 
   assign increment[0] = 6'(trigger);
   assign increment[1] = 6'(event_done_q);

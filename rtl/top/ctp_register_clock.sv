@@ -5,11 +5,13 @@ module ctp_register_clock (
   input  logic test_mode,
   output logic reg_clk,
   output logic reg_phase,                                  // high in the core cycle that ends with a reg_clk edge
+  output logic count_phase,                                // reg_phase's copy for core logic, cleared through its data input
   output logic reg_rst_sync_n,
   output logic settings_rst_n                              // core clock edges, for the clear through data inputs
 );
 
   logic gate_rst_n;
+  logic gate_rst_next_n;
   logic gate_enable;
 
   // GATE ENABLE
@@ -17,7 +19,8 @@ module ctp_register_clock (
     .clk       (clk),
     .rst_in_n  (reg_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (gate_rst_n)
+    .rst_out_n (gate_rst_n),
+    .rst_next_n (gate_rst_next_n)
   );
 
   // The phase is released on the free-running core clock. In reset the gate
@@ -32,6 +35,16 @@ module ctp_register_clock (
   end
 
   assign gate_enable = reg_phase | ~gate_rst_n;
+
+  // CORE COPY OF THE PHASE
+  // The core's counters read the phase in any cycle, so their copy clears through its data input
+  // at a core clock edge and not through the gate reset's tree between edges. It equals reg_phase
+  // after every core clock edge: it clears at the edge where the gate reset asserts (its next value
+  // low), holds through the release edge (its value before the edge low) and toggles from the
+  // next edge on, as reg_phase does.
+  always_ff @(posedge clk) begin
+    count_phase <= gate_rst_n & gate_rst_next_n & ~count_phase;
+  end
   assign settings_rst_n = gate_rst_n;
 
   ctp_clock_gate u_gate (

@@ -79,12 +79,14 @@ module ctp_top
   logic reg_clk;
   logic reg_rst_sync_n;
   logic settings_rst_n;
+  logic count_phase;
 
   ctp_reset_edge u_core_reset (
     .clk       (clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (quad_rst_n)
+    .rst_out_n (quad_rst_n),
+    .rst_next_n ()
   );
 
   ctp_reset_sync u_core_reset_top (
@@ -101,6 +103,7 @@ module ctp_top
     .test_mode      (test_mode),
     .reg_clk        (reg_clk),
     .reg_phase      (reg_phase),
+    .count_phase    (count_phase),
     .reg_rst_sync_n (reg_rst_sync_n),
     .settings_rst_n (settings_rst_n)
   );
@@ -464,7 +467,7 @@ module ctp_top
     .clk               (clk),
     .rst_n             (rst_n),
     .clear_request     (clear_request),
-    .reg_phase         (reg_phase),
+    .phase             (count_phase),
     .late              (slice_late),
     .future            (slice_future),
     .dropped           (slice_dropped),
