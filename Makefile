@@ -80,6 +80,20 @@ signoff:
 	echo "end $$(date -u +%FT%TZ) status $$status" >> $(SIGNOFF_TIMES); \
 	exit $$status
 
+# LAYOUT PICTURES
+# The picture of each level's final database, written by the OpenROAD viewer offscreen; the
+# records in runs/ commit copies of these.
+PICTURES ?= build/pictures
+.PHONY: pictures
+pictures:
+	mkdir -p $(PICTURES)
+	for level in ctp_quad ctp_top; do \
+	  results=$$( [ $$level = ctp_quad ] && echo $(QUAD_FINAL_RESULTS) || echo $(TOP_FINAL_RESULTS) ); \
+	  PICTURE_ODB=$$results/6_final.odb PICTURE=$(PICTURES)/$$level.png QT_QPA_PLATFORM=offscreen \
+	    timeout 600 openroad -gui -no_init -threads 2 scripts/picture.tcl > $(PICTURES)/$$level.log 2>&1 \
+	    && [ -s $(PICTURES)/$$level.png ] || { echo "no picture of $$level"; tail -n 20 $(PICTURES)/$$level.log; exit 1; }; \
+	done
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh

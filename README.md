@@ -200,6 +200,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make parasitics-correlation` | the flow's placement and global-route estimates and its own extraction against sign-off's extraction of the routed pair, by net class and layer, and the fitted layer RC |
 | `make power-sources` | regenerates the supply feed points that sign-off's IR check uses (`signoff/*.sources.toml`) from the routed databases |
 | `make cell-classes` | the final databases' placed cells by class (logic, flops, clock, repair buffers by cause, antenna cells) |
+| `make pictures` | the layout picture of each level's final database (`build/pictures`), written by the OpenROAD viewer offscreen; fails if a picture is not written |
 | `make early` | `signoff run --early` on both levels |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both, the own checks, and the hand-off views in `build/handoff` (about five hours on 4 threads) |
 | `make handoff` | the hand-off views into `build/handoff`: assembled top GDS, partition LEF and Liberty per corner, netlists with and without scan, SPEF per level and corner and SDC per mode from sign-off, the partition's budgets as SDC and table, the flat timing reports, and a manifest |
