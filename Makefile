@@ -37,7 +37,7 @@ early: ctp_quad-place ctp_top-synth
 # runs, the step times go to build/logs/signoff.times, and the target fails at the end if any did.
 QUAD_FINAL = $(QUAD_FINAL_RESULTS)/6_final.odb
 OWN_CHECKS = scan-shift-ctp_quad scan-shift-ctp_top check-top-chains-test check-utilization check-channels \
-	check-tm2-ctp_quad check-tm2-ctp_top fourstate flat-timing
+	check-tm2-ctp_quad check-tm2-ctp_top check-settings-clear check-settings-clear-test fourstate flat-timing
 SIGNOFF_TIMES = build/logs/signoff.times
 .PHONY: layouts layouts-ctp_quad layouts-ctp_top own-checks
 layouts: layouts-ctp_quad layouts-ctp_top

@@ -45,6 +45,27 @@ check-tm2-ctp_top-floorplan:
 	  $(TM2_LAYER_MAP) $(CHECKS_DIR)/top_floorplan.gds $(TOP_LEFS)
 	cd $(CHECKS_PROJECT) && $(check_tm2) --top ctp_top --require-metal $(CHECKS_DIR)/top_floorplan.gds
 
+# SETTINGS CLEAR
+# With the register reset's gate stage low, every register setting's data input is its reset value
+# and the clock gates ahead of the settings are open, by constant propagation through the top's final
+# netlist (the plan, RTL freeze). The test holds the core reset's stage low instead, which must fail.
+SETTINGS_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(FLOW_BUILD)/sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(FLOW_BUILD)/ctp_top/abstract/ctp_quad_slow.lib
+check_settings = ODB=$(TOP_FINAL_RESULTS)/6_final.odb LIBERTY="$(SETTINGS_LIBERTY)" $(1) \
+	$(CHECKS_OPENROAD) scripts/check_settings_clear.tcl
+.PHONY: check-settings-clear check-settings-clear-test
+check-settings-clear:
+	mkdir -p $(CHECKS_DIR)
+	cd $(CHECKS_PROJECT) && $(call check_settings,) > $(CHECKS_DIR)/settings_clear.log 2>&1; status=$$?; \
+	  grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' $(CHECKS_DIR)/settings_clear.log; \
+	  [ $$status -eq 0 ] && grep -q '^check_settings_clear: clean' $(CHECKS_DIR)/settings_clear.log
+
+check-settings-clear-test:
+	mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,settings_clear,$(call check_settings,CLEAR_PIN='u_core_reset.stage2$$_DFF_P_/Q'),$(CHECKS_DIR)/settings_clear_core.log)
+	grep -q 'setting data inputs not at their reset value' $(CHECKS_DIR)/settings_clear_core.log
+
 # BAD-INPUT PROOFS
 # A proof passes only when the check exits non-zero with its own failure line, so that a crash
 # does not count as a caught defect.
