@@ -11,16 +11,15 @@ module ctp_register_clock (
 );
 
   logic gate_rst_n;
-  logic gate_rst_next_n;
   logic gate_enable;
+  logic count_phase_q;
 
   // GATE ENABLE
   ctp_reset_edge u_gate_reset (
     .clk       (clk),
     .rst_in_n  (reg_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (gate_rst_n),
-    .rst_next_n (gate_rst_next_n)
+    .rst_out_n (gate_rst_n)
   );
 
   // The phase is released on the free-running core clock. In reset the gate
@@ -35,17 +34,18 @@ module ctp_register_clock (
   end
 
   assign gate_enable = reg_phase | ~gate_rst_n;
+  assign settings_rst_n = gate_rst_n;
 
   // CORE COPY OF THE PHASE
   // The core's counters read the phase in any cycle, so their copy clears through its data input
-  // at a core clock edge and not through the gate reset's tree between edges. It equals reg_phase
-  // after every core clock edge: it clears at the edge where the gate reset asserts (its next value
-  // low), holds through the release edge (its value before the edge low) and toggles from the
-  // next edge on, as reg_phase does.
+  // at a core clock edge and not through the gate reset's tree between edges. The register toggles
+  // like reg_phase and clears at the edge after the gate reset asserts; masked by the gate reset,
+  // which changes only at a core clock edge, it equals reg_phase after every core clock edge.
   always_ff @(posedge clk) begin
-    count_phase <= gate_rst_n & gate_rst_next_n & ~count_phase;
+    count_phase_q <= gate_rst_n & ~count_phase_q;
   end
-  assign settings_rst_n = gate_rst_n;
+
+  assign count_phase = count_phase_q & gate_rst_n;
 
   ctp_clock_gate u_gate (
     .clk         (clk),

@@ -3,8 +3,7 @@ module ctp_reset_edge (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n,
-  output logic rst_next_n                                  // the value rst_out_n takes at the next edge
+  output logic rst_out_n
 );
 
   logic stage1;
@@ -19,6 +18,5 @@ module ctp_reset_edge (
 
   // The tester drives the reset pin directly in scan modes
   assign rst_out_n = test_mode ? rst_in_n : stage2;
-  assign rst_next_n = test_mode ? rst_in_n : stage1;
 
 endmodule

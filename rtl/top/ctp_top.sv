@@ -85,8 +85,7 @@ module ctp_top
     .clk       (clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (quad_rst_n),
-    .rst_next_n ()
+    .rst_out_n (quad_rst_n)
   );
 
   ctp_reset_sync u_core_reset_top (
