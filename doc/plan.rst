@@ -1052,3 +1052,24 @@ through data inputs what one domain reads from the other every cycle:
 Paths into the clock of the reset's own domain are left as they are. A
 register or SRAM word that no reset clears holds an arbitrary value after
 power-up too, and the four-state bench starts every one unknown.
+
+Flat timing of that pair (flat-timing-resets) left one reset assertion path
+into the running core: the register reset cleared ``reg_phase`` through its
+asynchronous clear after a core edge, and the clear reached 35 of the status
+counters' data inputs through their COMMAND clear select 0.106 ns late at the
+slow corner. A fourth change, at the top level only, gives the counters a copy
+of the phase (``count_phase`` in ``ctp_register_clock``) that clears through
+its data input: a register that toggles like ``reg_phase`` and clears at the
+core edge after the gate reset asserts, masked by the gate reset itself, which
+changes only at a core edge. The two are equal after every core edge, which
+the bench checks in every run. The path from the gate reset into the counters
+is then an ordinary core-clock path. A first form took the copy's next value
+from the synchronizer's first stage, which sign-off's crossings check rejects
+(a first stage may feed only its second). ``reg_phase`` at its pin and the gate
+enable are unchanged.
+
+The settings' clear at the third edge does not depend on the register
+interface's own asynchronous clear having settled: with the gate reset low,
+constant propagation through the top's final netlist gives every setting's
+data input its reset value and holds open the clock gates ahead of the
+settings (``make check-settings-clear``; 553 setting flops and 82 gates).
