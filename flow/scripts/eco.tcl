@@ -168,7 +168,20 @@ if {[info exists ::env(ECO_GATE_SLEW)]} {
 
 # Buffer removal merges the two nets' global routes, which stopped the top's repair with GRT-0703
 # on routes loaded from the routed database.
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+#
+# Rebuffering builds each net's tree from its global route. A cell resized or added by the steps
+# above can leave its pin outside the net's route, and repair_timing then stops with RSZ-0074
+# (the top's third round at e27c5b3: 'found route to 1 pins, expected 4'). The repair is then run
+# again without buffering, so that it sizes, swaps and clones; a round without that error is
+# unchanged.
+set setup_args [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose]
+if {[catch {log_cmd repair_timing {*}$setup_args} message]} {
+  if {![string match "*RSZ-0074*" $message]} {
+    error $message
+  }
+  utl::warn FLW 999 "ECO: repair_timing stopped on a global route that misses a pin ($message); repeated without buffering"
+  log_cmd repair_timing {*}$setup_args -skip_buffering
+}
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 # Unchanged cells are locked while the new and resized ones are legalized.
