@@ -149,25 +149,32 @@ that covers the finding. Results are kept with the runs.
        ``core_rst_n`` alone did the same to the counters that the register
        side reads. A zero-delay simulation cannot show such a capture.
      - serious
-     - Fixed in part. Both resets are sampled on the free-running core clock
-       for their assertion too (``ctp_reset_edge``), so the raw resets reach
-       only the first stage's data pin. Flat timing of that build
+     - Fixed. Both resets are sampled on the free-running core clock for
+       their assertion too (``ctp_reset_edge``), so the raw resets reach only
+       the first stage's data pin. Flat timing of that build
        (flat-timing-trunk) then showed the clear spreading through the reset
        trees for longer than a cycle at the slow corner, into the time base
        from the register reset and into the register read data from the core
        reset. What one domain samples from the other is now cleared through
        data inputs at a clock edge (the plan, RTL freeze, third batch), and the
        paths from the synchronizers through the clear arcs are timed in flat
-       timing into every clock that keeps running in that reset. One path is
-       open: the register reset's clear of ``reg_phase`` reaches the counters'
-       COMMAND clear select 0.106 ns late at the slow corner (listed in
-       signoff/pending, flat-timing-reset-assertion).
+       timing into every clock that keeps running in that reset. The last such
+       path, the register reset's clear of ``reg_phase`` into the counters'
+       COMMAND clear select (-0.106 ns, flat-timing-resets), is gone: the
+       counters read a copy of the phase that clears through its data input.
+       The settings' clear at the third edge is shown independent of the
+       register interface's asynchronous clear by constant propagation through
+       the final netlist.
      - ``+test=resets +seed=2`` (its reset-phase sequence: each reset alone at
        both register phases and three offsets within the core cycle,
        mid-traffic; fails on the RTL before the fix), ``+test=regreset`` and
        ``+test=resets`` (the third-edge clear, the register clock in reset and
        reads across a core reset; each fails on the RTL before the third
-       batch), flat-timing-resets (reset assertion paths)
+       batch), the phase copy against ``reg_phase`` after every core edge in
+       every run (fails on a copy without the gate reset's mask),
+       flat-timing-phase (reset assertion paths: none into a running clock),
+       ``make check-settings-clear`` on ctp_top-d4-phase (fails when another
+       reset is held instead)
    * - R14
      - Clock insertion in the output and link budgets. The top's and the
        partition's port budgets count from the mean clock arrival at the

@@ -134,9 +134,9 @@ other inputs and outputs needed at most 1.1 and 2.5 ns and kept the
 specification's floors.
 
 On the final pair every port of all four copies is within these budgets in
-both modes at both corners (flat-timing-resets). The links arrive at most
-3.35 ns after the copy's mean clock, and ``rdo_valid`` leaves after at most
-4.73 ns. The scan ports face a top register on either side (see `Scan and
+both modes at both corners (flat-timing-phase). The links arrive at most
+3.36 ns after the copy's mean clock, and ``rdo_valid`` leaves after at most
+4.94 ns. The scan ports face a top register on either side (see `Scan and
 test`_).
 
 ``ctp_quad_budgets.sdc`` states these budgets for mode ``func`` as a tool reads
@@ -171,20 +171,21 @@ from ``clk``, of the registers that face that block.
      - fast (ns)
      - run
    * - top's registers on ``core_clk`` (south-edge core ports), mean
-     - 2.583
+     - 2.492
      - 1.658
-     - 1.144
-     - flat-timing-resets; typical from the sign-off of ctp_top-d4-resets
+     - 1.094
+     - flat-timing-phase; typical from the sign-off of the earlier top,
+       ctp_top-d4-resets
    * - top's registers on ``reg_clk`` (AXI4-Lite ports), mean
-     - 2.633
+     - 2.626
      - 1.688
-     - 1.149
-     - flat-timing-resets; typical as above
+     - 1.155
+     - flat-timing-phase; typical as above
    * - partitions' registers, which capture the links, mean of each copy
-     - 2.607 to 2.713
+     - 2.500 to 2.638
      - not timed
-     - 1.126 to 1.204
-     - flat-timing-resets
+     - 1.080 to 1.175
+     - flat-timing-phase
 
 The link inputs pass only the top's north-edge input buffers before the
 partitions' link registers, so the deserializers see the partitions' figure.
@@ -248,10 +249,10 @@ writes are accepted from edge 7, and a read address presented by then is
 accepted at edge 9.
 
 Both synchronizers and the clears through data inputs are in the final top
-(ctp_top-d4-resets). The partition is unchanged (ctp_quad-d4-route3) and
-receives the core reset from the top's synchronizer as ``rst_n``. One path of
-the register reset's clear into the running core is 0.106 ns late at the slow
-corner (see `Known weaknesses`_).
+(ctp_top-d4-phase). The partition is unchanged (ctp_quad-d4-route3) and
+receives the core reset from the top's synchronizer as ``rst_n``. Flat timing
+finds no path from either reset's clear into a clock that keeps running
+(flat-timing-phase).
 
 Scan and test
 -------------
@@ -267,7 +268,7 @@ strip of the top's registers and then through chain ``i`` of ``u_quad0``,
 ``u_quad1``, ``u_quad2`` and ``u_quad3`` in turn, with a top register beside
 each partition scan pin, to ``scan_out[i]``. A partition chain holds 561 or 562
 flops (ctp_quad-d4-route3) and a full chain 2,823 to 2,828, 579 or 580 of them
-at the top (ctp_top-d4-resets, ``make scan-shift-ctp_top``). In mission mode
+at the top (ctp_top-d4-phase, ``make scan-shift-ctp_top``). In mission mode
 ``scan_out`` is driven but carries nothing.
 
 Supply entry and IR drop
@@ -279,8 +280,8 @@ to 5,845.92 um at a 30 um pitch, with ``VDD`` and ``VSS`` alternating every 15
 um (ctp_top-d4-resets). They join the top's vertical TopMetal1 straps (2.2 um,
 75.6 um pitch) in the band and in the rows above the partitions, and the
 partitions' TopMetal1 straps, which are the partitions' own supply pins,
-wherever they cross. The strip draws 275.5 mW on sign-off's workload, of which
-each partition takes 61.3 mW (ctp_top-d4-resets, ctp_quad-d4-route3).
+wherever they cross. The strip draws 275.3 mW on sign-off's workload, of which
+each partition takes 61.3 mW (ctp_top-d4-phase, ctp_quad-d4-route3).
 
 We assume that the chip's grid meets the strip all round. The chip's TopMetal2
 straps continue the strip's at both ends of every strap, and the chip's
@@ -309,8 +310,8 @@ top.
      - 244, 240
      - 1.0%
      - 0.993%
-     - 0.926%
-     - ctp_top-d4-resets (sign-off)
+     - 0.93%
+     - ctp_top-d4-phase (sign-off)
    * - partition
      - 504, 551
      - 1.5%
@@ -439,7 +440,7 @@ target fails in any of these cases:
 
 ``MANIFEST`` names each file, the database and sign-off run it came from with
 that run's verdict, and the commit at which it was collected. On the final pair
-it records ``SIGNOFF PASS`` for ctp_quad-d4-route3 and for ctp_top-d4-resets.
+it records ``SIGNOFF PASS`` for ctp_quad-d4-route3 and for ctp_top-d4-phase.
 
 .. list-table::
    :header-rows: 1
@@ -480,16 +481,11 @@ equal to the routed netlist with ``scan_en`` and ``test_mode`` at 0.
 Known weaknesses
 ----------------
 
-* Flat timing still has one miss (flat-timing-resets, func, slow). The register
-  reset clears ``reg_phase`` at a core clock edge through a reset tree that
-  also drives the register settings' clear, and the clear reaches 35 of the
-  status counters' data inputs, through their COMMAND clear select, 0.106 ns
-  after the next edge. A count can go wrong only when a register reset asserts
-  in the core cycle after a COMMAND clear. The fast corner passes. The fix is
-  to clear the phase that the counters read through its data input.
-* The register settings clear at the third edge through a data input whose
+* The register settings clear at the third edge through data inputs whose
   other inputs still settle from the register interface's own asynchronous
-  clear. The reset term holds the value, but this is not proven at gate level.
+  clear. Constant propagation through the final netlist shows that the gate
+  reset alone sets each of those inputs (``make check-settings-clear``,
+  ctp_top-d4-phase); the settling itself is not simulated.
 * At the full hit rate, triggers closer than about 100 columns apart leave the
   later events of a burst empty and flagged overwritten. The interface allows
   it.
@@ -502,9 +498,9 @@ Known weaknesses
   give 0.064 pF, and the chip's tools need the same correction.
 * Mutants pass the bar on both levels, but some survive: two in the partition
   and one at the top, each argued equivalent and backed by a bench assertion,
-  not by a formal proof (ctp_quad-d4-route3, ctp_top-d4-resets).
-* The strip has 139,451 cells, 1.7 times the 84,000 of the specification at
-  the smallest ring depth (flat-timing-resets).
+  not by a formal proof (ctp_quad-d4-route3, ctp_top-d4-phase).
+* The strip has 139,247 cells, 1.7 times the 84,000 of the specification at
+  the smallest ring depth (flat-timing-phase).
 * The IR figures hold only if the chip's grid meets the strip at the points
   given in `Supply entry and IR drop`_, and the top's VDD drop leaves almost no
   margin there.
@@ -517,14 +513,17 @@ The rebuilds of the top fixed these weaknesses of the earlier pairs:
 * The partitions' registers were 0.36 to 0.67 ns later than the top's, and
   flat timing showed hold misses of up to 0.165 ns at the top's outputs
   (flat-timing-final). With the clock trunk every copy is within 0.15 ns of the
-  top (flat-timing-trunk, flat-timing-resets).
+  top (flat-timing-trunk, flat-timing-resets, flat-timing-phase).
 * The links reached ``u_quad2`` up to 4.88 ns after its mean clock, over the
   budget of 3.9 ns (flat-timing-final). They are within budget in every copy.
 * The final layouts asserted both resets asynchronously (ctp_top-d4-final),
   and then cleared registers that the other domain samples up to 5.88 ns after
   a clock edge at the slow corner (flat-timing-trunk). Both resets now assert
   at a core clock edge, and those registers clear through their data inputs
-  (ctp_top-d4-resets).
+  (ctp_top-d4-resets). The last such path, the register reset's clear of
+  ``reg_phase`` into the status counters (-0.106 ns, flat-timing-resets), is
+  gone since the counters read a copy of the phase that clears through its
+  data input (ctp_top-d4-phase, flat-timing-phase).
 * The partitions' scan ports missed their func budgets by up to 1.74 ns
   (flat-timing-trunk). The chains now pass a top register on either side of
   each partition (ctp_top-d4-resets).

@@ -674,6 +674,11 @@ it, because the repair leaves such a gate driving a long band wire
 (ctp_top-d4-resets: the trigger's cluster reduction into the trigger queue's
 clock-gate enables).
 
+Where the setup repair stops because a net's global route misses a pin that an
+earlier step moved (RSZ-0074, the top's third round of ctp_top-d4-phase), the
+round repeats the repair without buffering instead of ending; a round without
+that error is unchanged.
+
 Main sizes and margins
 ----------------------
 
@@ -916,9 +921,9 @@ Placed count by class
 ~~~~~~~~~~~~~~~~~~~~~
 
 The specification's estimate of about 84,000 cells as placed counted logic
-and flops. The routed pair holds 139,451 cells at ``D = 4``: four partitions of
-27,258 (ctp_quad-d4-route3) and 30,419 at the top besides the four partition
-instances (ctp_top-d4-resets), counted by ``make cell-classes`` from the cells'
+and flops. The routed pair holds 139,247 cells at ``D = 4``: four partitions of
+27,258 (ctp_quad-d4-route3) and 30,215 at the top besides the four partition
+instances (ctp_top-d4-phase), counted by ``make cell-classes`` from the cells'
 names. Fill cells are left out.
 
 .. list-table::
@@ -930,60 +935,60 @@ names. Fill cells are left out.
      - in all
    * - logic gates
      - 15,675
-     - 12,688
-     - 75,388
+     - 12,670
+     - 75,370
    * - flops and clock gates
      - 4,523
-     - 4,753
-     - 22,845
+     - 4,754
+     - 22,846
    * - SRAMs
      - 2
      - 4
      - 12
    * - clock tree, trunk, taps and delay buffers
      - 1,285
-     - 1,593
-     - 6,733
+     - 1,666
+     - 6,806
    * - repair: fanout limit of 8
      - 3,061
-     - 2,499
-     - 14,743
+     - 2,498
+     - 14,742
    * - repair: hold
      - 1,273
-     - 2,034
-     - 7,126
+     - 1,974
+     - 7,066
    * - repair: port buffers
      - 702
      - 1,988
      - 4,796
    * - repair: long wires
      - 183
-     - 3,539
-     - 4,271
+     - 3,267
+     - 3,999
    * - repair: slew and SRAM pins
      - 16
      - 82
      - 146
    * - repair: setup
      - 7
-     - 106
-     - 134
+     - 162
+     - 190
    * - antenna cells
      - 531
-     - 1,133
-     - 3,257
+     - 1,150
+     - 3,274
 
-Logic and flops alone come to 98,233 cells, so the estimate missed by the
+Logic and flops alone come to 98,216 cells, so the estimate missed by the
 gates per flag and per stretch counter (see above) before any repair. The
-31,216 repair buffers serve the kit's limits: the fanout limit of 8 on every
+30,939 repair buffers serve the kit's limits: the fanout limit of 8 on every
 net, hold, the ports, and the slew of the long band wires, which the top
 repairs to 40% of the kit's 2.5 ns limit because a weak gate on a band wire
 stays under the limit and still costs 2 ns. None of them follows from a
 margin wider than the parasitics correlation calls for. The corrected planned
 size at ``D = 4`` is therefore about 139,000 cells as placed: 98,000 of logic
-and flops, 31,000 repair buffers, 6,700 clock cells and 3,300 antenna cells.
+and flops, 31,000 repair buffers, 6,800 clock cells and 3,300 antenna cells.
 The top's third RTL batch (RTL freeze) added about 1,100 gates for the clears
-through data inputs.
+through data inputs. The previous top (ctp_top-d4-resets) held 139,451.
 
 RTL freeze
 ----------

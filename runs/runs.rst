@@ -244,6 +244,26 @@ known after global and detailed routing.
      - 
      - 
      - 
+   * - `ctp_top-d4-phase`_
+     - 9fa7b9a
+     - ctp_top, D = 4, counters' phase copy
+     - GDS, three ECO rounds, sign-off PASS
+     - +0.182 (sign-off)
+     - 0.00 (sign-off)
+     - +0.019 (sign-off)
+     - 0
+     - 0
+     - 608,651 (standard cells and SRAMs)
+   * - `flat-timing-phase`_
+     - 9fa7b9a
+     - both levels, flat
+     - flat timing, sign-off's extraction per corner
+     - +0.121
+     - 0.00
+     - +0.031
+     - 
+     - 
+     - 
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -268,3 +288,5 @@ known after global and detailed routing.
 .. _flat-timing-trunk: flat-timing-trunk.rst
 .. _ctp_top-d4-resets: ctp_top-d4-resets.rst
 .. _flat-timing-resets: flat-timing-resets.rst
+.. _ctp_top-d4-phase: ctp_top-d4-phase.rst
+.. _flat-timing-phase: flat-timing-phase.rst

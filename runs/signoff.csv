@@ -28,16 +28,16 @@ ctp_top,bench_traffic_end_ns,79290.1
 ctp_top,bench_traffic_start_ns,1860.1
 ctp_top,bench_trigger_latency_cycles,6
 ctp_top,bench_workload_overwritten_events,0
-ctp_top,cell_area_um2,611435
+ctp_top,cell_area_um2,608651
 ctp_top,core_area_um2,7.44077e+06
 ctp_top,die_area_um2,7.49723e+06
-ctp_top,excepted_endpoints,9472
+ctp_top,excepted_endpoints,9504
 ctp_top,exceptions,4
-ctp_top,hold_slack_ns,0.054426
+ctp_top,hold_slack_ns,0.019337
 ctp_top,max_delays_ns,35
 ctp_top,period_ns,7.5
-ctp_top,power_mw,275.48
-ctp_top,setup_slack_ns,0.079917
-ctp_top,synth_cells,16530
-ctp_top,timed_endpoints,30798
-ctp_top,wire_length_um,3.40796e+06
+ctp_top,power_mw,275.318
+ctp_top,setup_slack_ns,0.182302
+ctp_top,synth_cells,16541
+ctp_top,timed_endpoints,30817
+ctp_top,wire_length_um,3.28325e+06

@@ -10,7 +10,7 @@ event on a 64-bit valid/ready stream. Registers sit behind AXI4-Lite at half the
 core clock. The top level `ctp_top` holds four copies of the hardened partition
 `ctp_quad` and 12 SRAMs.
 
-![ctp_top routed with its timing ECO, run ctp_top-d4-resets](runs/ctp_top-d4-resets.png)
+![ctp_top routed with its timing ECO, run ctp_top-d4-phase](runs/ctp_top-d4-phase.png)
 
 ## Targets and measured results
 
@@ -23,48 +23,49 @@ commit of that run.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off, PASS) | ctp_quad-d4-route3 (e66ad07) |
-| core clock, top | 7.5 ns | setup +0.080 ns, hold +0.054 ns, every mode and corner (sign-off, PASS) | ctp_top-d4-resets (7a3812d) |
-| placed timing, both levels | within 5% (-0.375 ns) | partition +0.062 ns, top -0.03 ns | ctp_quad-d4-place (256ad9e), ctp_top-d4-resets (e66ad07) |
-| flat timing across both levels | closes | setup +0.080 ns, hold +0.054 ns at worst over both modes and corners, with sign-off's extraction of each corner; one reset assertion path -0.106 ns (see Open) | flat-timing-resets (7a3812d) |
-| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.019 to +0.131 ns of the top's mean register latency, at both corners and in both modes | flat-timing-resets (7a3812d) |
-| partition budgets in all four positions | every port group within budget | every port group within budget at every copy in both modes and at both corners | flat-timing-resets (7a3812d) |
-| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload` (7a3812d) |
-| stored hits per cycle per quadrant | 1.0 | 1.0 | bench `+test=workload` (7a3812d) |
-| columns per cycle | 1.0 | 1.0 | bench `+test=workload` (7a3812d) |
-| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 | bench `+test=workload` (7a3812d) |
-| cells as placed, in all | about 84,000 | 139,451 at D = 4 (4 x 27,258 and 30,419 at the top); by class in the plan, Ring depth | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-resets (7a3812d) |
+| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off `--release`, PASS) | ctp_quad-d4-route3, signed off at 9fa7b9a |
+| core clock, top | 7.5 ns | setup +0.182 ns, hold +0.019 ns, every mode and corner (sign-off `--release`) | ctp_top-d4-phase (9fa7b9a) |
+| placed timing, both levels | within 5% (-0.375 ns) | partition +0.062 ns, top -0.06 ns | ctp_quad-d4-place (256ad9e), ctp_top-d4-phase (e27c5b3) |
+| flat timing across both levels | closes | setup +0.121 ns, hold +0.031 ns at worst over both modes and corners, with sign-off's extraction of each corner; no reset assertion path into a running clock; no misses | flat-timing-phase (9fa7b9a) |
+| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.023 to +0.146 ns of the top's mean register latency, at both corners and in both modes | flat-timing-phase (9fa7b9a) |
+| partition budgets in all four positions | every port group within budget | every port group within budget at every copy in both modes and at both corners | flat-timing-phase (9fa7b9a) |
+| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload` (9fa7b9a) |
+| stored hits per cycle per quadrant | 1.0 | 1.0 | bench `+test=workload` (9fa7b9a) |
+| columns per cycle | 1.0 | 1.0 | bench `+test=workload` (9fa7b9a) |
+| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 | bench `+test=workload` (9fa7b9a) |
+| cells as placed, in all | about 84,000 | 139,247 at D = 4 (4 x 27,258 and 30,215 at the top); by class in the plan, Ring depth (`make cell-classes`) | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-phase (9fa7b9a) |
 | ring depth | 4 to 12, nearest 84,000 cells | D = 4, the smallest | ctp_quad-d8-place (1ad740b), ctp_quad-d4-place (256ad9e) |
 | partition utilization at the start of placement | 52% | 51.97% (`make check-utilization`) | ctp_quad-d4-route3 (9ef8c1c) |
 | partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um, 1,240,195 um2 (sign-off goal at most 1,240,200) | ctp_quad-d4-route3 (e66ad07) |
-| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,230 um2 (sign-off goal at most 7,497,300) | ctp_top-d4-resets (7a3812d) |
-| channels between partitions | at most 40 um | 39.84 um (`make check-channels`) | ctp_top-d4-resets (7a3812d) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide, both levels (`make check-tm2-ctp_quad`, `check-tm2-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-resets (7a3812d) |
-| scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 of 2,823 to 2,828 flops through the partitions, with a top register beside every partition scan pin (top), all pass (`make scan-shift-ctp_quad`, `scan-shift-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-resets (7a3812d) |
-| no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | synthesized netlists (7a3812d) |
-| static IR drop | 1.5% partition, 1.0% top | partition 0.137% (VSS), top 0.993% (VDD), each fed at its stated supply entry (sign-off) | ctp_quad-d4-route3 (e66ad07), ctp_top-d4-resets (7a3812d) |
-| DRC, LVS, antennas | clean | partition pass; top pass, its DRC on the kit's main deck only (see below) | ctp_quad-d4-route3 (e66ad07), ctp_top-d4-resets (7a3812d) |
-| port-register skew | 0.5 ns with macros | partition 0.131 ns; top 0.338 ns | ctp_quad-d4-route3 (e66ad07), ctp_top-d4-resets (7a3812d) |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 100% in control; top 100% of 30, 95% of 20 in control | ctp_quad-d4-route3 (e66ad07), ctp_top-d4-resets (7a3812d) |
-| coverage | 90% of lines and branches | pass on both levels, in CI on the top | ctp_quad-d4-route3 (e66ad07), ctp_top-d4-resets (7a3812d) |
+| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,230 um2 (sign-off goal at most 7,497,300) | ctp_top-d4-phase (9fa7b9a) |
+| channels between partitions | at most 40 um | 39.84 um (`make check-channels`) | ctp_top-d4-phase (9fa7b9a) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide, both levels (`make check-tm2-ctp_quad`, `check-tm2-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-phase (9fa7b9a) |
+| scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 of 2,823 to 2,828 flops through the partitions, with a top register beside every partition scan pin (top), all pass (`make scan-shift-ctp_quad`, `scan-shift-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-phase (9fa7b9a) |
+| no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | synthesized netlists (9fa7b9a) |
+| static IR drop | 1.5% partition, 1.0% top | partition 0.137% (VSS), top 0.993% (VDD), each fed at its stated supply entry (sign-off) | ctp_quad-d4-route3 and ctp_top-d4-phase, signed off at 9fa7b9a |
+| DRC, LVS, antennas | clean | partition pass; top pass, its DRC on the kit's main deck only (see below) | ctp_quad-d4-route3 and ctp_top-d4-phase, signed off at 9fa7b9a |
+| port-register skew | 0.5 ns with macros | partition 0.131 ns; top 0.338 ns | ctp_quad-d4-route3 and ctp_top-d4-phase, signed off at 9fa7b9a |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 100% in control; top 100% of 30, 95% of 20 in control | ctp_quad-d4-route3 and ctp_top-d4-phase, signed off at 9fa7b9a |
+| coverage | 90% of lines and branches | pass on both levels, in CI on the top | ctp_quad-d4-route3 and ctp_top-d4-phase, signed off at 9fa7b9a |
 
 The clock-path slew is not limited in the constraints, so it has no own check;
 sign-off's own clock-slew check at the typical corner (150 ps) applies.
 
 ## Status
 
-Both levels are signed off on one build: `signoff run` gives SIGNOFF PASS on
-the partition `ctp_quad` (29 checks, ctp_quad-d4-route3, run again at e66ad07
-with the bench of the current RTL) and on the top `ctp_top` (30 checks,
-ctp_top-d4-resets, 7a3812d). Every top stage was built by make from synthesis
-on the final partition's views, and a clean-checkout build of the partition
-(at e66ad07) gave the same netlist. Flat timing across both levels closes
-setup and hold at both corners in both modes with sign-off's extraction of
-each corner, and every partition port group is within budget at all four
-copies, but its own script still fails on one reset assertion path (below,
-flat-timing-resets), so the closure work is not complete.
+Both levels are signed off on one build at commit 9fa7b9a: `signoff run
+--release` gives SIGNOFF PASS on the partition `ctp_quad` (30 checks,
+ctp_quad-d4-route3, signed off again with the bench of the current RTL) and on
+the top `ctp_top` (31 checks, ctp_top-d4-phase; its figures recorded in
+`runs/signoff.csv` by a plain run, 30 checks, PASS). Every top stage
+was built by make from synthesis on the final partition's views; a
+clean-checkout build of the partition (at e66ad07) gave the same netlist.
+Flat timing across both levels closes setup and hold at both corners in both
+modes with sign-off's extraction of each corner, every partition port group
+is within budget at all four copies, and no reset assertion path reaches a
+clock that keeps running (flat-timing-phase: no misses).
 
-What is open is listed in `signoff/pending` with its figure. The RTL is frozen
+Nothing is listed in `signoff/pending`. The RTL is frozen
 and the outline fixed (see `doc/plan.rst`, RTL freeze).
 
 Closed:
@@ -89,7 +90,8 @@ Closed:
 - The top's chains pass a top register on either side of every partition, so
   the partition's scan ports meet their budgets in flat timing.
 - What one reset domain samples from the other is cleared through data inputs
-  at a clock edge (plan, RTL freeze, third batch).
+  at a clock edge (plan, RTL freeze, third batch), the counters' copy of the
+  register clock phase too (fourth change).
 - The flow's layer RC fitted to sign-off's extraction (parasitics-correlation):
   the platform's values read long nets and clocks 2.3 to 2.7 times too slow.
 - Timing-driven placement tried at the top and left off (ctp_top-d4-td-place).
@@ -102,24 +104,18 @@ Closed:
   (`make power-sources`).
 - The project's own checks, each seen to fail on a bad input: floorplan and
   scan chains, the top's chain order, flow constraints, utilization, channels,
-  TopMetal2 spacing, four-state reset simulation, scan shift, flat timing.
+  TopMetal2 spacing, four-state reset simulation, scan shift, flat timing,
+  the settings' clear.
 - Hand-off views and integration notes (`make handoff`, `doc/integration.rst`).
 - RTL freeze, with the outline stated, and the RTL changes after it with
   their reasons (plan, RTL freeze).
 
-Open (each with its figure in `signoff/pending`):
-- Flat timing times one reset assertion path into the running core 0.106 ns
-  late at the slow corner: the register reset's clear of `reg_phase` reaches
-  35 of the status counters' data inputs through their COMMAND clear select.
-  It can change a count only when a register reset asserts in the core cycle
-  after a COMMAND clear. The fix clears the phase that the counters read
-  through its data input.
-- Release 1.0 is not made: `make signoff` has not yet run to its end from a
-  clean checkout of this commit (a clean build of an earlier commit was
-  stopped after the partition, whose netlist it reproduced). On this build,
-  not a clean checkout, `signoff run --release` gives SIGNOFF PASS on both
-  levels (ctp_quad 30 checks, ctp_top 31 checks, at 4815dec); sign-off's
-  release bars do not read the project's own flat-timing miss above.
+Open:
+- Release 1.0 is not made: `make signoff` has not run to its end from a clean
+  checkout. Clean builds of 9fa7b9a and of e66ad07 were stopped before their
+  tops were built (the second after its partition, whose netlist it
+  reproduced). The `--release` verdicts above are of the working build, not
+  of a clean checkout; that run takes about 3.5 hours on this machine.
 
 Checks left out, and why:
 - The top's DRC runs the kit's main rules but not its extra rule decks
@@ -152,9 +148,12 @@ Weaknesses:
 - The top's static IR drop is 0.993% against its 1.0% share, with the supply
   entry that the integration note states, so a weaker chip grid at the strip's
   edges would exceed it.
-- The register settings clear at the third edge through a data input whose
+- The register settings clear at the third edge through data inputs whose
   other inputs still settle from the register interface's own asynchronous
-  clear; the reset term holds the value, but this is not proven at gate level.
+  clear. `make check-settings-clear` shows by constant propagation through the
+  final netlist that the gate reset alone sets each of those inputs (553
+  flops, 82 clock gates open; ctp_top-d4-phase); it does not simulate the
+  settling itself.
 - The top's ECO buffers wide NAND and NOR gates on failing paths by rule
   (`ECO_GATE_SLEW`), because `repair_timing` left the trigger's cluster
   reduction 0.17 ns short after three rounds (ctp_top-d4-resets). A register
@@ -196,6 +195,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ctp_top-synth` ... `-finish`, `ctp_top-eco` | top flow stages and the top's timing ECO (results in `build/ctp_top`) |
 | `make scan-shift-ctp_quad`, `scan-shift-ctp_top` | scan shift simulation through every chain of the routed netlists |
 | `make check-utilization`, `check-channels`, `check-tm2-ctp_quad`, `check-tm2-ctp_top` | the project's own target checks |
+| `make check-settings-clear` | with the register reset's gate stage held low, every register setting's data input is its reset value and every clock gate ahead of the settings is open, by constant propagation through the top's final netlist (`check-settings-clear-test` holds the core reset's stage instead, which must fail) |
 | `make flat-timing` | flat timing across both levels, four sessions (mode and corner), each with sign-off's extraction of its corner for the top and every copy; port groups against the partition's budgets at each copy, clock latency by place, reset assertion paths; fails on any miss |
 | `make parasitics-correlation` | the flow's placement and global-route estimates and its own extraction against sign-off's extraction of the routed pair, by net class and layer, and the fitted layer RC |
 | `make power-sources` | regenerates the supply feed points that sign-off's IR check uses (`signoff/*.sources.toml`) from the routed databases |
