@@ -4,7 +4,8 @@ Ozonation-CTP design review
 The plan was reviewed against the requirements before design work began. Each
 finding below was shown by a worked case, and the plan was changed for each.
 R10 and R11 come from a second reading of the changed plan, and both held.
-R12 to R14 come from a third reading against the final pair. R12 and R13
+R12 to R14 come from a third reading against the routed pair of run
+ctp_top-d4-final, an earlier build than the released one. R12 and R13
 called for the RTL changes listed in the plan, section RTL freeze, and R14 for
 the partition clock trunk (the plan, Clock tree). The
 last column names the top-level testbench run (``+test=NAME``) or the flow run
@@ -89,9 +90,12 @@ that covers the finding. Results are kept with the runs.
        synthesized cells overshoots 84,000 placed cells by about 6,000 (clock
        tree and port buffers). The outline is frozen at RTL freeze.
      - serious
-     - The box is sized from the scan netlist at 52%, 1,420 x 880 um. ``D`` is
-       tuned against the placed count, about 16,500 synthesized cells per
-       partition. The die is 5,850 x 1,225 um.
+     - The box is sized from the scan netlist at 52%, planned at
+       1,420 x 880 um and built at 1,420.32 x 873.18 um. ``D`` is tuned against
+       the placed count: every depth came out above 84,000 cells, and ``D = 4``
+       is the nearest. The die was planned at 5,850 x 1,225 um and is
+       5,850.72 x 1,281.42 um with the taller band of R8 (the plan, Die
+       outline).
      - first synthesis and placement figures in runs/, and the plan, section
        Ring depth
    * - R8
@@ -100,8 +104,11 @@ that covers the finding. Results are kept with the runs.
        buffer. The cut over the slice 2 buffer needs about 430 wires against
        about 480 usable tracks in a 215 um band.
      - moderate
-     - The band is about 300 um high, with the buffers at the bottom and about
-       180 um of rows above them. The cut is checked at global route first.
+     - The band was planned about 300 um high, with the buffers at the bottom
+       and about 180 um of rows above them, and the cut checked at global route
+       first. Global route found about 640 wires over the buffers of slices 1
+       and 2 and overflowed there, and the band was raised to 360 um, which
+       routed with no overflow (ctp_top-d4-place, ctp_top-d4-route).
      - global-route congestion record of the top in runs/
    * - R9
      - With a write in every second cycle, the backward read falls into step
@@ -180,15 +187,17 @@ that covers the finding. Results are kept with the runs.
        partition's port budgets count from the mean clock arrival at the
        level's own registers. Across the hierarchy this holds only if the
        partitions' registers are clocked at the same time as the top's; with
-       the taps of the final pair they were 0.36 to 0.67 ns late, which moved
-       the top's output budgets in flat timing and let the links reach a
-       partition up to 4.88 ns after its clock.
+       the taps of the ctp_top-d4-final pair they were 0.36 to 0.67 ns late,
+       which moved the top's output budgets in flat timing and let the links
+       reach a partition up to 4.88 ns after its clock (flat-timing-final).
      - moderate
      - Already handled by the constraints' reference (``at_mean_arrival``),
        which keeps the insertion delay out of every budget, and fixed in the
        clock structure: the partition trunk brings each partition's mean
        register latency to the top's own (plan, Clock tree).
-     - flat-timing-trunk (latency and budget tables per corner and mode)
+     - flat-timing-trunk, and on the released pair flat-timing-phase (every
+       copy within -0.023 to +0.146 ns of the top; latency and budget tables
+       per corner and mode)
 
 Clock structure review
 ----------------------
@@ -214,13 +223,14 @@ about 0.05 ns below that midpoint.
      - covered by
    * - C1
      - Slow corner. The step aims the pins at 1.394 ns (ungated top registers
-       at 2.606 ns, late) and logs them at 1.381 to 1.455 ns, every copy within
-       0.055 ns. A first read-back of the same database with the platform's
+       at 2.606 ns, late) and logs them at 1.381 to 1.455 ns, every copy
+       within -0.013 to +0.061 ns of the aim. A first read-back of the same database with the platform's
        layer RC gave the top's registers 0.19 ns later and the copies spread
        from -0.128 to +0.115 ns, which looked like a change inside the step.
        Read back with the flow's own fitted layer RC (the top's
        ``LAYER_PARASITICS_FILE``), the database gives the top's core registers
-       at 2.614 ns and the pins at 1.387 to 1.455 ns, as logged. The copies sit
+       at 2.614 ns and the pins at 1.387 to 1.455 ns, within 0.006 ns of the
+       log. The copies sit
        at -0.016 to +0.052 ns.
      - holds
      - None. The balance is set on estimates, so flat timing with sign-off's
@@ -262,7 +272,8 @@ about 0.05 ns below that midpoint.
        ``axi_bvalid``, ``axi_bresp[1]`` and ``axi_rvalid`` port registers, lie
        0.48 to 0.56 ns ahead of that clock's mean of 2.547 ns, against the
        port-register limit of 0.5 ns. The same read-back of ctp_top-d4-final
-       gives 0.475 ns, and sign-off measured 0.134 ns there.
+       gives 0.475 ns, and sign-off measured 0.465 ns for ``reg_clk`` there
+       (0.134 ns for ``core_clk``).
      - moderate
      - Tap the register-clock gate against the mean at the end of the step, in
        the same closing check as C1. Hang the early group from a later tree

@@ -13,9 +13,9 @@ partition, ``ctp_quad``, and 12 SRAMs. Ports, registers, the event format and
 the reset rules are given in the interface note (*Ozonation-CTP interface*).
 
 The ring depth ``D`` (``RING_DEPTH``) sets how late a hit may arrive and moves
-the size more than any other parameter. It is planned at 8, which accepts hits
-up to 60 ns late, and it is fixed between 4 and 12 after the first synthesis
-(see `Ring depth`_).
+the size more than any other parameter. It was planned at 8, which accepts
+hits up to 60 ns late, to be fixed between 4 and 12 after the first synthesis,
+and is built at 4, which accepts hits up to 30 ns late (see `Ring depth`_).
 
 Array geometry
 --------------
@@ -273,9 +273,12 @@ request that waits latches a later write pointer and scans further back, so
 the window bound on the scan holds only while the readout keeps up. At the full
 hit rate a scan of the reset window takes about 80 cycles plus the fragment
 stream, and triggers closer than about 100 columns apart make each wait longer
-than the last. The testbench's workload run with a holdoff of 40 columns showed
-it: after a burst of triggers 45 to 62 columns apart, 17 events in a row came
-back empty and flagged overwritten until the traffic stopped. The interface
+than the last. A probe run of the workload test with the trigger holdoff at 40
+columns, made while the bench was written (before commit e15d723) and not kept
+as a test, showed it: after a burst of triggers 45 to 62 columns apart, 17
+events in a row came back empty and flagged overwritten until the traffic
+stopped. The committed workload run holds triggers 300 columns apart, so that
+the readout keeps up, and does not show it. The interface
 allows this, and it is listed as a weakness. Latching the write pointer in a
 per-request queue when the window is complete, instead of when the scan starts,
 would remove it.
@@ -438,8 +441,10 @@ Floorplan and clocking
 Die
 ~~~
 
-The die is a strip of 5,850 x 1,225 um, a ratio of 4.8, lying between the link
-deserializers to the north and the readout and control block to the south.
+The die is a strip of 5,850.72 x 1,281.42 um, a ratio of 4.6, lying between the
+link deserializers to the north and the readout and control block to the south
+(`Die outline`_ derives it). The table gives the regions as built; the first
+plan had a band of 300 um and a die 1,225 um tall (see `Die outline`_).
 
 .. list-table::
    :header-rows: 1
@@ -448,37 +453,37 @@ deserializers to the north and the readout and control block to the south.
      - x (um)
      - y (um)
      - contents
-   * - north margin
-     - 0 to 5,850
-     - 1,200 to 1,225
-     - the top's link input buffers
+   * - north rows and margin
+     - 0 to 5,850.72
+     - 1,254.96 to 1,281.42
+     - the top's link input buffers (six rows)
    * - ``u_quad0``
-     - 25 to 1,445
-     - 320 to 1,200
+     - 24.96 to 1,445.28
+     - 381.78 to 1,254.96
      - partition for links 0 to 8
    * - ``u_quad1``
-     - 1,485 to 2,905
-     - 320 to 1,200
+     - 1,485.12 to 2,905.44
+     - 381.78 to 1,254.96
      - partition for links 9 to 17
    * - ``u_quad2``
-     - 2,945 to 4,365
-     - 320 to 1,200
+     - 2,945.28 to 4,365.60
+     - 381.78 to 1,254.96
      - partition for links 18 to 26
    * - ``u_quad3``
-     - 4,405 to 5,825
-     - 320 to 1,200
+     - 4,405.44 to 5,825.76
+     - 381.78 to 1,254.96
      - partition for links 27 to 35
    * - band
-     - 0 to 5,850
-     - 20 to 320
+     - 0 to 5,850.72
+     - 20 to 381.78
      - four slices, event buffers, centre logic
    * - south margin
-     - 0 to 5,850
+     - 0 to 5,850.72
      - 0 to 20
      - south pins
 
-The partitions stand in a row under their links with plain 40 um channels
-between them, which hold no cells. The link order of the deserializers pins
+The partitions stand in a row under their links with plain channels of
+39.84 um between them, which hold no cells. The link order of the deserializers pins
 each quadrant to its quarter of the strip.
 
 Band
@@ -488,11 +493,12 @@ Each quarter of the band is the slice of the partition above it and holds that
 quadrant's compare logic (C3), its stations and its event buffer. The event
 buffers lie at the bottom of the band at the outer end of their slices, at the
 west end for slices 0 and 1 and at the east end for slices 2 and 3. They are
-placed flipped (``MX``) so that their pins face north. About 180 um of rows
+placed flipped (``MX``) so that their pins face north. About 220 um of rows
 above each buffer take the partition's south pins and the traffic along the
-band. In slices 2 and 3 the partition's south pins land directly above the
-buffer, which makes the cut over the slice 2 buffer the tightest in the band
-(see `Band cut`_).
+band. The plan expected the cut over the slice 2 buffer, where partition 2's
+south pins land directly above it, to be the tightest; global route found the
+cuts over slices 1 and 2 about equal, slice 1 slightly the busier (see
+`Band cut`_).
 
 The centre, about 1.3 mm wide between the buffers of slices 1 and 2, holds no
 macros. It contains the C4 to C6 stages, the trigger queue, the event builder,
@@ -593,22 +599,27 @@ partition's ``clk`` pin. The design rule is one latency for every register:
 * The top's target is the mean arrival of its ungated core registers, as the
   tree builder leaves them after the gates' taps (below).
 * A partition's insertion is its slow view's clock tree path, midway between
-  its shortest and longest (1.02 and 1.40 ns, so 1.21 ns, for
+  its shortest and longest (1.02 and 1.40 ns, so 1.21 ns, in the slow view of
   ctp_quad-d4-route3).
 * Each branch is padded with ``sg13g2_buf_4`` stages ahead of its branch
-  buffer until the pin's arrival plus the insertion meets the target within
-  0.03 ns.
+  buffer while the pin's arrival plus the insertion is more than 0.03 ns
+  short of the target; the last pad stays only if it brings the pin nearer
+  the target than it was without it.
 * Where the trunk alone brings the outer pins later than that, the top's tree
   is delayed at its root by ``sg13g2_buf_16`` stages first. The trunk to the
-  outer partitions spans about 2,700 um, which on the lower metals takes
-  longer than the tree builder's own tree, so this is the normal case.
+  outer partitions spans about 2,300 um beyond a riser of about 320 um (the
+  design review, C3), which on the lower metals takes longer than the tree
+  builder's own tree, so this is the normal case (five stages in
+  ctp_top-d4-phase).
 
 The pads and the tree's delay stages are buffers, like the trees on both
 sides, so the balance scales from the slow to the fast corner with the cells.
-The trunk's wires do not scale with the cells, which leaves the partitions
-slightly later at the fast corner than at the slow one. Flat timing measures
-the balance per corner and mode against the target of 0.15 ns between each
-partition's mean register latency and the top's own.
+The trunk's wires do not scale with the cells, so the balance is not the same
+at both corners. Flat timing measures it per corner and mode against the
+target of 0.15 ns between each partition's mean register latency and the
+top's own: every copy lies within -0.023 to +0.146 ns, and each copy's offset
+is smaller at the fast corner than at the slow one (``u_quad0`` +0.146 ns slow
+and +0.081 ns fast in func; flat-timing-phase).
 
 The top's own tree is buffered every 250 um, with leaf clusters of at most
 eight sinks because of the kit's fanout limit. Nets that it leaves with more
@@ -640,8 +651,9 @@ The partition's abstract carries no antenna values, so a wire that crosses its
 edge is checked at neither level with the gate or driver on the far side. Before
 global routing, a diode cell (``sg13g2_antennanp``) is placed on each partition
 input net beside its first gate, and at the top beside each gate that a
-partition output drives: 480 in each partition and 1,015 at the top
-(ctp_quad-d4-route3, ctp_top-d4-final).
+partition output drives: 480 in each partition and 1,061 at the top
+(ctp_quad-d4-route3, ctp_top-d4-phase). Antenna repair in routing and the ECO
+adds more, 531 and 1,150 in all (`Placed count by class`_).
 
 Timing ECO
 ~~~~~~~~~~
@@ -649,8 +661,9 @@ Timing ECO
 The flow's last repair works on its own parasitic estimates. With the
 platform's layer RC they read up to 0.6 ns better setup than sign-off's
 extraction at the slow corner with maximum RC, because its Metal2 and Metal3
-resistance is five times the extracted value, its Metal5 capacitance half, and
-its via resistance a tenth (parasitics-correlation). The top's flow therefore
+resistance is 3.5 to 5.8 times the extracted value, its Metal5 capacitance
+half, and its via resistance a tenth (parasitics-correlation, measured on the
+earlier pair of ctp_quad-d4-route3 and ctp_top-d4-final). The top's flow therefore
 estimates with layer RC fitted to that extraction (``layer_rc.tcl``), with a
 setup margin of 0.3 ns for the spread that remains at the worst endpoints. The
 partition, built before the correlation, keeps the platform's values.
@@ -758,7 +771,7 @@ outline, the channels and the band:
   rows (20 um of margin and 360 um of band, rounded to rows), the partition's
   873.18 um, 6 rows of 22.68 um above the partitions for the link buffers, and
   3.78 um of north margin, 1,281.42 um in all.
-* The die is 5,850.72 x 1,281.42 um, 7,497,300 um2, 4.6 times as long as tall.
+* The die is 5,850.72 x 1,281.42 um, 7,497,230 um2, 4.6 times as long as tall.
 
 The band was first 300 um high. Global route of the routed top then overflowed
 over the event buffers of slices 1 and 2 (1,823 tracks), and the band grew to
@@ -767,8 +780,8 @@ over the event buffers of slices 1 and 2 (1,823 tracks), and the band grew to
 Band cut
 ~~~~~~~~
 
-The tightest cut is the vertical section of the band over the slice 2 event
-buffer. About 430 wires cross it. About 330 of them serve quadrant 3 and its
+The plan took the vertical section of the band over the slice 2 event buffer
+as the tightest cut and counted about 430 wires across it. About 330 of them serve quadrant 3 and its
 slice (60 compare results, 96 threshold bits, 67 event-chain bits, 33 request
 bits, 30 status bits, 16 ``bin_time`` bits and reset, configuration and scan),
 and about 100 belong to the south pins of partition 2 above the buffer.
@@ -803,6 +816,13 @@ The raw count is two layers over the rows plus Metal5 over the 119 um of the
 buffer. The cut is checked at global route of the top before anything else
 (the design review, R8).
 
+Global route found more wires than counted, and the cut over slice 1, whose
+west end also takes slice 0's traffic, slightly busier than slice 2's: 638 and
+620 wires with the 300 um band (ctp_top-d4-place), 659 and 644 against about
+1,000 usable tracks (66%, Metal3 80%) once the band was 360 um and the route
+had no overflow (ctp_top-d4-route). Those are the last measurements of the cut;
+the band has not changed since.
+
 SRAM outputs
 ~~~~~~~~~~~~
 
@@ -811,8 +831,9 @@ The SRAM's clock-to-output in the kit's slow model (1.08 V, 125 C) is 5.15 to
 5% OCV, 225 ps of uncertainty and about 0.3 ns of setup, about 1.5 ns of the
 7.5 ns cycle is left. Each SRAM output is therefore registered beside its
 macro, and the bank select and the scan compare start from that register. The
-event buffers are treated the same way. The SRAM timing rests on the kit's
-model alone until it is checked on the placed design.
+event buffers are treated the same way. Sign-off times these paths on the
+routed layouts with the kit's SRAM models at every corner (ctp_quad-d4-route3,
+ctp_top-d4-phase).
 
 Readout margin
 ~~~~~~~~~~~~~~
@@ -983,12 +1004,15 @@ gates per flag and per stretch counter (see above) before any repair. The
 30,939 repair buffers serve the kit's limits: the fanout limit of 8 on every
 net, hold, the ports, and the slew of the long band wires, which the top
 repairs to 40% of the kit's 2.5 ns limit because a weak gate on a band wire
-stays under the limit and still costs 2 ns. None of them follows from a
+stays under the limit with 2 ns of slew and made the read path miss by
+0.91 ns (ctp_top-d4-place). None of them follows from a
 margin wider than the parasitics correlation calls for. The corrected planned
 size at ``D = 4`` is therefore about 139,000 cells as placed: 98,000 of logic
 and flops, 31,000 repair buffers, 6,800 clock cells and 3,300 antenna cells.
-The top's third RTL batch (RTL freeze) added about 1,100 gates for the clears
-through data inputs. The previous top (ctp_top-d4-resets) held 139,451.
+The top's third RTL batch (RTL freeze), the clears through data inputs, took
+the top's placed count in sign-off from 29,367 (ctp_top-d4-trunk) to 30,415
+(ctp_top-d4-resets). The previous top (ctp_top-d4-resets) held 139,451 in
+all.
 
 RTL freeze
 ----------
@@ -1003,13 +1027,14 @@ called for two:
   margins and the timing ECO closed it without an RTL change.
 * the top's AXI4-Lite read data path from ``axi_araddr`` (-1.20 ns on
   ``reg_clk`` at the slow corner, ctp_top-d4-signoff, and still -0.55 ns after a
-  timing ECO, through nine wire repeaters between the register file's
+  timing ECO, ctp_top-d4-eco-trial, through nine wire repeaters between the register file's
   multiplexer stages). The slave now registers the read address at the first
   edge that sees it valid and accepts it one register cycle later, so the
   multiplexer starts from a register. A read still returns the value at its
   accept edge (the interface, Registers).
 
-A second review of the plan and the final pair called for three more, made in
+A second review of the plan and the pair of ctp_top-d4-final called for three
+more, made in
 one batch at the top level before the top was built again (the partition's RTL
 and database are unchanged):
 
