@@ -9,7 +9,11 @@ ctp_top-d4-final, an earlier build than the released one. R12 and R13
 called for the RTL changes listed in the plan, section RTL freeze, and R14 for
 the partition clock trunk (the plan, Clock tree). The
 last column names the top-level testbench run (``+test=NAME``) or the flow run
-that covers the finding. Results are kept with the runs.
+that covers the finding. Results are kept with the runs. Release 1.0 (run
+release-1.0, commit 34fb032) reproduced the pair of ctp_quad-d4-route3 and
+ctp_top-d4-phase byte for byte, so figures marked with those runs, or with
+flat-timing-phase, hold for the released design; other runs are earlier
+builds.
 
 .. list-table::
    :header-rows: 1

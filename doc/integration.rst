@@ -9,7 +9,13 @@ holds the compare slices, the four event buffers and the centre logic. Every
 signal pin lies on the north or the south edge, and the strip is supplied
 through its TopMetal2 straps. Ports, registers and the event format are given
 in the interface note (*Ozonation-CTP interface*). Figures below name the run
-that made them (records in ``runs/``).
+that made them (records in ``runs/``). The released design is release 1.0,
+built by ``make signoff`` from a clean checkout of commit 34fb032 (run
+release-1.0, SIGNOFF PASS with ``--release`` at both levels). That build
+reproduced the databases of ctp_quad-d4-route3 and ctp_top-d4-phase byte for
+byte, and the flat timing of flat-timing-phase, so figures marked with those
+runs are figures of the release; figures marked with other runs come from
+earlier builds.
 
 Outline and pins
 ----------------
@@ -439,8 +445,9 @@ target fails in any of these cases:
   netlist
 
 ``MANIFEST`` names each file, the database and sign-off run it came from with
-that run's verdict, and the commit at which it was collected. On the final pair
-it records ``SIGNOFF PASS`` for ctp_quad-d4-route3 and for ctp_top-d4-phase.
+that run's verdict, and the commit at which it was collected. In release-1.0
+it records ``SIGNOFF PASS`` for both levels' sign-off runs, collected at
+commit 34fb032.
 
 .. list-table::
    :header-rows: 1

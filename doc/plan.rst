@@ -11,6 +11,11 @@ and sent as one event on a 64-bit stream. The design is built in IHP SG13G2 at
 133.3 MHz as one top level, ``ctp_top``, holding four copies of one hardened
 partition, ``ctp_quad``, and 12 SRAMs. Ports, registers, the event format and
 the reset rules are given in the interface note (*Ozonation-CTP interface*).
+Figures measured on the layouts name the run that made them (records in the
+runs folder). Release 1.0 (run release-1.0, commit 34fb032) reproduced the
+databases of ctp_quad-d4-route3 and ctp_top-d4-phase byte for byte and the
+flat timing of flat-timing-phase, so figures marked with those runs are those
+of the release; other runs are earlier builds.
 
 The ring depth ``D`` (``RING_DEPTH``) sets how late a hit may arrive and moves
 the size more than any other parameter. It was planned at 8, which accepts
@@ -763,7 +768,8 @@ outline, the channels and the band:
 
 * The partition is 1,420.32 x 873.18 um: 225 rows of 3.78 um make a core of
   1,400.16 x 850.50 um that the scan netlist with its two SRAMs fills to 52%
-  at the start of placement (51.97% measured).
+  at the start of placement (51.97% measured by ``make check-utilization``,
+  release-1.0).
 * The width is 4 x 1,420.32 um of partitions, 3 channels of 39.84 um (the
   largest multiple of the 0.48 um site under 40 um) and 24.96 um at each end,
   5,850.72 um in all.

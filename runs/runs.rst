@@ -265,6 +265,17 @@ known after global and detailed routing.
      - 
      - 
 
+   * - `release-1.0`_
+     - 34fb032
+     - both levels, from a clean checkout
+     - GDS, sign-off ``--release`` PASS at both levels, own checks, hand-off
+     - +0.121 / +0.182 (sign-off)
+     - 0.00
+     - +0.066 / +0.019 (sign-off)
+     - 0
+     - 0
+     - partition and top as in ctp_quad-d4-route3 and ctp_top-d4-phase (byte-identical databases)
+
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
 .. _ctp_top-d4-place: ctp_top-d4-place.rst
@@ -290,3 +301,4 @@ known after global and detailed routing.
 .. _flat-timing-resets: flat-timing-resets.rst
 .. _ctp_top-d4-phase: ctp_top-d4-phase.rst
 .. _flat-timing-phase: flat-timing-phase.rst
+.. _release-1.0: release-1.0.rst

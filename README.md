@@ -10,65 +10,99 @@ event on a 64-bit valid/ready stream. Registers sit behind AXI4-Lite at half the
 core clock. The top level `ctp_top` holds four copies of the hardened partition
 `ctp_quad` and 12 SRAMs.
 
-![ctp_top routed with its timing ECO, run ctp_top-d4-phase](runs/ctp_top-d4-phase.png)
+![ctp_top of release 1.0: the four partitions in a row above the band, run release-1.0 at commit 34fb032](runs/release-1.0.png)
 
 ## Targets and measured results
 
 Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup
 uncertainty; hold is at every corner. Figures marked "sign-off" come from
-`signoff run` on the routed layout (propagated clocks, parasitics extracted at
-each corner); the others from the flow or the project's own scripts. Each
-figure names the run (records in `runs/`) or bench run that made it, and the
-commit of that run.
+`signoff run --release` on the routed layouts of run release-1.0 (propagated
+clocks, parasitics extracted at each corner); the others from the flow or the
+project's own scripts in that run, unless another run is named. Records are in
+`runs/`.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off `--release`, PASS) | ctp_quad-d4-route3, signed off at 9fa7b9a |
-| core clock, top | 7.5 ns | setup +0.182 ns, hold +0.019 ns, every mode and corner (sign-off `--release`) | ctp_top-d4-phase (9fa7b9a) |
-| placed timing, both levels | within 5% (-0.375 ns) | partition +0.062 ns, top -0.06 ns | ctp_quad-d4-place (256ad9e), ctp_top-d4-phase (e27c5b3) |
-| flat timing across both levels | closes | setup +0.121 ns, hold +0.031 ns at worst over both modes and corners, with sign-off's extraction of each corner; no reset assertion path into a running clock; no misses | flat-timing-phase (9fa7b9a) |
-| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.023 to +0.146 ns of the top's mean register latency, at both corners and in both modes | flat-timing-phase (9fa7b9a) |
-| partition budgets in all four positions | every port group within budget | every port group within budget at every copy in both modes and at both corners | flat-timing-phase (9fa7b9a) |
-| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles | bench `+test=workload` (9fa7b9a) |
-| stored hits per cycle per quadrant | 1.0 | 1.0 | bench `+test=workload` (9fa7b9a) |
-| columns per cycle | 1.0 | 1.0 | bench `+test=workload` (9fa7b9a) |
-| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 | bench `+test=workload` (9fa7b9a) |
-| cells as placed, in all | about 84,000 | 139,247 at D = 4 (4 x 27,258 and 30,215 at the top); by class in the plan, Ring depth (`make cell-classes`) | ctp_quad-d4-route3 (9ef8c1c), ctp_top-d4-phase (9fa7b9a) |
+| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off) | release-1.0 (34fb032) |
+| core clock, top | 7.5 ns | setup +0.182 ns, hold +0.019 ns, every mode and corner (sign-off) | release-1.0 (34fb032) |
+| placed timing, both levels | within 5% (-0.375 ns) | partition +0.09 ns, top -0.06 ns, after placement repair | release-1.0 (34fb032) |
+| flat timing across both levels | closes | setup +0.121 ns, hold +0.031 ns at worst over both modes and corners, with sign-off's extraction of each corner; no reset assertion path into a running clock; no misses (`make flat-timing`) | release-1.0 (34fb032) |
+| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.023 to +0.146 ns of the top's mean register latency, at both corners and in both modes | release-1.0 (34fb032) |
+| partition budgets in all four positions | every port group within budget | every port group within budget at every copy in both modes and at both corners | release-1.0 (34fb032) |
+| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles (sign-off bench, `+test=workload`) | release-1.0 (34fb032) |
+| stored hits per cycle per quadrant | 1.0 | 1.0 (sign-off bench) | release-1.0 (34fb032) |
+| columns per cycle | 1.0 | 1.0 (sign-off bench) | release-1.0 (34fb032) |
+| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 (sign-off bench) | release-1.0 (34fb032) |
+| cells as placed, in all | about 84,000 | 139,247 at D = 4 (4 x 27,258 and 30,215 at the top); by class in the plan, Placed count by class (`make cell-classes`) | release-1.0 (34fb032) |
 | ring depth | 4 to 12, nearest 84,000 cells | D = 4, the smallest | ctp_quad-d8-place (1ad740b), ctp_quad-d4-place (256ad9e) |
-| partition utilization at the start of placement | 52% | 51.97% (`make check-utilization`) | ctp_quad-d4-route3 (9ef8c1c) |
-| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um, 1,240,195 um2 (sign-off goal at most 1,240,200) | ctp_quad-d4-route3 (e66ad07) |
-| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,230 um2 (sign-off goal at most 7,497,300) | ctp_top-d4-phase (9fa7b9a) |
-| channels between partitions | at most 40 um | 39.84 um (`make check-channels`) | ctp_top-d4-phase (9fa7b9a) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide, both levels (`make check-tm2-ctp_quad`, `check-tm2-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-phase (9fa7b9a) |
-| scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 of 2,823 to 2,828 flops through the partitions, with a top register beside every partition scan pin (top), all pass (`make scan-shift-ctp_quad`, `scan-shift-ctp_top`) | ctp_quad-d4-route3, ctp_top-d4-phase (9fa7b9a) |
-| no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | synthesized netlists (9fa7b9a) |
-| static IR drop | 1.5% partition, 1.0% top | partition 0.137% (VSS), top 0.993% (VDD), each fed at its stated supply entry (sign-off) | ctp_quad-d4-route3 and ctp_top-d4-phase, signed off at 9fa7b9a |
-| DRC, LVS, antennas | clean | partition pass; top pass, its DRC on the kit's main deck only (see below) | ctp_quad-d4-route3 and ctp_top-d4-phase, signed off at 9fa7b9a |
-| port-register skew | 0.5 ns with macros | partition 0.131 ns; top 0.338 ns | ctp_quad-d4-route3 and ctp_top-d4-phase, signed off at 9fa7b9a |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 100% in control; top 100% of 30, 95% of 20 in control | ctp_quad-d4-route3 and ctp_top-d4-phase, signed off at 9fa7b9a |
-| coverage | 90% of lines and branches | pass on both levels, in CI on the top | ctp_quad-d4-route3 and ctp_top-d4-phase, signed off at 9fa7b9a |
+| partition utilization at the start of placement | 52% | 51.97% (`make check-utilization`) | release-1.0 (34fb032) |
+| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um, 1,240,195 um2 (sign-off goal at most 1,240,200) | release-1.0 (34fb032) |
+| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,230 um2 (sign-off goal at most 7,497,300) | release-1.0 (34fb032) |
+| channels between partitions | at most 40 um | 39.84 um (`make check-channels`) | release-1.0 (34fb032) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide, both levels (`make check-tm2-ctp_quad`, `check-tm2-ctp_top`) | release-1.0 (34fb032) |
+| scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 of 2,823 to 2,828 flops through the partitions, with a top register beside every partition scan pin (top), all pass (`make scan-shift-ctp_quad`, `scan-shift-ctp_top`) | release-1.0 (34fb032) |
+| no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | release-1.0 (34fb032) |
+| static IR drop | 1.5% partition, 1.0% top | partition 0.137%, top 0.993%, each fed at its stated supply entry (sign-off) | release-1.0 (34fb032) |
+| DRC, LVS, antennas | clean | partition pass; top pass, its DRC on the kit's main deck only (see Release 1.0) | release-1.0 (34fb032) |
+| port-register skew | 0.5 ns with macros | partition 0.131 ns; top 0.338 ns (sign-off) | release-1.0 (34fb032) |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 100% in control; top 100% of 30, 95% of 20 in control (sign-off) | release-1.0 (34fb032) |
+| coverage | 90% of lines and branches | partition 100% and 98.4%, top 99.8% and 98.7% (sign-off) | release-1.0 (34fb032) |
 
 The clock-path slew is not limited in the constraints, so it has no own check;
-sign-off's own clock-slew check at the typical corner (150 ps) applies.
+sign-off's own clock-slew check at the typical corner (150 ps) applies
+(partition 44.8 ps, top 56.0 ps, release-1.0).
+
+## Release 1.0
+
+Release 1.0 is commit 34fb032. `make signoff` from a fresh clone of that
+commit, with `build/` empty, rebuilt both levels from RTL to GDS, ran `signoff
+run` on both levels, every own check and the hand-off views, and ended with
+status 0 after 3 h 49 min on this machine (run release-1.0, with its step
+times). `signoff run --release` on that build then gave:
+
+| level | verdict | checks |
+|---|---|---|
+| partition `ctp_quad` | SIGNOFF PASS | 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| top `ctp_top` | SIGNOFF PASS | 31 passed, `lock`, `levels` and `record` among them; not applicable: frozen, rebuilt, faults |
+
+Both reports state `release: true` with no check left unrun. The clean build
+reproduced the working build (ctp_quad-d4-route3, ctp_top-d4-phase and
+flat-timing-phase) exactly: byte-identical final databases and views, GDS
+identical apart from header dates, the same flat timing and the same sign-off
+figures, so `runs/signoff.csv` was left unchanged by the release's record.
+Nothing is open in `signoff/pending`.
+
+What was run for the release: the whole flow of both levels, sign-off of both
+levels with every check (`--record`, then `--release`), the own checks (scan
+shift through every chain of both routed netlists, the top's chain order and
+its bad-input test, utilization, channels, TopMetal2 spacing at both levels,
+the settings' clear and its bad-input test, the four-state reset simulation,
+flat timing in both modes at both corners), the hand-off views, the layout
+pictures and the cell classes. What was not run for the release, and why:
+
+- The top's DRC runs the kit's main rules but not its extra rule decks
+  (`decks.extra_rules = false`, as at a release of a design over 10,000
+  cells): with them the top's DRC had not finished after 95 minutes
+  (ctp_top-d4-signoff). The partition's sign-off runs the extra rules on the
+  partition's GDS.
+- The kit's stricter antenna deck is not a make target. It was run once by
+  hand on an earlier top GDS (ctp_top-d4-resets): one net at a ratio of 202.2
+  against 200.
+- Flat timing has no typical corner and no crosstalk. Its reset assertion
+  rows of the domain in reset are reported, not counted: what no reset clears
+  there holds an arbitrary value afterwards, as after power-up, which the
+  four-state run starts from.
+- `make parasitics-correlation` was last run on an earlier pair
+  (parasitics-correlation).
+- CI (`make ci`) runs the short checks, not the full build.
 
 ## Status
 
-Both levels are signed off on one build at commit 9fa7b9a: `signoff run
---release` gives SIGNOFF PASS on the partition `ctp_quad` (30 checks,
-ctp_quad-d4-route3, signed off again with the bench of the current RTL) and on
-the top `ctp_top` (31 checks, ctp_top-d4-phase; its figures recorded in
-`runs/signoff.csv` by a plain run, 30 checks, PASS). Every top stage
-was built by make from synthesis on the final partition's views; a
-clean-checkout build of the partition (at e66ad07) gave the same netlist.
-Flat timing across both levels closes setup and hold at both corners in both
-modes with sign-off's extraction of each corner, every partition port group
-is within budget at all four copies, and no reset assertion path reaches a
-clock that keeps running (flat-timing-phase: no misses).
+Both levels are signed off, and released as 1.0 at commit 34fb032 (see
+Release 1.0). The RTL is frozen and the outline fixed (see `doc/plan.rst`,
+RTL freeze). Nothing is listed in `signoff/pending`.
 
-Nothing is listed in `signoff/pending`. The RTL is frozen
-and the outline fixed (see `doc/plan.rst`, RTL freeze).
-
-Closed:
+How the design got there:
 - Specification, interface and review table (R1 to R14, and C1 to C11 for the
   clock structure), the reference model, which `make model` checks across the
   16-bit bin wrap for every ring depth from 4 to 12, and the full-size RTL of
@@ -110,26 +144,6 @@ Closed:
 - RTL freeze, with the outline stated, and the RTL changes after it with
   their reasons (plan, RTL freeze).
 
-Open:
-- Release 1.0 is not made: `make signoff` has not run to its end from a clean
-  checkout. Clean builds of 9fa7b9a and of e66ad07 were stopped before their
-  tops were built (the second after its partition, whose netlist it
-  reproduced). The `--release` verdicts above are of the working build, not
-  of a clean checkout; that run takes about 3.5 hours on this machine.
-
-Checks left out, and why:
-- The top's DRC runs the kit's main rules but not its extra rule decks
-  (`decks.extra_rules = false`, as at a release of a design over 10,000
-  cells): with them the top's DRC had not finished after 95 minutes. The
-  partition's own sign-off runs the extra rules on the partition's GDS.
-- The kit's stricter antenna deck was run once by hand on the top GDS
-  (ctp_top-d4-resets): one net at a ratio of 202.2 against 200. It is not a
-  make target.
-- Flat timing has no typical corner and no crosstalk.
-- The reset assertion rows of the domain in reset are reported, not counted:
-  what no reset clears there holds an arbitrary value afterwards, as after
-  power-up, which the four-state run starts from.
-
 Weaknesses:
 - At the full hit rate, triggers closer than about 100 columns apart leave the
   later events of a burst empty and flagged overwritten (the plan, Readout
@@ -144,7 +158,7 @@ Weaknesses:
   a pF unit; the flow reads corrected copies from `build/sram_views`.
 - Mutant survivors: two in the partition (the link merge's write valid and the stretch counters left unreset) and one at the top (a readout window start reloaded in every cycle) survive sign-off's mutation run. Each is argued equivalent and backed by a bench assertion that every run checks (`BENCH_PROBES`), not by a formal proof; the stretch-counter assertion measured exactly the 16 cycles it needs, with no margin. The bench killed the tank ring's read-slot mask mutant and two mutants of the late-request flag.
 - The cell count is 1.7 times the 84,000 of the specification at the smallest
-  ring depth; the plan, Ring depth, breaks it down by class.
+  ring depth; the plan, Placed count by class, breaks it down.
 - The top's static IR drop is 0.993% against its 1.0% share, with the supply
   entry that the integration note states, so a weaker chip grid at the strip's
   edges would exceed it.
@@ -152,7 +166,7 @@ Weaknesses:
   other inputs still settle from the register interface's own asynchronous
   clear. `make check-settings-clear` shows by constant propagation through the
   final netlist that the gate reset alone sets each of those inputs (553
-  flops, 82 clock gates open; ctp_top-d4-phase); it does not simulate the
+  flops, 82 clock gates open; release-1.0); it does not simulate the
   settling itself.
 - The top's ECO buffers wide NAND and NOR gates on failing paths by rule
   (`ECO_GATE_SLEW`), because `repair_timing` left the trigger's cluster
@@ -202,7 +216,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cell-classes` | the final databases' placed cells by class (logic, flops, clock, repair buffers by cause, antenna cells) |
 | `make pictures` | the layout picture of each level's final database (`build/pictures`), written by the OpenROAD viewer offscreen; fails if a picture is not written |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on both, the own checks, and the hand-off views in `build/handoff` (about five hours on 4 threads) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on both, the own checks, and the hand-off views in `build/handoff` (3 h 49 min in release-1.0, at 4 threads for the partition and 8 for the top); it fails at the end if any step failed |
 | `make handoff` | the hand-off views into `build/handoff`: assembled top GDS, partition LEF and Liberty per corner, netlists with and without scan, SPEF per level and corner and SDC per mode from sign-off, the partition's budgets as SDC and table, the flat timing reports, and a manifest |
 | `make ci` | the test command: everything that CI runs |
 
