@@ -951,7 +951,8 @@ The specification's estimate of about 84,000 cells as placed counted logic
 and flops. The routed pair holds 139,247 cells at ``D = 4``: four partitions of
 27,258 (ctp_quad-d4-route3) and 30,215 at the top besides the four partition
 instances (ctp_top-d4-phase), counted by ``make cell-classes`` from the cells'
-names. Fill cells are left out.
+names; the release-1.0 record gives that command's output on the released
+databases. Fill cells are left out.
 
 .. list-table::
    :header-rows: 1
