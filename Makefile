@@ -3,7 +3,7 @@ export TMPDIR ?= /tmp
 LEVELS = ctp_quad ctp_top
 SIGNOFF_JOBS = 4
 
-.PHONY: all model sim designs ci signoff early signoff-bench
+.PHONY: all model sim designs ci signoff signoff-1.0 early signoff-bench
 
 all: sim
 
@@ -18,6 +18,7 @@ include flow/correlation.mk
 include flow/handoff.mk
 include flow/power.mk
 include flow/release.mk
+include flow/release-checks.mk
 include flow/antenna.mk
 
 # DESIGN DESCRIPTIONS
@@ -33,7 +34,8 @@ early: ctp_quad-place ctp_top-synth
 	signoff run signoff/ctp_quad.toml --early $(QUAD_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early_ctp_quad
 	signoff run signoff/ctp_top.toml --early build/ctp_top/results/ihp-sg13g2/ctp_top/base/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/early_ctp_top
 
-# The whole build from a clean checkout: the partition to GDS, its views from the routed database,
+# RELEASE 1.0 BUILD
+# Release 1.0 from a clean checkout: the partition to GDS, its views from the routed database,
 # the top to GDS, then sign-off and the project's own checks. The partition's sign-off runs beside
 # the top's layout, and the own checks beside the top's sign-off (4 + 8 threads at most). Every step
 # runs, the step times go to build/logs/signoff.times, and the target fails at the end if any did.
@@ -62,7 +64,7 @@ timed = { start=$$(date +%s); $(2); code=$$?; \
 	echo "$(1) $$(date -u -d @$$start +%FT%TZ) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start )) s exit $$code" >> $(SIGNOFF_TIMES); \
 	exit $$code; }
 
-signoff:
+signoff-1.0:
 	mkdir -p build/logs
 	echo "commit $$(git rev-parse HEAD) $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
 	status=0; \
@@ -79,6 +81,37 @@ signoff:
 	wait $$top || status=1; \
 	tail -n 3 build/logs/signoff_ctp_top.log; \
 	( $(call timed,handoff,$(MAKE) --no-print-directory handoff) ) || status=1; \
+	echo "end $$(date -u +%FT%TZ) status $$status" >> $(SIGNOFF_TIMES); \
+	exit $$status
+
+# RELEASE 1.1 BUILD
+# The release 1.0 layouts are built as the start of the readout change, the partition's change runs
+# beside the release 1.0 top, and the top's change follows on the new partition views. Sign-off of
+# release 1.1 applies the release bars and records its figures. Times go to the same file.
+signoff:
+	mkdir -p build/logs
+	echo "commit $$(git rev-parse HEAD) $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
+	status=0; \
+	( $(call timed,layouts-ctp_quad,$(MAKE) --no-print-directory layouts-ctp_quad) ) || exit 1; \
+	( $(call timed,layouts-ctp_top,$(MAKE) --no-print-directory ctp_top-abstract-final \
+	  && $(MAKE) --no-print-directory $(foreach stage,$(FLOW_STAGES) eco,ctp_top-$(stage))) ) \
+	  > build/logs/layouts_ctp_top.log 2>&1 & top=$$!; \
+	( $(call timed,r1_1-ctp_quad,$(MAKE) --no-print-directory ctp_quad-r1_1-layout ctp_top-abstract-r1_1) ) \
+	  || status=1; \
+	wait $$top || { tail -n 20 build/logs/layouts_ctp_top.log; exit 1; }; \
+	[ $$status = 0 ] || exit 1; \
+	( $(call timed,signoff-r1_1-ctp_quad,signoff run signoff/ctp_quad_r1_1.toml -j $(SIGNOFF_JOBS) --record --release \
+	  --out $(R11_SIGNOFF)/ctp_quad) ) > build/logs/signoff_r1_1_ctp_quad.log 2>&1 & partition=$$!; \
+	( $(call timed,r1_1-ctp_top,$(MAKE) --no-print-directory ctp_top-r1_1-layout) ) || status=1; \
+	wait $$partition || status=1; \
+	tail -n 3 build/logs/signoff_r1_1_ctp_quad.log; \
+	( $(call timed,signoff-r1_1-ctp_top,signoff run signoff/ctp_top_r1_1.toml -j $(SIGNOFF_JOBS) --record --release \
+	  --out $(R11_SIGNOFF)/ctp_top) ) > build/logs/signoff_r1_1_ctp_top.log 2>&1 & top=$$!; \
+	( $(call timed,own-checks-r1_1,$(MAKE) --no-print-directory own-checks-r1_1) ) || status=1; \
+	( $(call timed,antenna-strict-r1_1,$(MAKE) --no-print-directory antenna-strict-r1_1) ) || status=1; \
+	wait $$top || status=1; \
+	tail -n 3 build/logs/signoff_r1_1_ctp_top.log; \
+	( $(call timed,handoff-r1_1,$(MAKE) --no-print-directory handoff-r1_1) ) || status=1; \
 	echo "end $$(date -u +%FT%TZ) status $$status" >> $(SIGNOFF_TIMES); \
 	exit $$status
 

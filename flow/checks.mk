@@ -16,8 +16,9 @@ QUAD_GDS ?= $(QUAD_FINAL_RESULTS)/6_final.gds
 TOP_GDS ?= $(TOP_FINAL_RESULTS)/6_final.gds
 TOP_FLOORPLAN_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
 TM2_LAYER_MAP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+PARTITION_VIEWS ?= $(FLOW_BUILD)/ctp_top/abstract
 TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef) \
-	$(FLOW_BUILD)/ctp_top/abstract/ctp_quad.lef
+	$(PARTITION_VIEWS)/ctp_quad.lef
 
 check_tm2 = $(PYTHON_EXE) scripts/check_tm2_spacing.py --layer-map $(TM2_LAYER_MAP)
 
@@ -51,7 +52,7 @@ check-tm2-ctp_top-floorplan:
 # netlist (the plan, RTL freeze). The test holds the core reset's stage low instead, which must fail.
 SETTINGS_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(FLOW_BUILD)/sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-	$(FLOW_BUILD)/ctp_top/abstract/ctp_quad_slow.lib
+	$(PARTITION_VIEWS)/ctp_quad_slow.lib
 check_settings = ODB=$(TOP_FINAL_RESULTS)/6_final.odb LIBERTY="$(SETTINGS_LIBERTY)" $(1) \
 	$(CHECKS_OPENROAD) scripts/check_settings_clear.tcl
 .PHONY: check-settings-clear check-settings-clear-test

@@ -39,11 +39,13 @@ FLAT_QUAD_SPEF_slow ?= $(FLAT_QUAD_PARASITICS)/$(FLAT_SPEF_slow)
 FLAT_QUAD_SPEF_fast ?= $(FLAT_QUAD_PARASITICS)/$(FLAT_SPEF_fast)
 FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_slow)
 FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_fast)
+FLAT_CONFIGURATION_ctp_quad ?= signoff/ctp_quad.toml
+FLAT_CONFIGURATION_ctp_top ?= signoff/ctp_top.toml
 
 # flat_extract: level, variant, result folder, parasitics folder, extra settings.
 flat_extract = test "$(realpath $(3))" = "$(realpath $(FLAT_PROJECT)/build/$(1)/results/ihp-sg13g2/$(1)/$(2))" \
 	  || { echo "flat_timing: fail, $(3) is no variant of the flow's $(1) results, which sign-off reads"; exit 1; }; \
-	mkdir -p $(FLAT_DIR) && cd $(FLAT_PROJECT) && signoff run signoff/$(1).toml -D final=$(2) $(5) --only parasitics -j $(FLAT_THREADS) \
+	mkdir -p $(FLAT_DIR) && cd $(FLAT_PROJECT) && signoff run $(FLAT_CONFIGURATION_$(1)) -D final=$(2) $(5) --only parasitics -j $(FLAT_THREADS) \
 	  --out $(dir $(4)) > $(FLAT_DIR)/$(1)_parasitics.log 2>&1 || { tail -n 20 $(FLAT_DIR)/$(1)_parasitics.log; exit 1; }; \
 	test -s $(4)/$(FLAT_SPEF_slow) && test -s $(4)/$(FLAT_SPEF_fast)
 

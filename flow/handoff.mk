@@ -17,6 +17,8 @@ handoff_final_ctp_quad = $(HANDOFF_QUAD_FINAL)
 handoff_final_ctp_top = $(HANDOFF_TOP_FINAL)
 handoff_synth_ctp_quad = $(HANDOFF_QUAD_SYNTH)
 handoff_synth_ctp_top = $(HANDOFF_TOP_SYNTH)
+HANDOFF_CONFIGURATION_ctp_quad ?= signoff/ctp_quad.toml
+HANDOFF_CONFIGURATION_ctp_top ?= signoff/ctp_top.toml
 
 # Sign-off reads the variant named 'final', so it is set from the result folders given here.
 handoff_variants_ctp_quad = -D final=$(notdir $(HANDOFF_QUAD_FINAL))
@@ -33,7 +35,7 @@ HANDOFF_INPUTS = \
 # Sign-off extracts each level at every corner and times it in every mode, which leaves the SPEF and
 # the constraints as it applied them, with the port budgets resolved against the registers' mean
 # clock arrival at that corner.
-handoff_extract = signoff run signoff/$(1).toml $(handoff_variants_$(1)) --only parasitics -j 4 \
+handoff_extract = signoff run $(HANDOFF_CONFIGURATION_$(1)) $(handoff_variants_$(1)) --only parasitics -j 4 \
 	--out $(HANDOFF_EXTRACTION)/$(1) > $(HANDOFF_EXTRACTION)/$(1).log 2>&1 \
 	|| { tail -n 20 $(HANDOFF_EXTRACTION)/$(1).log; exit 1; }; \
 	grep -E '^(PASS|FAIL) +parasitics|^SIGNOFF' $(HANDOFF_EXTRACTION)/$(1).log

@@ -139,12 +139,42 @@ Each trial starts from the same plan and differs in placement or routing.
 
    The nets named are old ones that gained loads in the change: a scan enable
    net with 14 new flops on it (23 pins, over the fanout limit of eight),
-   reset nets with new flops and diodes, a scan data net. In sign-off's SPEF
-   of one of them (``net1859``, a reset net, 5 pins in release 1.0 and 8
-   now), every pin but one old flop's ``RESET_B`` has a resistor path to the
-   driver, so the reroute leaves that pin open. The routing check passed on
-   the same database; the cause is not found yet. The scan enable of a
-   new flop must also spread over the enable tree, as the resets do.
+   reset nets with new flops and diodes, a scan data net. The SPEF itself
+   was complete: every pin of ``net1859`` has a resistor path to its driver.
+   Reading it into OpenSTA gave the cause:
+
+   ::
+
+       [WARNING STA-1648] ... instance u_readout_scan.request\[89\]$_DFFE_PN0P_:CLK not found.
+
+   OpenROAD's Verilog reader keeps the brackets of an escaped name escaped
+   (``u_tank_ring.flag\[851\]$_DFF_PN0_``), and the planner had created the
+   182 new flops under the netlist's spelling (``request[89]$_DFFE_PN0P_``).
+   The extraction writes both alike, so OpenSTA found no instance for the
+   new flops' pins and called each of their nets partial. The planner now
+   writes the database's spelling, and a new flop's scan enable moves to the
+   nearest copy of the enable with room (67 of 182 moved).
+
+#. With the names fixed, extraction passed, and the first timing round
+   started from ``-4.298`` ns setup and ``-2.992`` ns hold. The hold misses
+   were on the new queue flops, whose clock came 2.7 ns late: each new clock
+   gate (``sg13g2_slgcp_1``) drove eight ``buf_8`` spread over the queue's
+   flops (0.49 pF, 3.06 ns of slew, 2.28 ns of gate delay). The setup misses
+   were on copied nets that synthesis had buffered and the copy had not
+   (``request_read[0]``, 49 loads, 5.06 ns of slew), which the round's
+   ``repair_design`` buffers. The round was stopped.
+
+#. A copy of the gate for each group of eight flops, with the enable shared
+   and the gate at the group's centre in place of the last buffer of the
+   tree (8 gates, 35 copies): extraction passed, and the round started from
+   ``-5.368`` ns setup (the unbuffered copies) and ``-0.970`` ns hold. The
+   gated flops now came 0.63 ns after the mean register (1.924 against
+   1.293 ns at the slow corner), since one gate drove five flops and 0.096 pF.
+   As the request flops are the partition's port registers, whose skew
+   sign-off limits to 0.5 ns, the round was stopped again.
+
+#. Groups of four, each gate in place of the last two buffers of the tree
+   (8 gates, 76 copies, 15 clock buffers).
 
 Two clock fixes came in between. A pin that found no clock net with room
 within reach had chained a buffer at every level up to the clock port; it now

@@ -109,6 +109,13 @@ def unescape(name):
     return name[1:] if name.startswith("\\") else name
 
 
+# The database's name of a netlist instance: OpenROAD's Verilog reader keeps the brackets of an
+# escaped identifier escaped, and a new register under any other spelling is a cell that sign-off's
+# extraction names but its timing cannot find (runs/r1_1-eco-trials.rst, first timing round).
+def database_name(name):
+    return name.replace("\\[", "[").replace("\\]", "]").replace("[", "\\[").replace("]", "\\]")
+
+
 def bits(expression, widths):
     expression = expression.strip()
     if expression.startswith("{"):
@@ -297,7 +304,7 @@ def main():
             key = key_of[instance]
             if key in layout and key not in added:
                 return "reg:%s:%s" % (layout[key], pin)
-            return "reg:%s:%s" % (instance, pin)
+            return "reg:%s:%s" % (database_name(instance), pin)
         if CLOCK_GATE.match(master):
             return "gate:" + copy_gate(instance)
         if TIE.match(master):
@@ -406,8 +413,8 @@ def main():
                 pins[pin] = reset_reference(net)
             else:
                 pins[pin] = net_reference(net)
-        endpoints.append({"register": key, "instance": layout.get(key, instance), "master": cell["master"],
-                          "new": key in added, "pins": pins})
+        endpoints.append({"register": key, "instance": layout.get(key, database_name(instance)),
+                          "master": cell["master"], "new": key in added, "pins": pins})
 
     for instance, reference in old_gates.items():
         endpoints.append({"register": instance, "instance": layout[base_name(instance)], "master": "",

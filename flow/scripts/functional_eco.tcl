@@ -566,13 +566,12 @@ proc copies_of {net skip} {
   }
   return $copies
 }
-set moved 0
-utl::info FLW 1010 "ECO: [llength $::spread_pins] new inputs on existing signals"
-foreach iterm $::spread_pins {
+# Returns 1 when the pin moved
+proc move_to_nearest_copy {iterm} {
   set net [$iterm getNet]
   set copies [copies_of [source_net $net] [$iterm getInst]]
   if {[llength $copies] < 2} {
-    continue
+    return 0
   }
   lassign [[$iterm getInst] getLocation] x y
   set best $net
@@ -588,11 +587,17 @@ foreach iterm $::spread_pins {
       set best_distance $gap
     }
   }
-  if {$best ne $net} {
-    $iterm disconnect
-    $iterm connect $best
-    incr moved
+  if {$best eq $net} {
+    return 0
   }
+  $iterm disconnect
+  $iterm connect $best
+  return 1
+}
+set moved 0
+utl::info FLW 1010 "ECO: [llength $::spread_pins] new inputs on existing signals"
+foreach iterm $::spread_pins {
+  incr moved [move_to_nearest_copy $iterm]
 }
 utl::info FLW 1009 "ECO: $moved new inputs moved to a nearer copy of their signal"
 
@@ -716,49 +721,64 @@ proc compare_axis {axis a b} {
   set right [lindex [[$b getInst] getLocation] $axis]
   return [expr {$left < $right ? -1 : $left > $right ? 1 : 0}]
 }
-set gate_depth [dict create]
+# GATE CLONES
+# A new clock gate drives one group of at most four registers, and a copy of the gate, sharing its
+# enable, drives each other group from the group's centre. The gate stands in for the last two
+# buffers of the tree. One gate with a buffer tree over the spread queue entries gave its registers
+# 2.3 ns of gate delay and 3 ns of slew, and groups of eight behind the last buffer put them 0.63 ns
+# after the mean register (r1_1-eco-trials).
+set gate_fanout 4
+set gate_clones 0
 foreach name $::gate_outputs {
   set net [$block findNet $name]
-  set pins [loads_of $net]
   set gate [[driver_of $net] getInst]
-  dict set gate_depth [$gate getName] 0
-  while {[llength $pins] > $::clock_fanout} {
-    dict incr gate_depth [$gate getName]
-    set level {}
-    foreach group [split_groups $pins $::clock_fanout] {
-      set sum_x 0
-      set sum_y 0
-      foreach pin $group {
-        lassign [[$pin getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      incr ::clock_buffers
-      set buffer [odb::dbInst_create $block $::clock_buffer "${prefix}clock_buffer_$::clock_buffers"]
-      set buffer_net [odb::dbNet_create $block "${prefix}clock_net_$::clock_buffers"]
-      $buffer_net setSigType CLOCK
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      lappend ::added_cells $buffer
+  set gate_clock [lsearch -inline -exact -index 0 $::clock_pins [$gate findITerm CLK]]
+  if {$gate_clock eq ""} {
+    utl::error FLW 1018 "ECO: clock gate [$gate getName] has no clock source"
+  }
+  set target $gate
+  set target_net $net
+  foreach group [split_groups [loads_of $net] $gate_fanout] {
+    if {$target eq "NULL"} {
+      incr gate_clones
+      set target [odb::dbInst_create $block [$gate getMaster] "${prefix}gate_clone_$gate_clones"]
+      lappend ::added_cells $target
+      set target_net [odb::dbNet_create $block "${prefix}gate_clone_net_$gate_clones"]
+      [$target findITerm GCLK] connect $target_net
       foreach pin $group {
         $pin disconnect
-        $pin connect $buffer_net
+        $pin connect $target_net
       }
-      [$buffer findITerm X] connect $buffer_net
-      [$buffer findITerm A] connect $net
-      lappend level [$buffer findITerm A]
+      foreach pin [$gate getITerms] {
+        set pin_name [[$pin getMTerm] getName]
+        if {[$pin isInputSignal] && $pin_name ne "CLK" && [$pin getNet] ne "NULL"} {
+          set clone_pin [$target findITerm $pin_name]
+          $clone_pin connect [$pin getNet]
+          move_to_nearest_copy $clone_pin
+        }
+      }
+      lappend ::clock_pins [list [$target findITerm CLK] [lindex $gate_clock 1]]
     }
-    set pins $level
+    $target_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign [[$pin getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $target setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $target setPlacementStatus PLACED
+    set target NULL
   }
-  $net setSigType CLOCK
 }
+utl::info FLW 1019 "ECO: [llength $::gate_outputs] new clock gates, $gate_clones copies"
+
 foreach entry $::clock_pins {
   lassign $entry iterm source
   set level [register_level $source]
-  set inst [$iterm getInst]
-  if {[is_clock_gate $inst]} {
-    set depth [expr {[dict exists $gate_depth [$inst getName]] ? [dict get $gate_depth [$inst getName]] : 0}]
-    set level [expr {max(0, $level - 1 - $depth)}]
+  if {[is_clock_gate [$iterm getInst]]} {
+    set level [expr {max(0, $level - 2)}]
   }
   attach_clock $iterm $source $level
 }
@@ -767,8 +787,10 @@ utl::info FLW 1004 "ECO: [llength $::clock_pins] pins joined the clock tree, $::
 
 # SCAN
 # Each new flop enters a chain ahead of one of the forty flops nearest to it, the one in the
-# shortest chain, so that the chains stay even, and takes the scan enable from that flop.
+# shortest chain, so that the chains stay even, and takes the scan enable from that flop, moved to
+# the nearest copy of the enable with room (one enable net had 23 pins without that).
 set lengths $recorded
+set enables_moved 0
 foreach name [array names chain_of] {
   if {[$block findInst $name] eq "NULL"} {
     set index $chain_of($name)
@@ -799,6 +821,7 @@ foreach inst $::new_registers {
   [$inst findITerm SCD] connect $chain_net
   $scan_data connect [[$inst findITerm Q] getNet]
   [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+  incr enables_moved [move_to_nearest_copy [$inst findITerm SCE]]
   set index $chain_of([$best getName])
   set chain_of([$inst getName]) $index
   lset lengths $index [expr {[lindex $lengths $index] + 1}]
@@ -809,6 +832,7 @@ if {$traced ne $lengths} {
 }
 [odb::dbStringProperty_find $block scan_chain_lengths] setValue $lengths
 utl::info FLW 1006 "ECO: scan chains of $recorded flops now hold $lengths"
+utl::info FLW 1017 "ECO: $enables_moved new scan enables moved to a nearer copy of the enable"
 
 # SPARE CELLS
 if {[info exists ::env(SPARE_CELLS_TCL)] && $::env(SPARE_CELLS_TCL) ne ""} {
