@@ -1232,24 +1232,29 @@ through these steps, as flow variants of its own:
    from the new netlist, register to register, up to registers, ports and macro
    outputs, which are taken from the database by name. Buffers of the new
    netlist are left out, and a reset joins the reset net of an unchanged
-   register. The old cones' cells that no longer drive anything are removed.
+   register. New cells take the database's spelling of escaped names. The old
+   cones' cells that no longer drive anything are removed.
    Every other cell keeps its name, master and place. New cells start at the
    mean of their signal connections, clock, reset and wide nets left out, are
    spread by global placement among the locked old cells and legalized.
 #. Clock: a new register joins a clock net of the level at which most old
    registers of its source sit, with room under the fanout limit of eight,
    within 100 um, or else gets a buffer of its own at that level, fed from the
-   nearest net of the level above. A new clock
-   gate gets a buffer for each group of up to eight of its registers and joins
-   the tree as many levels higher as it and its buffers add.
+   nearest net of the level above. A new clock gate is copied for each group
+   of up to four of its registers, the copies sharing the enable. Each gate
+   drives a ``buf_16`` at its group's centre and joins the tree three levels
+   above the registers, so that gate and buffer stand in for the last three
+   buffers of the tree. A single ``slgcp_1`` is too weak for the wire of a
+   group spread over the queue.
 #. Scan: each new flop enters the chain ahead of one of the forty flops
    nearest to it, the one in the shortest chain, and each removed flop's chain
    is closed over it. The recorded chain lengths are traced again.
 #. Spare cells are placed and the touched nets are routed incrementally, a
    touched clock net without its non-default rule. Antenna diodes go beside
    the sinks of the nets that break the rule, and the level's timing ECO
-   rounds follow as in release 1.0 (``r1_1_eco1``, then ``r1_1``). The partition's rounds, like the top's, now
-   estimate touched nets with the layer RC fitted to sign-off's extraction.
+   rounds follow as in release 1.0 (``r1_1_eco1``, then ``r1_1``). The
+   partition's rounds, like the top's, now estimate touched nets with the
+   layer RC fitted to sign-off's extraction.
 
 The partition goes first. Its views are written again from ``r1_1``, one
 session a corner, and the top's change runs on those views with the four

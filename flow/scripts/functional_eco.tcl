@@ -722,13 +722,16 @@ proc compare_axis {axis a b} {
   return [expr {$left < $right ? -1 : $left > $right ? 1 : 0}]
 }
 # GATE CLONES
-# A new clock gate drives one group of at most four registers, and a copy of the gate, sharing its
-# enable, drives each other group from the group's centre. The gate stands in for the last two
-# buffers of the tree. One gate with a buffer tree over the spread queue entries gave its registers
-# 2.3 ns of gate delay and 3 ns of slew, and groups of eight behind the last buffer put them 0.63 ns
-# after the mean register (r1_1-eco-trials).
+# A new clock gate serves one group of at most four registers, and a copy of the gate, sharing its
+# enable, serves each other group. Gate and a buf_16 stand at the group's centre in place of the
+# last three buffers of the tree, since the gate alone is too weak for a group's wire. A gate
+# driving a buffer tree over the spread queue entries gave its registers 2.3 ns of gate delay and
+# 3 ns of slew, and gates driving their groups directly put them up to 0.63 ns after the mean
+# register with 0.64 ns of slew (r1_1-eco-trials).
 set gate_fanout 4
+set gate_buffer [$db findMaster sg13g2_buf_16]
 set gate_clones 0
+set gate_buffers 0
 foreach name $::gate_outputs {
   set net [$block findNet $name]
   set gate [[driver_of $net] getInst]
@@ -745,10 +748,6 @@ foreach name $::gate_outputs {
       lappend ::added_cells $target
       set target_net [odb::dbNet_create $block "${prefix}gate_clone_net_$gate_clones"]
       [$target findITerm GCLK] connect $target_net
-      foreach pin $group {
-        $pin disconnect
-        $pin connect $target_net
-      }
       foreach pin [$gate getITerms] {
         set pin_name [[$pin getMTerm] getName]
         if {[$pin isInputSignal] && $pin_name ne "CLK" && [$pin getNet] ne "NULL"} {
@@ -760,6 +759,17 @@ foreach name $::gate_outputs {
       lappend ::clock_pins [list [$target findITerm CLK] [lindex $gate_clock 1]]
     }
     $target_net setSigType CLOCK
+    incr gate_buffers
+    set buffer [odb::dbInst_create $block $gate_buffer "${prefix}gate_buffer_$gate_buffers"]
+    lappend ::added_cells $buffer
+    set buffer_net [odb::dbNet_create $block "${prefix}gate_buffer_net_$gate_buffers"]
+    $buffer_net setSigType CLOCK
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $buffer_net
+    }
+    [$buffer findITerm A] connect $target_net
+    [$buffer findITerm X] connect $buffer_net
     set sum_x 0
     set sum_y 0
     foreach pin $group {
@@ -767,18 +777,20 @@ foreach name $::gate_outputs {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    $target setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $target setPlacementStatus PLACED
+    foreach inst [list $target $buffer] {
+      $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+    }
     set target NULL
   }
 }
-utl::info FLW 1019 "ECO: [llength $::gate_outputs] new clock gates, $gate_clones copies"
+utl::info FLW 1019 "ECO: [llength $::gate_outputs] new clock gates, $gate_clones copies, $gate_buffers gate buffers"
 
 foreach entry $::clock_pins {
   lassign $entry iterm source
   set level [register_level $source]
   if {[is_clock_gate [$iterm getInst]]} {
-    set level [expr {max(0, $level - 2)}]
+    set level [expr {max(0, $level - 3)}]
   }
   attach_clock $iterm $source $level
 }
