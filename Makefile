@@ -86,8 +86,11 @@ signoff-1.0:
 
 # RELEASE 1.1 BUILD
 # The release 1.0 layouts are built as the start of the readout change, the partition's change runs
-# beside the release 1.0 top, and the top's change follows on the new partition views. Sign-off of
-# release 1.1 applies the release bars and records its figures. Times go to the same file.
+# beside the release 1.0 top, and the top's change follows on the new partition views. Sign-off
+# records each level's figures in one run and applies the release bars, which compare with that
+# record, in a second. Times go to the same file.
+r11_signoff = signoff run signoff/$(1)_r1_1.toml -j $(SIGNOFF_JOBS) --record --out $(R11_SIGNOFF)/$(1)_record && \
+	signoff run signoff/$(1)_r1_1.toml -j $(SIGNOFF_JOBS) --release --out $(R11_SIGNOFF)/$(1)
 signoff:
 	mkdir -p build/logs
 	echo "commit $$(git rev-parse HEAD) $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
@@ -100,13 +103,11 @@ signoff:
 	  || status=1; \
 	wait $$top || { tail -n 20 build/logs/layouts_ctp_top.log; exit 1; }; \
 	[ $$status = 0 ] || exit 1; \
-	( $(call timed,signoff-r1_1-ctp_quad,signoff run signoff/ctp_quad_r1_1.toml -j $(SIGNOFF_JOBS) --record --release \
-	  --out $(R11_SIGNOFF)/ctp_quad) ) > build/logs/signoff_r1_1_ctp_quad.log 2>&1 & partition=$$!; \
+	( $(call timed,signoff-r1_1-ctp_quad,$(call r11_signoff,ctp_quad)) ) > build/logs/signoff_r1_1_ctp_quad.log 2>&1 & partition=$$!; \
 	( $(call timed,r1_1-ctp_top,$(MAKE) --no-print-directory ctp_top-r1_1-layout) ) || status=1; \
 	wait $$partition || status=1; \
 	tail -n 3 build/logs/signoff_r1_1_ctp_quad.log; \
-	( $(call timed,signoff-r1_1-ctp_top,signoff run signoff/ctp_top_r1_1.toml -j $(SIGNOFF_JOBS) --record --release \
-	  --out $(R11_SIGNOFF)/ctp_top) ) > build/logs/signoff_r1_1_ctp_top.log 2>&1 & top=$$!; \
+	( $(call timed,signoff-r1_1-ctp_top,$(call r11_signoff,ctp_top)) ) > build/logs/signoff_r1_1_ctp_top.log 2>&1 & top=$$!; \
 	( $(call timed,own-checks-r1_1,$(MAKE) --no-print-directory own-checks-r1_1) ) || status=1; \
 	( $(call timed,antenna-strict-r1_1,$(MAKE) --no-print-directory antenna-strict-r1_1) ) || status=1; \
 	wait $$top || status=1; \

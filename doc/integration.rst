@@ -17,6 +17,32 @@ byte, and the flat timing of flat-timing-phase, so figures marked with those
 runs are figures of the release; figures marked with other runs come from
 earlier builds.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the readout inside the strip and nothing at its pins. The
+outline, the pins and their order, the supply entry, the clock and reset
+ports, the scan ports and the register map are those of release 1.0. What the
+chip sees is the event stream (the interface, Hit store and readout):
+
+* A readout held up by ``evt_ready`` for any time returns every hit of its
+  window that the ring still holds. In release 1.0 a request held 7,936
+  cycles or more came back empty and flagged overwritten.
+* At the full hit rate and with the reset window, every event of a burst of
+  four triggers keeps its hits down to adjacent columns; with the widest
+  window the triggers must be 450 columns apart. Release 1.0 needed about
+  100 columns.
+* The time base stays in IDLE after run is set again until the queued
+  requests have left, so a stopped and restarted run no longer returns an
+  event empty and unflagged.
+
+Inside the strip, each partition now takes up to four readout requests into a
+queue (``rdo_req_*`` pulses may come in consecutive cycles). The partition's
+pins do not change. The change was made as a functional ECO on the routed
+release 1.0 databases of both levels, with every unchanged cell kept in name,
+master and place. Every view in `Hand-off views`_ is written again from the
+release 1.1 databases (``make handoff-r1_1``, into ``build/release-1.1``).
+
 Outline and pins
 ----------------
 

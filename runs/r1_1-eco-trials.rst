@@ -174,7 +174,36 @@ Each trial starts from the same plan and differs in placement or routing.
    sign-off limits to 0.5 ns, the round was stopped again.
 
 #. Groups of four, each gate in place of the last two buffers of the tree
-   (8 gates, 76 copies, 15 clock buffers).
+   (8 gates, 76 copies, 15 clock buffers): a gate driving three flops over
+   0.101 pF still took 0.607 ns, and its flops came 0.63 ns after the mean
+   register. Stopped after the change.
+
+#. Each gate driving a ``buf_16`` at its group's centre, three levels above
+   the registers (84 gate buffers): the new flops' clocks arrived 1.43 to
+   1.78 ns after the clock pin at the slow corner (mean 1.58), the old
+   registers' 1.20 to 1.55. Both timing rounds ran (round one from
+   ``-10.593`` ns on the unbuffered copies, round two from ``-1.152``), and
+   sign-off of that layout (``--record``) passed every check but two:
+
+   ::
+
+       FAIL  electrical   14 of 19 items passed, 131 s
+               fail slew/func/slow_1p08V_125C: 169 pins over; worst r1_1_gate5/SCE 4.832 ns (at most 2.507), ...
+               fail port_buffers: 5 ports meet logic with no buffer or pad between: rdo_req_end[0], rdo_req_end[1], rdo_req_start[0], rdo_req_start[1], rdo_req_valid
+       FAIL  slack        38 of 39 items passed, 132 s
+               fail setup/func/slow_1p08V_125C: -0.7656 ns (at least 0), rdo_req_end[0] to u_readout_scan.request[69]$_DFFE_PN0P_/D; 9 of 9525 endpoints miss, by 3.454 ns in all
+
+   The gates' scan enable net had 111 pins on one ``buf_1``, and the
+   rounds' ``repair_design`` left it. The copied cones had taken the request
+   ports' own nets, so the sweep removed each port's hold and input buffers
+   with the old request registers, and the ports then drove the queue's
+   load logic directly. ``drc``, ``lvs``, ``ir``, ``rtl``, ``equiv``,
+   ``frozen``, ``clocks`` and the bench passed on this layout.
+
+#. A new load on a port takes the end of the port's buffer and hold chain,
+   and every touched signal net over eight loads gets a ``buf_4`` for each
+   group of eight at the group's centre (173 buffers; 695 dead cells
+   removed, the 74 others being the ports' chains).
 
 Two clock fixes came in between. A pin that found no clock net with room
 within reach had chained a buffer at every level up to the clock port; it now

@@ -25,6 +25,8 @@ set results_dir $::env(RESULTS_DIR)
 # START STATE
 source $::env(PROJECT_SCRIPTS)/eco_state.tcl
 record_start_state
+source $::env(PROJECT_SCRIPTS)/eco_route_area.tcl
+route_area_begin
 
 remove_fillers
 log_cmd global_route -start_incremental
@@ -239,7 +241,14 @@ proc eco_net {reference} {
       if {$bterm eq "NULL"} {
         utl::error FLW 994 "ECO: no port [lindex $fields 1]"
       }
-      return [$bterm getNet]
+      # A new load takes the end of the port's input buffer and hold chain, which the sweep would
+      # otherwise remove with the old loads, leaving the port on logic without a buffer.
+      set net [$bterm getNet]
+      while {[llength [set loads [real_loads $net]]] == 1
+             && [regexp {^sg13g2_(buf|dlygate)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[lindex [signal_pins [[lindex $loads 0] getInst] output] 0] getNet]
+      }
+      return $net
     }
     gate {
       return [eco_net "new:[lindex $fields 1]_clock"]
@@ -846,6 +855,49 @@ if {$traced ne $lengths} {
 utl::info FLW 1006 "ECO: scan chains of $recorded flops now hold $lengths"
 utl::info FLW 1017 "ECO: $enables_moved new scan enables moved to a nearer copy of the enable"
 
+# FANOUT
+# A signal net that the change left with more than eight loads gets a buffer for each group of up
+# to eight loads, at the group's centre, level by level. The gate copies' scan enable had 111 pins,
+# which the timing rounds left over the slew limit.
+set fanout_buffer [$db findMaster sg13g2_buf_4]
+set fanout_buffers 0
+dict for {name net} [touched_nets] {
+  if {[$net getSigType] in {CLOCK POWER GROUND}} {
+    continue
+  }
+  set loads [real_loads $net]
+  while {[llength $loads] > $::clock_fanout} {
+    set level {}
+    foreach group [split_groups $loads $::clock_fanout] {
+      incr fanout_buffers
+      set buffer [odb::dbInst_create $block $fanout_buffer "${prefix}fanout_buffer_$fanout_buffers"]
+      lappend ::added_cells $buffer
+      set buffer_net [odb::dbNet_create $block "${prefix}fanout_net_$fanout_buffers"]
+      set sum_x 0
+      set sum_y 0
+      foreach pin $group {
+        lassign [[$pin getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $pin disconnect
+        $pin connect $buffer_net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm X] connect $buffer_net
+      [$buffer findITerm A] connect $net
+      lappend level [$buffer findITerm A]
+    }
+    set loads $level
+  }
+}
+utl::info FLW 1020 "ECO: $fanout_buffers buffers on nets over the fanout limit"
+
+# SUPPLY GRID
+if {[info exists ::env(ECO_GRID_TCL)] && $::env(ECO_GRID_TCL) ne ""} {
+  source $::env(ECO_GRID_TCL)
+}
+
 # SPARE CELLS
 if {[info exists ::env(SPARE_CELLS_TCL)] && $::env(SPARE_CELLS_TCL) ne ""} {
   source $::env(SPARE_CELLS_TCL)
@@ -895,6 +947,7 @@ if {![design_is_routed]} {
 source $::env(PROJECT_SCRIPTS)/eco_antennas.tcl
 check_antennas -report_file $report_dir/6_0_eco_antennas.log
 
+route_area_end
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
