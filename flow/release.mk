@@ -41,17 +41,12 @@ r11_points = $(FLOW_BUILD)/signoff/$(1)_r1_1_points
 r11_fix = $(call flow_make,$(1),FLOW_VARIANT=r1_1_fix $(r11_synth_args_$(1)) ECO_ODB=$(call r11_start,$(1)) \
 	  ECO_NETLIST=$(call r11_results,$(1),r1_1_synth)/1_2_yosys.v ECO_CHANGED=$(call r11_points,$(1))/changed.txt \
 	  ECO_PREFIX=$(R11_PREFIX) ECO_PLANNER=$(R11_PLANNER) ECO_GLOBAL_ROUTE_ARGS="$(R11_ROUTE_ARGS)" \
-	  PYTHON_EXE=$(PYTHON_EXE) SPARE_CELLS_TCL=$(FLOW_DIR)/scripts/spare_cells.tcl $(r11_spares_$(1)) ECO_ROUTE_AREA="$(R11_ROUTE_AREA_$(1))" \
+	  PYTHON_EXE=$(PYTHON_EXE) SPARE_CELLS_TCL=$(FLOW_DIR)/scripts/spare_cells.tcl $(r11_spares_$(1)) \
 	  ECO_GRID_TCL=$(R11_GRID_$(1)) \
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional_eco run) && \
 	test -f $(call r11_results,$(1),r1_1_fix)/6_1_fill.odb && \
 	$(call flow_make,$(1),FLOW_VARIANT=r1_1_fix $(r11_synth_args_$(1)) do-6_report do-gds) && \
 	cp $(call r11_results,$(1),r1_1_fix)/6_1_fill.sdc $(call r11_results,$(1),r1_1_fix)/6_final.sdc
-
-# The partition's new wires stay inside the area that release 1.0's wires occupy, so that its
-# abstract, which the top's database holds, does not change (a detour had reached 1.44 um further
-# east into the edge margin).
-R11_ROUTE_AREA_ctp_quad = 8.015 0 1415.185 873.18
 
 # The top's TopMetal2 straps are widened for the partitions' added power (flow/ctp_top/r1_1_grid.tcl).
 R11_GRID_ctp_top = $(FLOW_DIR)/ctp_top/r1_1_grid.tcl
@@ -88,7 +83,6 @@ $(1)-r1_1-fix: sram-views
 $(1)-r1_1-eco1 $(1)-r1_1-eco: export LAYER_PARASITICS_FILE = $(FLOW_DIR)/ctp_top/layer_rc.tcl
 $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_GLOBAL_ROUTE_ARGS = $(R11_ROUTE_ARGS)
 $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ANTENNA_TCL = $(FLOW_DIR)/scripts/eco_antennas.tcl
-$(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ROUTE_AREA = $(R11_ROUTE_AREA_$(1))
 $(1)-r1_1-eco1: sram-views
 	$$(call eco_round,$(1),r1_1_fix,r1_1_eco1)
 

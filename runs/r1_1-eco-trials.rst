@@ -205,6 +205,50 @@ Each trial starts from the same plan and differs in placement or routing.
    group of eight at the group's centre (173 buffers; 695 dead cells
    removed, the 74 others being the ports' chains).
 
+#. The same, with routing blockages over the die outside release 1.0's
+   occupied area (x 8.015 to 1,415.185 um) while the change routes, so that
+   the partition's abstract would stay that of release 1.0 (see the top,
+   below). Detailed routing stalled at 549 violations, 497 of them shorts on
+   Metal4: the router applies wide-metal spacing to a 5 um blockage.
+#. Fences of minimum width, one spacing outside that area on every layer:
+   detailed routing swung between 75 and 104 violations (76 Metal4 shorts)
+   from the tenth pass to the 26th and was stopped. Without the fences it
+   had reached 3 violations by the sixth pass, so the nets near the east
+   edge need the margin that release 1.0 left free. The fences were
+   dropped; the abstract question stays open at the top.
+
+Top, on the release 1.1 views
+-----------------------------
+
+The top's change on the views of the partition before the port and fanout
+fixes, with both its timing rounds (round one from ``-4.291`` ns setup and
+``-0.222`` ns hold, the latter on a register-clock scan input that sign-off
+does not see), was signed off as a probe (``--record``). Every check passed
+but two:
+
+::
+
+    FAIL  macros       10 of 11 items passed, 1167 s
+            fail lef/ctp_quad: 6 differences from the LEF that the layout was made with: the obstructions on Metal1, ... and 1 more
+    FAIL  ir           1 of 2 items passed, 1238 s
+            fail drop/VDD: 1.0017 % (at most 1), 12 mV at u_quad1 (2189.2, 818.575)
+
+``slack``, ``electrical``, ``clocks``, ``drc``, ``lvs``, ``equiv`` and
+``frozen`` passed. The top's database holds the partition's release 1.0
+abstract, whose obstructions end at x = 1,415.185 um. The partition's
+reroutes had reached 1,416.625 um on Metal3 through the margin between core
+and die, so its new abstract differs. Loading the new abstract as a second
+library and swapping the four instances to it did not change what the check
+reads. Keeping the partition's new wires inside the release 1.0 bound
+stalled its detailed routing (above), so the top's database still has to take
+the new abstract. That is open.
+
+The drop at the two middle copies rose with the queues' power. The horizontal
+TopMetal2 straps, fed at both ends, carry the partitions' current over up to
+2.9 mm, so the top's change now widens every strap from 4.0 to 4.9 um about
+its centre (``flow/ctp_top/r1_1_grid.tcl``), under the 5 um of TM2.bR. The
+supply pins and the strap ends stay where the integration note puts them.
+
 Two clock fixes came in between. A pin that found no clock net with room
 within reach had chained a buffer at every level up to the clock port; it now
 gets one buffer, fed from the nearest net of the level above. And new flops

@@ -42,8 +42,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(PROJECT_SCRIPTS)/eco_state.tcl
 record_start_state
-source $::env(PROJECT_SCRIPTS)/eco_route_area.tcl
-route_area_begin
 
 # Nets that the repair changes are estimated from their Steiner trees at the layer RC of the flow
 # (the margins below cover the detours that routing adds); the others keep sign-off's parasitics.
@@ -221,7 +219,6 @@ if {[info exists ::env(ECO_ANTENNA_TCL)] && $::env(ECO_ANTENNA_TCL) ne ""} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
-route_area_end
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

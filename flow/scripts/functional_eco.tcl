@@ -25,8 +25,6 @@ set results_dir $::env(RESULTS_DIR)
 # START STATE
 source $::env(PROJECT_SCRIPTS)/eco_state.tcl
 record_start_state
-source $::env(PROJECT_SCRIPTS)/eco_route_area.tcl
-route_area_begin
 
 remove_fillers
 log_cmd global_route -start_incremental
@@ -947,7 +945,6 @@ if {![design_is_routed]} {
 source $::env(PROJECT_SCRIPTS)/eco_antennas.tcl
 check_antennas -report_file $report_dir/6_0_eco_antennas.log
 
-route_area_end
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

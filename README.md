@@ -122,23 +122,45 @@ Done:
   caught by a run).
 - The ECO flow of both levels (`make LEVEL-r1_1-layout`): resynthesis with the
   release's script, the changed registers from sign-off's equivalence points,
-  the new cones copied register to register, the old ones swept, clock, scan
-  and spare cells hooked up, touched nets routed incrementally, then the
-  timing rounds of release 1.0. A trial of the top's change on the release
-  1.0 views routed clean and passed `equiv` (r1_1-eco-trials).
+  the new cones copied register to register under the database's spelling of
+  their names, the old ones swept, clock gates copied per group of four flops
+  with a buffer each, new loads on ports taken through the ports' buffers,
+  nets over the fanout limit buffered, scan and spare cells hooked up, touched
+  nets routed incrementally with the flow's own antenna diodes, then the
+  timing rounds of release 1.0 with the layer RC fitted to sign-off's
+  extraction. The top's change also widens its TopMetal2 straps from 4.0 to
+  4.9 um for the partitions' added power (r1_1-eco-trials).
+- Sign-off of the partition's change before the port and fanout fixes
+  (`--record`) passed every check, `frozen`, `drc`, `lvs`, `ir`, `equiv`,
+  `rtl`, `clocks`, bench, coverage and mutants among them, except
+  `electrical` (a scan enable net of 111 pins, five request ports without a
+  buffer) and `slack` (-0.766 ns, from those ports). Both causes are fixed in
+  the flow (r1_1-eco-trials).
+- A sign-off probe of the top's change on those partition views passed every
+  check except `macros` and `ir` (below).
+- `make signoff` now builds release 1.1 (release 1.0 as its start, the change,
+  sign-off with `--record` and then `--release`, `own-checks-r1_1`,
+  `antenna-strict-r1_1`, `handoff-r1_1`); `make signoff-1.0` builds release
+  1.0 alone.
 
 Open:
-- The partition's change routes clean, with a few global cells left
-  overflowing at the west end of the hit store's bank channel and antenna
-  diodes placed by the flow itself, and passes `structure`, `placement`,
-  `crossings`, `antenna`, `equiv`, `frozen`, `routing` and `rtl`
-  (r1_1-eco-trials, variant `r1_1_fix`). Its first timing round stops on
-  sign-off's extraction: 450 old nets that gained loads in the change carry no
-  or partial parasitics, and the cause is not found yet.
-- Then the timing rounds, the 1.1 partition views, the top on them, sign-off
-  of both levels with `[frozen]` and every check, the own checks, the stricter
-  antenna deck on the 1.1 top and the clean-checkout `make signoff` of release
-  1.1.
+- The partition's layout with the port and fanout fixes, its sign-off, and
+  its views.
+- The top's database holds the partition's release 1.0 abstract, and the new
+  partition's reroutes reach 1.44 um further east in the edge margin, so
+  sign-off's `macros` check finds the new abstract's obstructions different.
+  Loading the new abstract as a second library did not change what the check
+  reads, and fencing the partition's routes inside the release 1.0 bound
+  stalled its detailed routing (r1_1-eco-trials). Not solved yet.
+- The top's static drop was 1.0017% against its 1.0% share at the stated
+  supply entry (u_quad1). The widened TopMetal2 straps are in the flow, but
+  the top has not been signed off with them. A run of only `bench`, `power`
+  and `ir` read 0.17%, with 29 mW in all against 277 mW in the full run, so
+  it left the partitions' power out and says nothing about the drop.
+- The top's timing rounds on the final partition views, sign-off of both
+  levels with `--record` and `--release`, the own checks on the 1.1 pair
+  (`make own-checks-r1_1`), the stricter antenna deck on the 1.1 top, and
+  the clean-checkout `make signoff` of release 1.1.
 - `flow/scripts/eco.tcl` gained two settings that only release 1.1 sets
   (`ECO_GLOBAL_ROUTE_ARGS`, `ECO_ANTENNA_TCL`); unset, it runs release 1.0's
   commands. A rebuild of release 1.0 against its recorded checksums has not
@@ -282,7 +304,9 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cell-classes` | the final databases' placed cells by class (logic, flops, clock, repair buffers by cause, antenna cells) |
 | `make pictures` | the layout picture of each level's final database (`build/pictures`), written by the OpenROAD viewer offscreen; fails if a picture is not written |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on both, the own checks, and the hand-off views in `build/handoff` (3 h 49 min in release-1.0, at 4 threads for the partition and 8 for the top); it fails at the end if any step failed |
+| `make signoff` | release 1.1 from a clean checkout: both levels of release 1.0 to GDS as the start, the change of both levels with its timing rounds, the 1.1 partition views, `signoff run` of both 1.1 levels (`--record` into `build/signoff/release-1.1/LEVEL_record`, then `--release` into `build/signoff/release-1.1/LEVEL`), `own-checks-r1_1`, `antenna-strict-r1_1` and `handoff-r1_1`; step times in `build/logs/signoff.times`; it fails at the end if any step failed (not yet run from a clean checkout) |
+| `make signoff-1.0` | release 1.0 alone, as `make signoff` built it at commit 34fb032: both levels to GDS, `signoff run --record` on both, the own checks, and the hand-off views in `build/handoff` (3 h 49 min in release-1.0, at 4 threads for the partition and 8 for the top) |
+| `make own-checks-r1_1`, `antenna-strict-r1_1`, `handoff-r1_1` | the own checks, the strict antenna deck and the hand-off views on the release 1.1 layouts, into `build/release-1.1` and `build/signoff/release-1.1`; the utilization check there places the 1.1 partition netlist to its start (`ctp_quad-r1_1-placement-start`) |
 | `make handoff` | the hand-off views into `build/handoff`: assembled top GDS, partition LEF and Liberty per corner, netlists with and without scan, SPEF per level and corner and SDC per mode from sign-off, the partition's budgets as SDC and table, the flat timing reports, and a manifest |
 | `make antenna-strict` | the kit's antenna deck in the stricter copy that counts a driver joined only through a higher metal, on a GDS (`ANTENNA_GDS`, the top's final GDS by default), with a summary in `build/antenna`; `antenna-strict-test` checks the summary on a one-item report and a cut-off one |
 | `make release-1.1-source` | the sources of release 1.1: a copy of `rtl/`, `model/` and `tb/` under `build/release-1.1/src` with `eco/release-1.1.patch` applied |
