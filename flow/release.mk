@@ -45,8 +45,21 @@ r11_fix = $(call flow_make,$(1),FLOW_VARIANT=r1_1_fix $(r11_synth_args_$(1)) ECO
 	  ECO_GRID_TCL=$(R11_GRID_$(1)) \
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional_eco run) && \
 	test -f $(call r11_results,$(1),r1_1_fix)/6_1_fill.odb && \
+	$(r11_view_$(1)) \
 	$(call flow_make,$(1),FLOW_VARIANT=r1_1_fix $(r11_synth_args_$(1)) do-6_report do-gds) && \
 	cp $(call r11_results,$(1),r1_1_fix)/6_1_fill.sdc $(call r11_results,$(1),r1_1_fix)/6_final.sdc
+
+# The top's database holds the abstract of the release 1.0 partition, whose obstructions the new
+# partition's reroutes exceed. The changed top is read back from DEF onto the release 1.1 abstract.
+R11_VIEW_WORK = $(R11_DIR)/top_view
+r11_view_ctp_top = rm -rf $(R11_VIEW_WORK) && mkdir -p $(R11_VIEW_WORK) && \
+	VIEW_ODB=$(call r11_results,ctp_top,r1_1_fix)/6_1_fill.odb VIEW_DIR=$(R11_VIEW_WORK) \
+	  openroad -exit -no_init -threads 4 $(FLOW_DIR)/scripts/partition_view_export.tcl > $(R11_VIEW_WORK)/export.log 2>&1 && \
+	VIEW_ODB=$(call r11_results,ctp_top,r1_1_fix)/6_1_fill.odb VIEW_DIR=$(R11_VIEW_WORK) \
+	  VIEW_LEFS="$(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef) \
+	  $(R11_VIEWS)/ctp_quad.lef" \
+	  openroad -exit -no_init -threads 4 $(FLOW_DIR)/scripts/partition_view_import.tcl > $(R11_VIEW_WORK)/import.log 2>&1 &&
+r11_view_ctp_quad =
 
 # The top's TopMetal2 straps are widened for the partitions' added power (flow/ctp_top/r1_1_grid.tcl).
 R11_GRID_ctp_top = $(FLOW_DIR)/ctp_top/r1_1_grid.tcl

@@ -240,8 +240,24 @@ reroutes had reached 1,416.625 um on Metal3 through the margin between core
 and die, so its new abstract differs. Loading the new abstract as a second
 library and swapping the four instances to it did not change what the check
 reads. Keeping the partition's new wires inside the release 1.0 bound
-stalled its detailed routing (above), so the top's database still has to take
-the new abstract. That is open.
+stalled its detailed routing (above), so the top's database has to take the
+new abstract. The changed top is now written as DEF and read back onto the
+release 1.1 libraries, with its don't-touch marks and block properties (the
+scan chain lengths among them) carried over by script
+(``flow/scripts/partition_view_*.tcl``, after the change and before its
+report). On the top's change read back that way (variant ``r1_1_viewtest``):
+
+::
+
+    PASS  structure    7 of 7 items passed, 26 s
+    PASS  frozen       6 of 6 items passed, 83 s
+    PASS  equiv        6 of 6 items passed, 118 s
+    PASS  placement    3 of 3 items passed, 120 s
+    PASS  antenna      1 of 1 items passed, 136 s
+    PASS  parasitics   3 of 3 items passed, 161 s
+    PASS  routing      6 of 6 items passed, 187 s
+    PASS  grid         7 of 7 items passed, 206 s
+    PASS  macros       11 of 11 items passed, 210 s
 
 The drop at the two middle copies rose with the queues' power. The horizontal
 TopMetal2 straps, fed at both ends, carry the partitions' current over up to

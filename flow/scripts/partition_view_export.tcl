@@ -1,0 +1,26 @@
+# The block as DEF, with what DEF does not carry: don't-touch marks and the block's properties
+read_db $::env(VIEW_ODB)
+set block [ord::get_db_block]
+write_def $::env(VIEW_DIR)/block.def
+
+set out [open $::env(VIEW_DIR)/attributes.tcl w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $out [list dont_touch_inst [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $out [list dont_touch_net [$net getName]]
+  }
+}
+foreach property [odb::dbProperty_getProperties $block] {
+  set name [$property getName]
+  switch [$property getType] {
+    0 { puts $out [list string_property $name [[odb::dbStringProperty_find $block $name] getValue]] }
+    1 { puts $out [list bool_property $name [[odb::dbBoolProperty_find $block $name] getValue]] }
+    3 { puts $out [list double_property $name [[odb::dbDoubleProperty_find $block $name] getValue]] }
+    default { utl::error FLW 1023 "partition view: block property $name of type [$property getType]" }
+  }
+}
+close $out

@@ -146,12 +146,12 @@ Done:
 Open:
 - The partition's layout with the port and fanout fixes, its sign-off, and
   its views.
-- The top's database holds the partition's release 1.0 abstract, and the new
+- The top's database held the partition's release 1.0 abstract, and the new
   partition's reroutes reach 1.44 um further east in the edge margin, so
-  sign-off's `macros` check finds the new abstract's obstructions different.
-  Loading the new abstract as a second library did not change what the check
-  reads, and fencing the partition's routes inside the release 1.0 bound
-  stalled its detailed routing (r1_1-eco-trials). Not solved yet.
+  sign-off's `macros` check found the new abstract's obstructions different.
+  The top's change is now read back from DEF onto the 1.1 abstract, and
+  `macros`, `frozen`, `equiv`, `routing` and `parasitics` pass on a trial of
+  that; the final top has not been built that way yet (r1_1-eco-trials).
 - The top's static drop was 1.0017% against its 1.0% share at the stated
   supply entry (u_quad1). The widened TopMetal2 straps are in the flow, but
   the top has not been signed off with them. A run of only `bench`, `power`
