@@ -216,6 +216,15 @@ Each trial starts from the same plan and differs in placement or routing.
    had reached 3 violations by the sixth pass, so the nets near the east
    edge need the margin that release 1.0 left free. The fences were
    dropped; the abstract question stays open at the top.
+#. Without fences (the port and fanout fixes only): the change's detailed
+   route took 64 passes and ended with two shorts on Metal5, where
+   ``net3547`` (ahead of the gate copies' scan enable tree) crosses the
+   supply straps over the bank channel at x = 701.3 um. The fanout step had
+   buffered 67 nets, most of them data nets of the copied cones that the
+   rounds' ``repair_design`` would have buffered with timing in view; the
+   scan enable net is the one that ``repair_design`` leaves, since case
+   analysis holds it constant. The timing rounds now route again every net
+   that the previous route's report names.
 
 Top, on the release 1.1 views
 -----------------------------

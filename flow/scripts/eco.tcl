@@ -183,8 +183,21 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net whose pins changed or whose cells moved or changed is routed again.
+# Every net whose pins changed or whose cells moved or changed is routed again, and so is every net
+# that the previous route's report names: a functional ECO's route can end with a few shorts
+# against the supply straps on nets that a round would not otherwise touch.
 set touched [touched_nets]
+set previous_drc [string map {/results/ /reports/} [file dirname $::env(ECO_ODB)]]/6_0_eco_drc.rpt
+if {[file exists $previous_drc]} {
+  set handle [open $previous_drc]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $name $net
+    }
+  }
+  close $handle
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]

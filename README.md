@@ -162,9 +162,11 @@ Open:
   (`make own-checks-r1_1`), the stricter antenna deck on the 1.1 top, and
   the clean-checkout `make signoff` of release 1.1.
 - `flow/scripts/eco.tcl` gained two settings that only release 1.1 sets
-  (`ECO_GLOBAL_ROUTE_ARGS`, `ECO_ANTENNA_TCL`); unset, it runs release 1.0's
-  commands. A rebuild of release 1.0 against its recorded checksums has not
-  been run since.
+  (`ECO_GLOBAL_ROUTE_ARGS`, `ECO_ANTENNA_TCL`), and now also routes again
+  every net that the previous round's route report names; release 1.0's
+  rounds started from clean routes, so their commands are unchanged. A
+  rebuild of release 1.0 against its recorded checksums has not been run
+  since.
 
 Weaknesses found so far:
 - The new partition netlist starts at 53.03% utilization in the release
