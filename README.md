@@ -144,8 +144,14 @@ Done:
   1.0 alone.
 
 Open:
-- The partition's layout with the port and fanout fixes, its sign-off, and
-  its views.
+- The partition's layout with the port and fanout fixes routes with more
+  effort than before: its change ended with two Metal5 shorts against the
+  supply straps over the bank channel, and its first timing round (from
+  -7.729 ns setup on the still unbuffered copies, +0.053 ns estimated after
+  repair) was still routing when the session ended. The fanout step should
+  buffer only the nets that `repair_design` leaves (held constant by case
+  analysis, like the gate copies' scan enable), and leave the copied cones'
+  data nets to the rounds. Then the partition's sign-off and its views.
 - The top's database held the partition's release 1.0 abstract, and the new
   partition's reroutes reach 1.44 um further east in the edge margin, so
   sign-off's `macros` check found the new abstract's obstructions different.
@@ -185,10 +191,11 @@ Weaknesses found so far:
 
 ## Status
 
-
 Both levels are signed off, and released as 1.0 at commit 34fb032 (see
 Release 1.0). The RTL is frozen and the outline fixed (see `doc/plan.rst`,
-RTL freeze). Nothing is listed in `signoff/pending`.
+RTL freeze). Release 1.1 is not signed off (see Release 1.1).
+`signoff/pending` lists one miss of release 1.1, the partition's starting
+utilization of 53.03% against 51% to 53%.
 
 How the design got there:
 - Specification, interface and review table (R1 to R14, and C1 to C11 for the
