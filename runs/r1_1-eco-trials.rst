@@ -3,8 +3,8 @@ r1_1-eco-trials
 
 First runs of the release 1.1 functional ECO (``flow/release.mk``) on the
 routed databases of release 1.0, whose checksums match the release-1.0 record.
-The partition's change is not routed clean yet. The top's change was tried on
-the release 1.0 partition views, ahead of the partition, to test the flow.
+The top's change was first tried on the release 1.0 partition views, ahead of
+the partition, to test the flow.
 
 Change found
 ------------
@@ -225,6 +225,16 @@ Each trial starts from the same plan and differs in placement or routing.
    scan enable net is the one that ``repair_design`` leaves, since case
    analysis holds it constant. The timing rounds now route again every net
    that the previous route's report names.
+#. The timing rounds on that change, with the report's nets routed again:
+   round one started from ``-7.729`` ns setup (unbuffered copies) and
+   ``+0.013`` ns hold, and its route ended clean after 64 passes and three
+   antenna rounds. Sign-off's extraction of it then read ``-2.767`` ns,
+   from ``u_readout_scan.room[5]`` and the request ports into the queue,
+   against ``+0.053`` ns estimated. Round two left ``-0.251`` ns estimated
+   on four endpoints behind ``rdo_req_end[0]`` (the port's subtraction and
+   the queue's load select ahead of ``request[69]``), routed clean, and
+   wrote the [frozen] table (733 removed and 25 moved start cells). A third
+   round, or the request path moved behind the port registers, is needed.
 
 Top, on the release 1.1 views
 -----------------------------
@@ -323,5 +333,6 @@ queue's full guard would save 34 um2.
 Not run
 -------
 
-The timing rounds, the partition views of 1.1, the top on those views and
-every sign-off check beyond those above.
+Sign-off of the final partition, the top's timing rounds on its views and
+the top's sign-off with the widened straps and the partition's new abstract,
+the own checks on the 1.1 pair and the clean-checkout build.

@@ -146,12 +146,16 @@ Done:
 Open:
 - The partition's layout with the port and fanout fixes routes with more
   effort than before: its change ended with two Metal5 shorts against the
-  supply straps over the bank channel, and its first timing round (from
-  -7.729 ns setup on the still unbuffered copies, +0.053 ns estimated after
-  repair) was still routing when the session ended. The fanout step should
-  buffer only the nets that `repair_design` leaves (held constant by case
-  analysis, like the gate copies' scan enable), and leave the copied cones'
-  data nets to the rounds. Then the partition's sign-off and its views.
+  supply straps over the bank channel, which the first timing round routed
+  again. After both rounds it routes clean, but the second round still
+  estimated -0.251 ns on four endpoints behind `rdo_req_end[0]` (the port's
+  subtraction and the queue's load select), after sign-off's extraction of
+  round one had read -2.767 ns against +0.053 ns estimated. A third round,
+  or the request path moved behind the port registers, is next; then the
+  partition's sign-off and its views. The fanout step should buffer only the
+  nets that `repair_design` leaves (held constant by case analysis, like the
+  gate copies' scan enable), and leave the copied cones' data nets to the
+  rounds (r1_1-eco-trials).
 - The top's database held the partition's release 1.0 abstract, and the new
   partition's reroutes reach 1.44 um further east in the edge margin, so
   sign-off's `macros` check found the new abstract's obstructions different.
