@@ -233,8 +233,21 @@ Each trial starts from the same plan and differs in placement or routing.
    against ``+0.053`` ns estimated. Round two left ``-0.251`` ns estimated
    on four endpoints behind ``rdo_req_end[0]`` (the port's subtraction and
    the queue's load select ahead of ``request[69]``), routed clean, and
-   wrote the [frozen] table (733 removed and 25 moved start cells). A third
-   round, or the request path moved behind the port registers, is needed.
+   wrote the [frozen] table (733 removed and 25 moved start cells). The
+   first checks of its sign-off (``--record``, stopped with the session):
+
+   ::
+
+       PASS  structure, crossings, antenna, grid, frozen, equiv, routing, placement, parasitics, corners
+       FAIL  electrical   17 of 19 items passed, 274 s
+               fail slew/func/slow_1p08V_125C: 7 pins over; worst r1_1_gate_clone_15/SCE 2.781 ns (at most 2.507), ...
+       FAIL  slack        38 of 39 items passed, 274 s
+               fail setup/func/slow_1p08V_125C: -2.4392 ns (at least 0), u_readout_scan.room[1]$_DFFE_PN0P_/Q to u_readout_scan.room[5]$_DFFE_PN0P_/D; 29 of 9525 endpoints miss, by 36.61 ns in all
+
+   The port buffers pass now. The room path misses by far more than the
+   round's estimate (-0.251 ns), so a net on it is estimated far shorter than
+   it was routed; that net, and the seven gate copies' scan enables still
+   over the slew limit after the fanout step, are the next work.
 
 Top, on the release 1.1 views
 -----------------------------

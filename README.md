@@ -150,9 +150,11 @@ Open:
   again. After both rounds it routes clean, but the second round still
   estimated -0.251 ns on four endpoints behind `rdo_req_end[0]` (the port's
   subtraction and the queue's load select), after sign-off's extraction of
-  round one had read -2.767 ns against +0.053 ns estimated. A third round,
-  or the request path moved behind the port registers, is next; then the
-  partition's sign-off and its views. The fanout step should buffer only the
+  round one had read -2.767 ns against +0.053 ns estimated. The first checks
+  of its sign-off pass `frozen`, `equiv`, `routing`, `structure`, `antenna`
+  and `parasitics`, and fail `slack` (-2.439 ns, `room[1]` to `room[5]`, far
+  from the round's estimate) and `electrical` (seven gate copies' scan
+  enables at 2.78 ns of slew). Those are next; then the partition's views. The fanout step should buffer only the
   nets that `repair_design` leaves (held constant by case analysis, like the
   gate copies' scan enable), and leave the copied cones' data nets to the
   rounds (r1_1-eco-trials).
