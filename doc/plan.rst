@@ -929,8 +929,8 @@ unused. The interface fixes the latency at six, and a station added later would
 change the interface note as well. All partition ports are registered at the
 boundary, so each hop between the levels is a single register-to-register cycle
 and one budget set holds in all four positions. In release 1.1 the request
-ports pass the span's 7-bit subtraction and the request queue's load select
-ahead of their registers, within the same input budget.
+ports pass only the request queue's load select ahead of their registers; the
+span's 7-bit subtraction follows the queue, when a scan starts.
 
 .. list-table::
    :header-rows: 1
@@ -1192,12 +1192,16 @@ Change
 ~~~~~~
 
 * Partition (``ctp_readout_scan``): a request queue of four entries of 44
-  bits, each with the window's first bin, its span (7 bits, since pre + post
-  is at most 126), the scan's first entry, the number of scannable entries,
-  whether they fill the ring, and a flag set when the writer writes the first
-  entry again. A request takes an entry straight from the ports in the cycle
-  of ``rdo_req_valid``, so the 33 request registers of release 1.0 go, and the
-  scan's own span shrinks to 7 bits. The next scan starts from the oldest entry
+  bits, each with the window's first bin, the low 7 bits of its last bin, the
+  scan's first entry, the number of scannable entries, whether they fill the
+  ring, and a flag set when the writer writes the first entry again. A request
+  takes an entry straight from the ports in the cycle of ``rdo_req_valid``, so
+  the 33 request registers of release 1.0 go. The scan's own span shrinks to 7
+  bits (pre + post is at most 126), and is the difference of the two bins' low
+  bits, taken from the queue's oldest entry when its scan starts: a first
+  layout that took the difference at the ports, ahead of the entries, was
+  estimated 0.78 ns short of the ports' input budget in its timing round
+  (r1_1-eco-trials). The next scan starts from the oldest entry
   once the scan side is idle. The scan itself, its stop rules and the output
   queue are unchanged.
 * Top (``ctp_trigger_queue``): a request leaves as soon as its entry's window

@@ -43,8 +43,7 @@ own-checks-r1_1:
 # UTILIZATION
 # The new partition netlist, placed in the release outline to the start of global placement. The
 # synthesis variant is named with its sources, so that the flow never synthesizes it again from the
-# RTL of release 1.0. At release 1.1 the check fails, at 53.03% against 51% to 53%; the miss is
-# listed in the README and stays a failure here.
+# RTL of release 1.0. The release 1.1 netlist starts at 52.94% (r1_1-eco-trials).
 R11_UTILIZATION_ODB = $(call r11_results,ctp_quad,$(R11_CHECK_SYNTH))/3_1_place_gp_skip_io.odb
 
 ctp_quad-r1_1-placement-start: sram-views

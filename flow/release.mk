@@ -42,7 +42,7 @@ r11_fix = $(call flow_make,$(1),FLOW_VARIANT=r1_1_fix $(r11_synth_args_$(1)) ECO
 	  ECO_NETLIST=$(call r11_results,$(1),r1_1_synth)/1_2_yosys.v ECO_CHANGED=$(call r11_points,$(1))/changed.txt \
 	  ECO_PREFIX=$(R11_PREFIX) ECO_PLANNER=$(R11_PLANNER) ECO_GLOBAL_ROUTE_ARGS="$(R11_ROUTE_ARGS)" \
 	  PYTHON_EXE=$(PYTHON_EXE) SPARE_CELLS_TCL=$(FLOW_DIR)/scripts/spare_cells.tcl $(r11_spares_$(1)) \
-	  ECO_GRID_TCL=$(R11_GRID_$(1)) \
+	  ECO_GRID_TCL=$(R11_GRID_$(1)) ECO_STATIC_PORTS=test_mode \
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional_eco run) && \
 	test -f $(call r11_results,$(1),r1_1_fix)/6_1_fill.odb && \
 	$(r11_view_$(1)) \
@@ -96,6 +96,10 @@ $(1)-r1_1-fix: sram-views
 $(1)-r1_1-eco1 $(1)-r1_1-eco: export LAYER_PARASITICS_FILE = $(FLOW_DIR)/ctp_top/layer_rc.tcl
 $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_GLOBAL_ROUTE_ARGS = $(R11_ROUTE_ARGS)
 $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ANTENNA_TCL = $(FLOW_DIR)/scripts/eco_antennas.tcl
+# Each round repairs again on the legalized positions while setup misses (eco.tcl, SETTLING), and
+# the partition's slow wide gates on failing paths get output buffers, as the top's do.
+$(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_SETTLE_PASSES = 3
+ctp_quad-r1_1-eco1 ctp_quad-r1_1-eco: export ECO_GATE_SLEW = 0.4
 $(1)-r1_1-eco1: sram-views
 	$$(call eco_round,$(1),r1_1_fix,r1_1_eco1)
 

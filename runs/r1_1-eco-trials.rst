@@ -248,6 +248,41 @@ Each trial starts from the same plan and differs in placement or routing.
    round's estimate (-0.251 ns), so a net on it is estimated far shorter than
    it was routed; that net, and the seven gate copies' scan enables still
    over the slew limit after the fanout step, are the next work.
+#. The cause, read on that layout. The room path's new cells sit in the
+   bank channel between the two SRAMs (y = 141.5 to 219.2 um, 77.8 um of
+   rows), which the change filled: its cells cover 76% of the channel's
+   area, against 60% in release 1.0, and 90% to 100% of 50 um tiles over
+   x = 650 to 1,300 um. Round two's legalization found no free site within
+   181 um of a new ``buf_8`` (``rebuffer5760``) and put it above the upper
+   SRAM, so the ``nor4_2`` ahead of it drove 187 fF over 360 um of route
+   (2.0 ns) and its own output crossed back over the SRAM. The round's report
+   after legalization still read -0.251 ns, since moving a cell does not
+   renew its nets' estimates. The gate copies' scan enables had joined the
+   nearest copy of ``test_mode`` with room, a ``buf_1`` 600 um away, and the
+   fanout step left that net (seven loads). The step's other 173 buffers
+   took 1,286 um2 of the channel.
+#. Round two again on the same input, as a trial (variant ``r1_1_dev2``, not
+   a release step), with the pins of the round's new and changed cells
+   connected again after legalization so that ``repair_design`` estimates
+   their nets anew: the report went from -0.251 ns to -0.779 ns, now on
+   ``rdo_req_end[0]`` to ``request[68]`` through the port's 7-bit
+   subtraction, eleven cells deep behind 2.5 ns of input budget. A round
+   that only runs ``repair_design`` again after legalization keeps the old
+   figure (variant ``r1_1_dev1``: -0.251, -0.269, -0.267 ns over three
+   passes).
+
+   Three changes follow. The queue entry keeps the window end's low seven
+   bits instead of the span, and the span is taken from them when a scan
+   starts, so the ports meet only the load select (the plan, Release 1.1
+   readout change; the bench's 12 runs and the mutants run again on it, and
+   the three mutants on those lines were rewritten to the new lines). The
+   fanout step now buffers only the nets of ``test_mode``'s tree, which the
+   flow's constraints hold constant, so ``repair_design`` leaves them: each
+   group of new loads farther than 200 um from the driver gets a ``buf_8``
+   beside the driver. And each timing round of release 1.1 refreshes its
+   estimates after legalization and repairs again, up to three passes, while
+   setup misses (``ECO_SETTLE_PASSES``), with the slow-wide-gate buffers of
+   the top's rounds at the partition too (``ECO_GATE_SLEW``).
 
 Top, on the release 1.1 views
 -----------------------------
@@ -336,7 +371,14 @@ the room fixed:
     Utilization: 53.03%, target 52% +/- 1.0
     check_utilization: fail, 53.03% is outside 51.0% to 53.0%
 
-The netlist synthesized before the fix measured 53.07%.
+The netlist synthesized before the fix measured 53.07%. With the queue entry
+keeping the window end's low bits and the span taken at the scan's start
+(Partition, above), the same target reads:
+
+::
+
+    Utilization: 52.94%, target 52% +/- 1.0
+    check_utilization: pass
 
 The queue's 140 net new flops come to about 8,900 um2 with scan, and the
 selection and compares to about 4,100 um2. Folding the request registers into

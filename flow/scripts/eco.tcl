@@ -156,32 +156,79 @@ if {[info exists ::env(ECO_GATE_SLEW)]} {
 # (the top's third round at e27c5b3: 'found route to 1 pins, expected 4'). The repair is then run
 # again without buffering, so that it sizes, swaps and clones; a round without that error is
 # unchanged.
-set setup_args [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose]
-if {[catch {log_cmd repair_timing {*}$setup_args} message]} {
-  if {![string match "*RSZ-0074*" $message]} {
-    error $message
+proc eco_repair_timing {} {
+  set setup_args [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose]
+  if {[catch {log_cmd repair_timing {*}$setup_args} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+      error $message
+    }
+    utl::warn FLW 999 "ECO: repair_timing stopped on a global route that misses a pin ($message); repeated without buffering"
+    log_cmd repair_timing {*}$setup_args -skip_buffering
   }
-  utl::warn FLW 999 "ECO: repair_timing stopped on a global route that misses a pin ($message); repeated without buffering"
-  log_cmd repair_timing {*}$setup_args -skip_buffering
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 }
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+eco_repair_timing
 
 # Unchanged cells are locked while the new and resized ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists placed($name)] && [lindex $placed($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc eco_legalize {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::placed($name)] && [lindex $::placed($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  utl::info FLW 981 "ECO: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] free"
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-utl::info FLW 981 "ECO: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] free"
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_legalize
 check_placement -verbose
+
+# SETTLING
+# In a crowded area legalization can put a new cell far from where the repair meant it, and the
+# estimates do not follow the move: release 1.1's partition round reported -0.251 ns after
+# legalization, while a buffer had gone 181 um away across an SRAM and sign-off read -2.439 ns on
+# that path (r1_1-eco-trials). Where ECO_SETTLE_PASSES is set, each pass connects the pins of the
+# cells that this round added or changed again, so that their nets lose their estimates, and runs
+# repair_design, which estimates those nets anew from the legalized places before it repairs
+# (on that round the report then read -0.779 ns). While setup still misses, the pass repairs setup
+# and hold on the new places and legalizes again.
+proc refresh_estimates {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists ::placed($name)]
+        && $::placed($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+}
+if {[info exists ::env(ECO_SETTLE_PASSES)]} {
+  for {set pass 1} {$pass <= $::env(ECO_SETTLE_PASSES)} {incr pass} {
+    refresh_estimates
+    log_cmd repair_design {*}$margin_args
+    eco_report "settling pass $pass, estimated on the legalized places"
+    if {[sta::worst_slack_cmd max] >= 0} {
+      break
+    }
+    eco_repair_timing
+    eco_legalize
+  }
+  eco_legalize
+  check_placement -verbose
+}
 
 # Every net whose pins changed or whose cells moved or changed is routed again, and so is every net
 # that the previous route's report names: a functional ECO's route can end with a few shorts

@@ -555,23 +555,31 @@ legalize
 # NEAREST COPIES
 # A new input on a buffered signal moves to the copy of that signal whose driver is nearest and
 # still has room under the fanout limit, so that the new loads spread over the existing tree.
-proc copies_of {net skip} {
-  set copies [list $net]
+# The nets of a signal's tree: the net and, level by level, the outputs of the cells on it that the
+# command follow accepts, the cell skip left out
+proc tree_of {net skip follow} {
+  set tree [list $net]
   set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets current]
     foreach iterm [loads_of $current] {
       set inst [$iterm getInst]
-      if {$inst ne $skip && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {$inst ne $skip && [$follow $inst]} {
         set output [[lindex [signal_pins $inst output] 0] getNet]
-        if {$output ne "NULL" && $output ni $copies} {
-          lappend copies $output
+        if {$output ne "NULL" && $output ni $tree} {
+          lappend tree $output
           lappend nets $output
         }
       }
     }
   }
-  return $copies
+  return $tree
+}
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+proc copies_of {net skip} {
+  return [tree_of $net $skip is_buffer]
 }
 # Returns 1 when the pin moved
 proc move_to_nearest_copy {iterm} {
@@ -853,43 +861,89 @@ if {$traced ne $lengths} {
 utl::info FLW 1006 "ECO: scan chains of $recorded flops now hold $lengths"
 utl::info FLW 1017 "ECO: $enables_moved new scan enables moved to a nearer copy of the enable"
 
-# FANOUT
-# A signal net that the change left with more than eight loads gets a buffer for each group of up
-# to eight loads, at the group's centre, level by level. The gate copies' scan enable had 111 pins,
-# which the timing rounds left over the slew limit.
-set fanout_buffer [$db findMaster sg13g2_buf_4]
-set fanout_buffers 0
-dict for {name net} [touched_nets] {
-  if {[$net getSigType] in {CLOCK POWER GROUND}} {
+# STATIC NETS
+# The flow's constraints hold the ports of ECO_STATIC_PORTS constant (test_mode), so repair_design
+# leaves their buffer trees alone, while sign-off still holds every pin on them to the slew limit.
+# The gate copies took the nearest copy of their scan enable that had room, 600 um away on a buf_1,
+# and slewed 2.78 ns at sign-off (r1_1-eco-trials). On each touched net of such a tree, the loads
+# that the change added go in groups of up to eight, each behind a buffer of its own: a buf_8 beside
+# the net's driver for a group farther than ECO_STATIC_REACH from it, a buf_4 at the group's centre
+# for a nearer one, level by level while the net has more than eight loads. Other nets are left to
+# repair_design in the timing rounds: a step that buffered every touched net over eight loads added
+# 173 buffers, half of them in the crowded bank channel.
+set static_reach [expr {([env_var_exists_and_non_empty ECO_STATIC_REACH] ? $::env(ECO_STATIC_REACH) : 200) * $dbu}]
+set static_nets [dict create]
+foreach port [env_var_or_empty ECO_STATIC_PORTS] {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 1023 "ECO: static port $port not found"
+  }
+  foreach net [tree_of [$bterm getNet] NULL is_repeater] {
+    dict set static_nets [$net getName] $net
+  }
+}
+set static_buffers 0
+set touched_now [touched_nets]
+dict for {name net} $static_nets {
+  if {![dict exists $touched_now $name]} {
     continue
   }
-  set loads [real_loads $net]
-  while {[llength $loads] > $::clock_fanout} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set before [expr {[info exists ::connected($name)] ? $::connected($name) : {}}]
+  set loads {}
+  foreach pin [real_loads $net] {
+    if {"[[$pin getInst] getName]/[[$pin getMTerm] getName]" ni $before} {
+      lappend loads $pin
+    }
+  }
+  set far 0
+  foreach pin $loads {
+    if {[distance $pin $driver_x $driver_y] > $static_reach} {
+      set far 1
+    }
+  }
+  while {[llength $loads] && ($far || [llength [real_loads $net]] > $::clock_fanout)} {
     set level {}
     foreach group [split_groups $loads $::clock_fanout] {
-      incr fanout_buffers
-      set buffer [odb::dbInst_create $block $fanout_buffer "${prefix}fanout_buffer_$fanout_buffers"]
-      lappend ::added_cells $buffer
-      set buffer_net [odb::dbNet_create $block "${prefix}fanout_net_$fanout_buffers"]
       set sum_x 0
       set sum_y 0
       foreach pin $group {
         lassign [[$pin getInst] getLocation] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $static_reach} {
+        set master sg13g2_buf_8
+        set x $driver_x
+        set y $driver_y
+      } else {
+        set master sg13g2_buf_4
+      }
+      incr static_buffers
+      set buffer [odb::dbInst_create $block [$db findMaster $master] "${prefix}static_buffer_$static_buffers"]
+      lappend ::added_cells $buffer
+      set buffer_net [odb::dbNet_create $block "${prefix}static_net_$static_buffers"]
+      foreach pin $group {
         $pin disconnect
         $pin connect $buffer_net
       }
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       [$buffer findITerm X] connect $buffer_net
       [$buffer findITerm A] connect $net
       lappend level [$buffer findITerm A]
     }
     set loads $level
+    set far 0
   }
 }
-utl::info FLW 1020 "ECO: $fanout_buffers buffers on nets over the fanout limit"
+utl::info FLW 1020 "ECO: $static_buffers buffers on the static nets of [env_var_or_empty ECO_STATIC_PORTS]"
 
 # SUPPLY GRID
 if {[info exists ::env(ECO_GRID_TCL)] && $::env(ECO_GRID_TCL) ne ""} {

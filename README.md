@@ -181,16 +181,15 @@ Open:
   since.
 
 Weaknesses found so far:
-- The new partition netlist starts at 53.03% utilization in the release
-  outline, 0.03 points over the band of a point around the requested 52%
-  (`make check-utilization` on its placement start, r1_1-eco-trials). The
-  outline stays, as the ECO requires.
+- The new partition netlist starts at 52.94% utilization in the release
+  outline (`make check-utilization-r1_1`, r1_1-eco-trials), within the band
+  of a point around the requested 52% but near its top.
 - Verilator 5.046's life pass drops a store made in a loop inside a class
   method when a call follows in the loop body; the 1.1 bench builds with
   `-fno-life`, but sign-off builds the bench without it, so release 1.0's bench
   and model may have been checked more weakly than intended.
-- The request ports of the 1.1 partition pass a subtraction and the queue's
-  load select ahead of their registers (plan, Latency budget).
+- The request ports of the 1.1 partition pass the queue's load select ahead
+  of their registers (plan, Latency budget).
 - The model holds the time base in IDLE only for queued triggers; a run
   restarted within `post + 17` cycles of a lost trigger would differ from the
   RTL. No test does that.
@@ -200,8 +199,7 @@ Weaknesses found so far:
 Both levels are signed off, and released as 1.0 at commit 34fb032 (see
 Release 1.0). The RTL is frozen and the outline fixed (see `doc/plan.rst`,
 RTL freeze). Release 1.1 is not signed off (see Release 1.1).
-`signoff/pending` lists one miss of release 1.1, the partition's starting
-utilization of 53.03% against 51% to 53%.
+`signoff/pending` is empty.
 
 How the design got there:
 - Specification, interface and review table (R1 to R14, and C1 to C11 for the
