@@ -283,6 +283,64 @@ Each trial starts from the same plan and differs in placement or routing.
    estimates after legalization and repairs again, up to three passes, while
    setup misses (``ECO_SETTLE_PASSES``), with the slow-wide-gate buffers of
    the top's rounds at the partition too (``ECO_GATE_SLEW``).
+#. The release steps with those changes (``make ctp_quad-r1_1-layout``).
+   Sign-off's equivalence points named 68 changed registers. The change
+   added 927 cells, removed 42 registers and 695 dead cells, copied the 8
+   new clock gates 76 times with 84 gate buffers, and put 14 buffers on
+   ``test_mode``'s tree; legalization moved a new cell at most 122.5 um.
+   2,366 nets were routed again (detailed route clean, then 54 antenna
+   diodes). Round one started from ``-10.154`` ns (the copies unbuffered)
+   and, settling, read -0.047, -0.018 and +0.060 ns on the legalized places;
+   it touched 380 nets (188 wires removed) and added 13 diodes. Sign-off's
+   extraction of it read ``-0.303`` ns setup and ``+0.002`` ns hold. Round
+   two settled at -0.033 and then +0.085 ns, touched 24 nets (17 wires
+   removed) and routed clean. The [frozen] table lists 733 removed and 9
+   moved start cells; in all the change added 1,459 cells and resized 18
+   start cells, fill and antenna diodes not counted
+   (``scripts/frozen_except.tcl``).
+
+Partition sign-off
+------------------
+
+Sign-off of that layout (``signoff run signoff/ctp_quad_r1_1.toml --record``,
+8 jobs, 30 checks in 1,740 s) on the RTL and bench before the hit-count
+assertion below:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 130 s
+            note: placement: frozen.except allows 742 changes
+    PASS  electrical   19 of 19 items passed, 136 s
+    PASS  slack        39 of 39 items passed, 138 s
+    PASS  ir           2 of 2 items passed, 547 s
+    PASS  mutants      2 of 2 items passed, 568 s
+    figures: ... cell_area_um2=5.5825e+05 power_mw=61.879 setup_slack_ns=0.10181 hold_slack_ns=0.050877 ...
+    SIGNOFF PASS ctp_quad_r1_1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The record's 21 figures went into ``runs/signoff.csv`` as ``ctp_quad_r1_1``.
+
+Mutants
+-------
+
+Sign-off's mutation run of the 1.1 partition (``--record``) passes with three
+survivors: the link merge's write valid and the stretch counters left
+unreset, as in release 1.0, and a new one:
+
+::
+
+    note: survivor 106 (control): .../rtl/quad/ctp_readout_scan.sv:284: u_readout_scan.finish stuck at 0
+          as the condition of 'if (finish) begin', in the logic of u_readout_scan.truncated
+
+The mutant differs only when a scan stops at 255 hits, which no 1.1 scan
+reaches: it reads only the entries stored from its window start to its
+request, at most one a cycle. The bench's truncation case already requires
+TRUNCATED to stay 0 with over 255 late hits of a held window stored; the
+bench now also asserts in every run, with ``BENCH_PROBES``, that no
+partition's hit count reaches 255. The 12 runs pass with it, and the 13 hand
+mutants are still caught. On a copy of the RTL whose scans start counting at
+250, the ``readout`` run fails on it::
+
+    ERROR cycle 482: quadrant 0's scan reached 255 hits, which no request's window allows
 
 Top, on the release 1.1 views
 -----------------------------

@@ -15,6 +15,7 @@ foreach inst [[[$start_db getChip] getBlock] getInsts] {
     continue
   }
   set start([$inst getName]) [$inst getLocation]
+  set start_master([$inst getName]) [[$inst getMaster] getName]
 }
 
 # FINAL CELLS
@@ -29,6 +30,20 @@ foreach name [lsort [array names start]] {
     lappend removed $name
   } elseif {[$inst getLocation] ne $start($name)} {
     lappend moved $name
+  }
+}
+# The change's figures: cells added (diodes and fill apart), and start cells whose master changed
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
+  if {![info exists start($name)]} {
+    incr added
+  } elseif {[[$inst getMaster] getName] ne $start_master($name)} {
+    incr resized
   }
 }
 if {![llength [array names start]] || ![llength [$block getInsts]]} {
@@ -61,3 +76,4 @@ netlist. The [llength $removed] cells listed first drove only the old cones, or 
 were removed; the [llength $moved] after them were resized by the timing rounds and legalized again.\""
 close $handle
 puts "frozen_except: [llength $removed] removed and [llength $moved] moved of [llength [array names start]] start cells"
+puts "frozen_except: $added cells added, $resized start cells resized (fill and antenna diodes not counted)"

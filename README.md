@@ -190,6 +190,14 @@ Weaknesses found so far:
   and model may have been checked more weakly than intended.
 - The request ports of the 1.1 partition pass the queue's load select ahead
   of their registers (plan, Latency budget).
+- Sign-off's mutation run on the 1.1 partition leaves three survivors: the two
+  of release 1.0 and one new, `finish` held at 0 where it sets the truncated
+  flag. No 1.1 scan can find 255 hits, since it reads only the entries stored
+  from its window start to its request (the bench's truncation case), so the
+  stop at 255 and the flag never act. The survivor is argued equivalent and
+  backed by a bench assertion that every run checks, that no partition's scan
+  reaches 255 hits (`BENCH_PROBES`), not by a formal proof; the assertion
+  fails on an RTL whose scans start counting at 250 (r1_1-eco-trials).
 - The model holds the time base in IDLE only for queued triggers; a run
   restarted within `post + 17` cycles of a lost trigger would differ from the
   RTL. No test does that.
