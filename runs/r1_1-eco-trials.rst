@@ -303,7 +303,7 @@ Partition sign-off
 ------------------
 
 Sign-off of that layout (``signoff run signoff/ctp_quad_r1_1.toml --record``,
-8 jobs, 30 checks in 1,740 s) on the RTL and bench before the hit-count
+8 jobs, 30 checks in 1,883 s) on the RTL and bench before the hit-count
 assertion below:
 
 ::
@@ -318,6 +318,14 @@ assertion below:
     SIGNOFF PASS ctp_quad_r1_1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The record's 21 figures went into ``runs/signoff.csv`` as ``ctp_quad_r1_1``.
+Then, with the hit-count assertion in the bench (``--release``, a run of its
+own, since sign-off takes ``--record`` and ``--release`` only apart):
+
+::
+
+    SIGNOFF PASS ctp_quad_r1_1: 31 passed; not applicable: rebuilt, levels, faults
+
+with the same figures, the record compared with ``runs/signoff.csv``.
 
 Mutants
 -------
