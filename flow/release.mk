@@ -42,7 +42,7 @@ r11_fix = $(call flow_make,$(1),FLOW_VARIANT=r1_1_fix $(r11_synth_args_$(1)) ECO
 	  ECO_NETLIST=$(call r11_results,$(1),r1_1_synth)/1_2_yosys.v ECO_CHANGED=$(call r11_points,$(1))/changed.txt \
 	  ECO_PREFIX=$(R11_PREFIX) ECO_PLANNER=$(R11_PLANNER) ECO_GLOBAL_ROUTE_ARGS="$(R11_ROUTE_ARGS)" \
 	  PYTHON_EXE=$(PYTHON_EXE) SPARE_CELLS_TCL=$(FLOW_DIR)/scripts/spare_cells.tcl $(r11_spares_$(1)) \
-	  ECO_GRID_TCL=$(R11_GRID_$(1)) ECO_STATIC_PORTS=test_mode \
+	  ECO_GRID_TCL=$(R11_GRID_$(1)) ECO_STATIC_PORTS=test_mode $(r11_fanout_$(1)) \
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_functional_eco run) && \
 	test -f $(call r11_results,$(1),r1_1_fix)/6_1_fill.odb && \
 	$(r11_view_$(1)) \
@@ -60,6 +60,10 @@ r11_view_ctp_top = rm -rf $(R11_VIEW_WORK) && mkdir -p $(R11_VIEW_WORK) && \
 	  $(R11_VIEWS)/ctp_quad.lef" \
 	  openroad -exit -no_init -threads 4 $(FLOW_DIR)/scripts/partition_view_import.tcl > $(R11_VIEW_WORK)/import.log 2>&1 &&
 r11_view_ctp_quad =
+
+# The top buffers every touched net over the fanout limit in the change, whose route takes them
+# clean; the partition leaves them to its timing rounds (functional_eco.tcl, FANOUT).
+r11_fanout_ctp_top = ECO_FANOUT_ALL=1
 
 # The top's TopMetal2 straps are widened for the partitions' added power (flow/ctp_top/r1_1_grid.tcl).
 R11_GRID_ctp_top = $(FLOW_DIR)/ctp_top/r1_1_grid.tcl

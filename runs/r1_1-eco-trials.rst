@@ -404,6 +404,26 @@ gets one buffer, fed from the nearest net of the level above. And new flops
 enter the scan chain in the shortest of the chains near them, which keeps the
 chains at 565 to 596 flops (561 to 562 in release 1.0).
 
+Top, on the signed-off partition
+--------------------------------
+
+The views of the signed-off 1.1 partition were written one corner a session
+(``make ctp_top-abstract-r1_1``), and the top's steps ran on them (``make
+ctp_top-r1_1-layout``). The change added 375 cells and removed 66 registers
+and 594 dead cells; with the fanout step limited to ``test_mode``'s tree it
+routed clean. Round one started from ``-4.290`` ns setup (the copies
+unbuffered) and ``-0.224`` ns hold, and settled at +0.162 ns after one pass.
+Its ``repair_design`` had put 31 buffers on 12 nets over the fanout limit,
+into the crowded south band at x = 3,080 to 3,260 um, and its detailed route
+kept 41 violations, 35 of them Metal2 shorts among those buffers' nets and
+their neighbours', from the eighth pass on, each pass in the router's stubborn
+tiles taking about eight minutes; it was stopped. A copy capped at six passes
+(variant ``r1_1_dev3``, not a release step) wrote the report that placed them
+there. The change's own route, which routes all its nets at once, had routed
+the earlier top's fanout buffers clean, so the top's change again buffers
+every touched net over eight loads (``ECO_FANOUT_ALL``), and the partition's
+keeps the step to ``test_mode``'s tree.
+
 Top, on the release 1.0 views
 -----------------------------
 

@@ -861,48 +861,21 @@ if {$traced ne $lengths} {
 utl::info FLW 1006 "ECO: scan chains of $recorded flops now hold $lengths"
 utl::info FLW 1017 "ECO: $enables_moved new scan enables moved to a nearer copy of the enable"
 
-# STATIC NETS
-# The flow's constraints hold the ports of ECO_STATIC_PORTS constant (test_mode), so repair_design
-# leaves their buffer trees alone, while sign-off still holds every pin on them to the slew limit.
-# The gate copies took the nearest copy of their scan enable that had room, 600 um away on a buf_1,
-# and slewed 2.78 ns at sign-off (r1_1-eco-trials). On each touched net of such a tree, the loads
-# that the change added go in groups of up to eight, each behind a buffer of its own: a buf_8 beside
-# the net's driver for a group farther than ECO_STATIC_REACH from it, a buf_4 at the group's centre
-# for a nearer one, level by level while the net has more than eight loads. Other nets are left to
-# repair_design in the timing rounds: a step that buffered every touched net over eight loads added
-# 173 buffers, half of them in the crowded bank channel.
-set static_reach [expr {([env_var_exists_and_non_empty ECO_STATIC_REACH] ? $::env(ECO_STATIC_REACH) : 200) * $dbu}]
-set static_nets [dict create]
-foreach port [env_var_or_empty ECO_STATIC_PORTS] {
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    utl::error FLW 1023 "ECO: static port $port not found"
-  }
-  foreach net [tree_of [$bterm getNet] NULL is_repeater] {
-    dict set static_nets [$net getName] $net
-  }
-}
-set static_buffers 0
-set touched_now [touched_nets]
-dict for {name net} $static_nets {
-  if {![dict exists $touched_now $name]} {
-    continue
-  }
+# BUFFER GROUPS
+# Puts loads of a net behind buffers, a group of up to eight a buffer, level by level while the net
+# keeps more than eight loads, or, on the first level, while a load lies farther than reach from
+# the net's driver: a group whose centre is farther gets a buf_8 beside the driver, a nearer one a
+# buf_4 at its centre. Buffers and their nets are named ${prefix}${stem}_buffer_N and _net_N.
+set ::group_count [dict create]
+proc buffer_groups {net loads stem reach} {
   set driver [driver_of $net]
   if {$driver eq "NULL"} {
-    continue
+    return
   }
   lassign [[$driver getInst] getLocation] driver_x driver_y
-  set before [expr {[info exists ::connected($name)] ? $::connected($name) : {}}]
-  set loads {}
-  foreach pin [real_loads $net] {
-    if {"[[$pin getInst] getName]/[[$pin getMTerm] getName]" ni $before} {
-      lappend loads $pin
-    }
-  }
   set far 0
   foreach pin $loads {
-    if {[distance $pin $driver_x $driver_y] > $static_reach} {
+    if {[distance $pin $driver_x $driver_y] > $reach} {
       set far 1
     }
   }
@@ -918,17 +891,18 @@ dict for {name net} $static_nets {
       }
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $static_reach} {
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
         set master sg13g2_buf_8
         set x $driver_x
         set y $driver_y
       } else {
         set master sg13g2_buf_4
       }
-      incr static_buffers
-      set buffer [odb::dbInst_create $block [$db findMaster $master] "${prefix}static_buffer_$static_buffers"]
+      dict incr ::group_count $stem
+      set number [dict get $::group_count $stem]
+      set buffer [odb::dbInst_create $::block [$::db findMaster $master] "${::prefix}${stem}_buffer_$number"]
       lappend ::added_cells $buffer
-      set buffer_net [odb::dbNet_create $block "${prefix}static_net_$static_buffers"]
+      set buffer_net [odb::dbNet_create $::block "${::prefix}${stem}_net_$number"]
       foreach pin $group {
         $pin disconnect
         $pin connect $buffer_net
@@ -943,7 +917,57 @@ dict for {name net} $static_nets {
     set far 0
   }
 }
-utl::info FLW 1020 "ECO: $static_buffers buffers on the static nets of [env_var_or_empty ECO_STATIC_PORTS]"
+
+# STATIC NETS
+# The flow's constraints hold the ports of ECO_STATIC_PORTS constant (test_mode), so repair_design
+# leaves their buffer trees alone, while sign-off still holds every pin on them to the slew limit.
+# The gate copies took the nearest copy of their scan enable that had room, 600 um away on a buf_1,
+# and slewed 2.78 ns at sign-off (r1_1-eco-trials). On each touched net of such a tree, the loads
+# that the change added go behind buffers (BUFFER GROUPS), with a reach of ECO_STATIC_REACH
+# (200 um unless set).
+set static_reach [expr {([env_var_exists_and_non_empty ECO_STATIC_REACH] ? $::env(ECO_STATIC_REACH) : 200) * $dbu}]
+set static_nets [dict create]
+foreach port [env_var_or_empty ECO_STATIC_PORTS] {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 1023 "ECO: static port $port not found"
+  }
+  foreach net [tree_of [$bterm getNet] NULL is_repeater] {
+    dict set static_nets [$net getName] $net
+  }
+}
+set touched_now [touched_nets]
+dict for {name net} $static_nets {
+  if {![dict exists $touched_now $name]} {
+    continue
+  }
+  set before [expr {[info exists ::connected($name)] ? $::connected($name) : {}}]
+  set loads {}
+  foreach pin [real_loads $net] {
+    if {"[[$pin getInst] getName]/[[$pin getMTerm] getName]" ni $before} {
+      lappend loads $pin
+    }
+  }
+  buffer_groups $net $loads static $static_reach
+}
+utl::info FLW 1020 "ECO: [expr {[dict exists $::group_count static] ? [dict get $::group_count static] : 0}] buffers on the static nets of [env_var_or_empty ECO_STATIC_PORTS]"
+
+# FANOUT
+# Where ECO_FANOUT_ALL is set (the top), every other touched signal net over eight loads gets a
+# buffer for each group of up to eight, at the group's centre, level by level. At the partition
+# these are left to repair_design in the timing rounds, since 173 such buffers took 1,286 um2 of
+# its crowded bank channel. At the top the rounds' repair_design put 31 buffers into the crowded
+# south band, and the round's detailed route kept 41 Metal2 shorts among them from its eighth pass
+# on, while the change's own route, which routes all its nets at once, routed the step's buffers
+# clean (r1_1-eco-trials).
+if {[env_var_exists_and_non_empty ECO_FANOUT_ALL]} {
+  dict for {name net} [touched_nets] {
+    if {[$net getSigType] ni {CLOCK POWER GROUND}} {
+      buffer_groups $net [real_loads $net] fanout 1e12
+    }
+  }
+}
+utl::info FLW 1024 "ECO: [expr {[dict exists $::group_count fanout] ? [dict get $::group_count fanout] : 0}] buffers on nets over the fanout limit"
 
 # SUPPLY GRID
 if {[info exists ::env(ECO_GRID_TCL)] && $::env(ECO_GRID_TCL) ne ""} {
