@@ -20,10 +20,14 @@ earlier builds.
 Release 1.1
 -----------
 
-Release 1.1 changes the readout inside the strip and nothing at its pins. The
-outline, the pins and their order, the supply entry, the clock and reset
-ports, the scan ports and the register map are those of release 1.0. What the
-chip sees is the event stream (the interface, Hit store and readout):
+Release 1.1 changes the readout inside the strip, and at its pins only the
+width of the supply straps. The outline, the signal pins and their order, the
+supply entry points, the clock and reset ports, the scan ports and the
+register map are those of release 1.0. The 84 TopMetal2 supply straps, which
+are the strip's supply pins, are 4.9 um wide instead of 4 um, about the same
+centres and with the same ends (`Supply entry and IR drop`_), so the chip's
+straps that continue them should be widened to match. What the chip sees
+otherwise is the event stream (the interface, Hit store and readout):
 
 * A readout held up by ``evt_ready`` for any time returns every hit of its
   window that the ring still holds. In release 1.0 a request held 7,936
@@ -307,9 +311,9 @@ Supply entry and IR drop
 ------------------------
 
 The strip has one supply pair, ``VDD`` at 1.2 V and ``VSS``. Its pins are 42
-TopMetal2 straps of each net, 4 um wide, running east to west from x = 4.80
-to 5,845.92 um at a 30 um pitch, with ``VDD`` and ``VSS`` alternating every 15
-um (ctp_top-d4-resets). They join the top's vertical TopMetal1 straps (2.2 um,
+TopMetal2 straps of each net, 4 um wide (4.9 um in release 1.1), running east
+to west from x = 4.80 to 5,845.92 um at a 30 um pitch, with ``VDD`` and
+``VSS`` alternating every 15 um (ctp_top-d4-resets). They join the top's vertical TopMetal1 straps (2.2 um,
 75.6 um pitch) in the band and in the rows above the partitions, and the
 partitions' TopMetal1 straps, which are the partitions' own supply pins,
 wherever they cross. The strip draws 275.3 mW on sign-off's workload, of which

@@ -103,6 +103,10 @@ $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ANTENNA_TCL = $(FLOW_DIR)/scripts/eco_a
 # Each round repairs again on the legalized positions while setup misses (eco.tcl, SETTLING), and
 # the partition's slow wide gates on failing paths get output buffers, as the top's do.
 $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_SETTLE_PASSES = 3
+# A detailed route that still has violations after 24 passes routes the nets that its report names
+# again, twice at most (eco.tcl, ROUTE RETRIES).
+$(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ROUTE_END_ITER = 24
+$(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ROUTE_RETRIES = 2
 ctp_quad-r1_1-eco1 ctp_quad-r1_1-eco: export ECO_GATE_SLEW = 0.4
 $(1)-r1_1-eco1: sram-views
 	$$(call eco_round,$(1),r1_1_fix,r1_1_eco1)

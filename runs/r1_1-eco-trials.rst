@@ -424,6 +424,17 @@ the earlier top's fanout buffers clean, so the top's change again buffers
 every touched net over eight loads (``ECO_FANOUT_ALL``), and the partition's
 keeps the step to ``test_mode``'s tree.
 
+With that, the change buffered 28 nets and routed clean. Round one started
+from ``-0.484`` ns setup and settled at +0.178 ns after one pass, touching 32
+nets (20 free cells), but its detailed route fell from 61 violations to 3 by
+the sixth pass, swung between 3 and 14 up to the 64th, and ended with 14 (8
+shorts, 6 spacing) among unchanged nets of the south band at x = 2,951 to
+3,060 um (``slice_threshold`` bits among them), and the round stopped on
+unrouted nets. The rounds of release 1.1 now cap a route at 24 passes, and
+route the nets that its report names again, wires removed, up to twice
+(``ECO_ROUTE_END_ITER``, ``ECO_ROUTE_RETRIES``). The partition's rounds had
+routed clean within 10 passes, so the cap does not change them.
+
 Top, on the release 1.0 views
 -----------------------------
 

@@ -233,18 +233,23 @@ if {[info exists ::env(ECO_SETTLE_PASSES)]} {
 # Every net whose pins changed or whose cells moved or changed is routed again, and so is every net
 # that the previous route's report names: a functional ECO's route can end with a few shorts
 # against the supply straps on nets that a round would not otherwise touch.
-set touched [touched_nets]
-set previous_drc [string map {/results/ /reports/} [file dirname $::env(ECO_ODB)]]/6_0_eco_drc.rpt
-if {[file exists $previous_drc]} {
-  set handle [open $previous_drc]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $name $net
+# The signal nets that a detailed route's report names
+proc report_nets {report} {
+  set nets [dict create]
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $name $net
+      }
     }
+    close $handle
   }
-  close $handle
+  return $nets
 }
+set touched [dict merge [touched_nets] \
+  [report_nets [string map {/results/ /reports/} [file dirname $::env(ECO_ODB)]]/6_0_eco_drc.rpt]]
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -260,10 +265,36 @@ set global_route_args [expr {[info exists ::env(ECO_GLOBAL_ROUTE_ARGS)] ? $::env
 log_cmd global_route -end_incremental {*}$global_route_args
 eco_report "after repair (estimated on touched nets)"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+set route_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+set route_args [list -output_drc $route_report -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args ECO_ROUTE_END_ITER -droute_end_iter 1
 log_cmd detailed_route {*}$route_args
+
+# ROUTE RETRIES
+# A round's detailed route can end with a few violations among unchanged nets in a crowded area:
+# release 1.1's first top round kept 3 to 14 in the south band from its sixth pass to its 64th
+# (r1_1-eco-trials). Where ECO_ROUTE_RETRIES is set, the nets that the route's report names lose
+# their wires and are routed again, up to that many times, with ECO_ROUTE_END_ITER passes each.
+if {[info exists ::env(ECO_ROUTE_RETRIES)]} {
+  for {set retry 1} {$retry <= $::env(ECO_ROUTE_RETRIES)} {incr retry} {
+    set named [report_nets $route_report]
+    if {![dict size $named]} {
+      break
+    }
+    log_cmd global_route -start_incremental
+    dict for {name net} $named {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    utl::info FLW 989 "ECO: route retry $retry, [dict size $named] nets that the route's report names routed again"
+    log_cmd global_route -end_incremental {*}$global_route_args
+    log_cmd detailed_route {*}$route_args
+  }
+}
 if {![design_is_routed]} {
   utl::error FLW 983 "ECO: design has unrouted nets"
 }

@@ -125,60 +125,41 @@ Done:
   the new cones copied register to register under the database's spelling of
   their names, the old ones swept, clock gates copied per group of four flops
   with a buffer each, new loads on ports taken through the ports' buffers,
-  nets over the fanout limit buffered, scan and spare cells hooked up, touched
+  buffers on the new loads of `test_mode`'s tree (and, at the top, on every
+  touched net over the fanout limit), scan and spare cells hooked up, touched
   nets routed incrementally with the flow's own antenna diodes, then the
   timing rounds of release 1.0 with the layer RC fitted to sign-off's
-  extraction. The top's change also widens its TopMetal2 straps from 4.0 to
-  4.9 um for the partitions' added power (r1_1-eco-trials).
-- Sign-off of the partition's change before the port and fanout fixes
-  (`--record`) passed every check, `frozen`, `drc`, `lvs`, `ir`, `equiv`,
-  `rtl`, `clocks`, bench, coverage and mutants among them, except
-  `electrical` (a scan enable net of 111 pins, five request ports without a
-  buffer) and `slack` (-0.766 ns, from those ports). Both causes are fixed in
-  the flow (r1_1-eco-trials).
-- A sign-off probe of the top's change on those partition views passed every
-  check except `macros` and `ir` (below).
-- `make signoff` now builds release 1.1 (release 1.0 as its start, the change,
+  extraction, each now estimating again after legalization and repairing
+  again while setup misses. The top's change also widens its TopMetal2 straps
+  from 4.0 to 4.9 um for the partitions' added power (r1_1-eco-trials).
+- The partition: SIGNOFF PASS with `--record` and then with `--release`
+  (31 checks; setup +0.102 ns, hold +0.051 ns; `frozen` passes with 733
+  removed and 9 moved start cells under `except`). The change added 1,459
+  cells in all (927 by the copy, the rest buffers, clock gates and spares),
+  resized 18 start cells, removed 733 start cells (42 registers among them;
+  fill and diodes not counted), and routed 2,366 nets again; its two timing rounds routed 380 and 24 nets again
+  (r1_1-eco-trials). Two causes had to go first: legalization had put a
+  round's buffer 181 um away across an SRAM while the round's estimate kept
+  its old place (-2.439 ns at sign-off against -0.251 estimated), and the
+  span's subtraction at the request ports, which the queue entries now leave
+  to the scan's start (plan, Release 1.1 readout change).
+- `make signoff` builds release 1.1 (release 1.0 as its start, the change,
   sign-off with `--record` and then `--release`, `own-checks-r1_1`,
   `antenna-strict-r1_1`, `handoff-r1_1`); `make signoff-1.0` builds release
   1.0 alone.
 
 Open:
-- The partition's layout with the port and fanout fixes routes with more
-  effort than before: its change ended with two Metal5 shorts against the
-  supply straps over the bank channel, which the first timing round routed
-  again. After both rounds it routes clean, but the second round still
-  estimated -0.251 ns on four endpoints behind `rdo_req_end[0]` (the port's
-  subtraction and the queue's load select), after sign-off's extraction of
-  round one had read -2.767 ns against +0.053 ns estimated. The first checks
-  of its sign-off pass `frozen`, `equiv`, `routing`, `structure`, `antenna`
-  and `parasitics`, and fail `slack` (-2.439 ns, `room[1]` to `room[5]`, far
-  from the round's estimate) and `electrical` (seven gate copies' scan
-  enables at 2.78 ns of slew). Those are next; then the partition's views. The fanout step should buffer only the
-  nets that `repair_design` leaves (held constant by case analysis, like the
-  gate copies' scan enable), and leave the copied cones' data nets to the
-  rounds (r1_1-eco-trials).
-- The top's database held the partition's release 1.0 abstract, and the new
-  partition's reroutes reach 1.44 um further east in the edge margin, so
-  sign-off's `macros` check found the new abstract's obstructions different.
-  The top's change is now read back from DEF onto the 1.1 abstract, and
-  `macros`, `frozen`, `equiv`, `routing` and `parasitics` pass on a trial of
-  that; the final top has not been built that way yet (r1_1-eco-trials).
-- The top's static drop was 1.0017% against its 1.0% share at the stated
-  supply entry (u_quad1). The widened TopMetal2 straps are in the flow, but
-  the top has not been signed off with them. A run of only `bench`, `power`
-  and `ir` read 0.17%, with 29 mW in all against 277 mW in the full run, so
-  it left the partitions' power out and says nothing about the drop.
-- The top's timing rounds on the final partition views, sign-off of both
-  levels with `--record` and `--release`, the own checks on the 1.1 pair
-  (`make own-checks-r1_1`), the stricter antenna deck on the 1.1 top, and
-  the clean-checkout `make signoff` of release 1.1.
-- `flow/scripts/eco.tcl` gained two settings that only release 1.1 sets
-  (`ECO_GLOBAL_ROUTE_ARGS`, `ECO_ANTENNA_TCL`), and now also routes again
-  every net that the previous round's route report names; release 1.0's
-  rounds started from clean routes, so their commands are unchanged. A
-  rebuild of release 1.0 against its recorded checksums has not been run
-  since.
+- The top on the signed-off partition's views (TOPSTATUS).
+- The own checks on the 1.1 pair (`make own-checks-r1_1`), the stricter
+  antenna deck on the 1.1 top (`make antenna-strict-r1_1`), the hand-off
+  views of 1.1 (`make handoff-r1_1`), and the clean-checkout `make signoff`
+  of release 1.1 with its record.
+- `flow/scripts/eco.tcl` gained settings that only release 1.1 sets
+  (`ECO_GLOBAL_ROUTE_ARGS`, `ECO_ANTENNA_TCL`, `ECO_SETTLE_PASSES`), and now
+  also routes again every net that the previous round's route report names;
+  release 1.0's rounds started from clean routes, so their commands are
+  unchanged. A rebuild of release 1.0 against its recorded checksums has not
+  been run since.
 
 Weaknesses found so far:
 - The new partition netlist starts at 52.94% utilization in the release
