@@ -149,7 +149,12 @@ Done:
   1.0 alone.
 
 Open:
-- The top on the signed-off partition's views (TOPSTATUS).
+- The top on the signed-off partition's views: its change routes clean, and
+  its first timing round settles at +0.178 ns, but that round's detailed
+  route kept 14 violations among unchanged nets of the crowded south band;
+  the rounds now route the nets that the report names again
+  (r1_1-eco-trials). The top is not signed off on these views; its static
+  drop with the widened straps has not been measured in a full run.
 - The own checks on the 1.1 pair (`make own-checks-r1_1`), the stricter
   antenna deck on the 1.1 top (`make antenna-strict-r1_1`), the hand-off
   views of 1.1 (`make handoff-r1_1`), and the clean-checkout `make signoff`
