@@ -1253,12 +1253,24 @@ through these steps, as flow variants of its own:
 #. Scan: each new flop enters the chain ahead of one of the forty flops
    nearest to it, the one in the shortest chain, and each removed flop's chain
    is closed over it. The recorded chain lengths are traced again.
+#. Buffers: new loads on the tree of ``test_mode``, which the flow's
+   constraints hold constant and ``repair_design`` therefore leaves, go in
+   groups of up to eight behind a buffer of their own, a ``buf_8`` beside the
+   driver for a group more than 200 um away. At the top every other touched
+   net over eight loads gets a ``buf_4`` for each group of eight too; at the
+   partition those are left to the timing rounds, since the bank channel
+   between the SRAMs has no room to spare.
 #. Spare cells are placed and the touched nets are routed incrementally, a
    touched clock net without its non-default rule. Antenna diodes go beside
    the sinks of the nets that break the rule, and the level's timing ECO
    rounds follow as in release 1.0 (``r1_1_eco1``, then ``r1_1``). The
    partition's rounds, like the top's, now estimate touched nets with the
-   layer RC fitted to sign-off's extraction.
+   layer RC fitted to sign-off's extraction. Each round estimates its cells'
+   nets again once they are legalized, and repairs again while setup misses
+   (up to three passes), since legalization in a crowded area can move a new
+   cell far from where the repair put it. A round's detailed route is capped
+   at 12 passes; the nets at its remaining violations are then routed again,
+   up to twice.
 
 The partition goes first. Its views are written again from ``r1_1``, one
 session a corner, and the top's change runs on those views with the four

@@ -103,11 +103,13 @@ $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ANTENNA_TCL = $(FLOW_DIR)/scripts/eco_a
 # Each round repairs again on the legalized positions while setup misses (eco.tcl, SETTLING), and
 # the partition's slow wide gates on failing paths get output buffers, as the top's do.
 $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_SETTLE_PASSES = 3
-# A detailed route that still has violations after 24 passes routes the nets that its report names
-# again, twice at most (eco.tcl, ROUTE RETRIES).
-$(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ROUTE_END_ITER = 24
+# A detailed route that still has violations after 12 passes routes the nets at its violations
+# again, twice at most (eco.tcl, ROUTE RETRIES); the partition's routes ended within 6 passes.
+$(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ROUTE_END_ITER = 12
 $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ROUTE_RETRIES = 2
 ctp_quad-r1_1-eco1 ctp_quad-r1_1-eco: export ECO_GATE_SLEW = 0.4
+# The top's new cells keep a site from their neighbours (eco.tcl, ECO_PADDING).
+ctp_top-r1_1-eco1 ctp_top-r1_1-eco: export ECO_PADDING = 1
 $(1)-r1_1-eco1: sram-views
 	$$(call eco_round,$(1),r1_1_fix,r1_1_eco1)
 

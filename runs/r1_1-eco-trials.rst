@@ -318,6 +318,11 @@ assertion below:
     SIGNOFF PASS ctp_quad_r1_1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The record's 21 figures went into ``runs/signoff.csv`` as ``ctp_quad_r1_1``.
+The signed-off partition's layout (``scripts/picture.tcl`` on
+``r1_1/6_final.odb``, reduced to 1,000 pixels and 64 colours):
+
+.. image:: ctp_quad-r1_1.png
+
 Then, with the hit-count assertion in the bench (``--release``, a run of its
 own, since sign-off takes ``--record`` and ``--release`` only apart):
 
@@ -435,6 +440,42 @@ route the nets that its report names again, wires removed, up to twice
 (``ECO_ROUTE_END_ITER``, ``ECO_ROUTE_RETRIES``). The partition's rounds had
 routed clean within 10 passes, so the cap does not change them.
 
+Round one again with the cap and the retries: the route followed the same
+passes to 6 violations at the 19th, and each retry routed the 8 nets that the
+report named again and ended on the same 6: four Metal5 shorts at x = 3,002.8
+to 3,003.0 um (y = 304 to 327 um) between ``slice_threshold`` and
+``threshold`` bits and two nets of the round, and two Metal2 spacing marks
+near them. The round stopped on unrouted nets again.
+
+A copy of the round capped at eight passes and writing its database (variant
+``r1_1_dev5``, not a release step) ended with Metal2 shorts at the pins of
+the round's hold buffer ``hold9``, placed flush between the south band's
+counter registers (``u_counters.future_sum``), and at a clock leaf at x =
+3,227 um. The top's rounds now keep one site of padding on each side of the
+cells they place (``ECO_PADDING``).
+
+With the padding, round one's route went from 94 violations to 8 by the
+fourth pass and ended its 24 passes at 12; the first retry of the named nets
+stayed at 9 through its passes, and the run was stopped in the second. A
+retry now also routes again every other signal net whose pins span a box
+within 3 um of a violation, clock nets apart (194 nets on the report of
+``r1_1_dev5``), and a route is capped at 12 passes.
+
+That round's route stopped at 8 violations after 8 passes; the first retry
+routed 245 nets again and came back to 8 (from 27), the second 10 nets, and
+the round stopped on unrouted nets. The 8 are Metal2 shorts at cell pins, two
+marks each: between a clock leaf (``clknet_6_39__leaf_clk``, which the
+retries left) and ``align_offset[2]`` at x = 3,227 um, the round's own gate
+buffer net and ``slice_bin[7]`` at 3,200 um, and two pairs of old nets at
+2,573 and 2,645 um. Retries now route clock nets near a violation again too,
+without their non-default rule.
+
+With that, the first retry routed 261 nets again (from 22 back to 8) and the
+second 10, and the same 8 marks stayed at the same four places, so the
+cause lies at those cells and their pins, not in the routes around them. Not
+read yet: which of the four places hold a cell that the round resized or
+placed, and each one's pin access. The top's round was left there.
+
 Top, on the release 1.0 views
 -----------------------------
 
@@ -485,6 +526,7 @@ queue's full guard would save 34 um2.
 Not run
 -------
 
-Sign-off of the final partition, the top's timing rounds on its views and
-the top's sign-off with the widened straps and the partition's new abstract,
-the own checks on the 1.1 pair and the clean-checkout build.
+The top's second timing round and its sign-off with the widened straps and
+the partition's new abstract, the own checks on the 1.1 pair, the stricter
+antenna deck on the 1.1 top, the hand-off views of 1.1 and the
+clean-checkout build.

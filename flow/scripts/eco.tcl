@@ -182,6 +182,16 @@ proc eco_legalize {} {
     }
   }
   utl::info FLW 981 "ECO: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] free"
+  # Where ECO_PADDING is set, the free cells keep that many sites from their neighbours, so that the
+  # round's route can reach their pins: release 1.1's top round placed a hold buffer flush among the
+  # south band's counter registers, and its route kept Metal2 shorts at its pins (r1_1-eco-trials).
+  if {[info exists ::env(ECO_PADDING)]} {
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dpl::set_padding_inst $inst $::env(ECO_PADDING) $::env(ECO_PADDING)
+      }
+    }
+  }
   log_cmd detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -233,18 +243,45 @@ if {[info exists ::env(ECO_SETTLE_PASSES)]} {
 # Every net whose pins changed or whose cells moved or changed is routed again, and so is every net
 # that the previous route's report names: a functional ECO's route can end with a few shorts
 # against the supply straps on nets that a round would not otherwise touch.
-# The signal nets that a detailed route's report names
-proc report_nets {report} {
+# The signal nets that a detailed route's report names, and, where reach (um) is given, the other
+# signal and clock nets whose pins span a box within reach of a violation
+proc report_nets {report {reach -1}} {
+  set block [ord::get_db_block]
   set nets [dict create]
-  if {[file exists $report]} {
-    set handle [open $report]
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets $name $net
+  if {![file exists $report]} {
+    return $nets
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $name $net
+    }
+  }
+  if {$reach < 0} {
+    return $nets
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [lmap value [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] {
+      expr {round($value * $dbu)}
+    }]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hull [$net getTermBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$hull xMin] <= $x1 && [$hull xMax] >= $x0 && [$hull yMin] <= $y1 && [$hull yMax] >= $y0} {
+        dict set nets [$net getName] $net
+        break
       }
     }
-    close $handle
   }
   return $nets
 }
@@ -275,22 +312,30 @@ log_cmd detailed_route {*}$route_args
 # ROUTE RETRIES
 # A round's detailed route can end with a few violations among unchanged nets in a crowded area:
 # release 1.1's first top round kept 3 to 14 in the south band from its sixth pass to its 64th
-# (r1_1-eco-trials). Where ECO_ROUTE_RETRIES is set, the nets that the route's report names lose
-# their wires and are routed again, up to that many times, with ECO_ROUTE_END_ITER passes each.
+# (r1_1-eco-trials), and routing again only the nets that the report named left the same 6; with
+# the signal nets around them too, 8 stayed, some at a clock leaf's wire. Where ECO_ROUTE_RETRIES
+# is set, those nets and every other signal and clock net whose pins span a box within
+# ECO_RETRY_REACH um of a violation (3 unless set) lose their wires and are routed again, up to
+# that many times, with ECO_ROUTE_END_ITER passes each.
 if {[info exists ::env(ECO_ROUTE_RETRIES)]} {
+  set retry_reach [expr {[env_var_exists_and_non_empty ECO_RETRY_REACH] ? $::env(ECO_RETRY_REACH) : 3}]
   for {set retry 1} {$retry <= $::env(ECO_ROUTE_RETRIES)} {incr retry} {
-    set named [report_nets $route_report]
+    set named [report_nets $route_report $retry_reach]
     if {![dict size $named]} {
       break
     }
     log_cmd global_route -start_incremental
+    # A clock net is routed again without its non-default rule, as in the change (functional_eco.tcl)
     dict for {name net} $named {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
     }
-    utl::info FLW 989 "ECO: route retry $retry, [dict size $named] nets that the route's report names routed again"
+    utl::info FLW 989 "ECO: route retry $retry, [dict size $named] nets at the route's violations routed again"
     log_cmd global_route -end_incremental {*}$global_route_args
     log_cmd detailed_route {*}$route_args
   }

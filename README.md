@@ -149,12 +149,19 @@ Done:
   1.0 alone.
 
 Open:
-- The top on the signed-off partition's views: its change routes clean, and
-  its first timing round settles at +0.178 ns, but that round's detailed
-  route kept 14 violations among unchanged nets of the crowded south band;
-  the rounds now route the nets that the report names again
-  (r1_1-eco-trials). The top is not signed off on these views; its static
-  drop with the widened straps has not been measured in a full run.
+- The top on the signed-off partition's views is not signed off. Its change
+  routes clean (with its fanout step on every touched net over eight
+  loads), and its first timing round settles at +0.178 ns, but that round's
+  detailed route has not ended clean in six tries: 6 to 14 violations stay
+  among unchanged nets of the crowded south band, Metal2 shorts at cell pins
+  and Metal5 shorts, through 64 passes, through routing the named nets again,
+  with a site of padding on the round's cells, and with every signal and
+  clock net around the violations routed again; the last tries kept the same
+  8 Metal2 marks at four places (r1_1-eco-trials). The round stops on
+  unrouted nets rather than write a layout with them. Next: read those four
+  places' cells and pin access; a round that only resizes would touch fewer
+  places. The top's static drop with the
+  widened straps has not been measured in a full run.
 - The own checks on the 1.1 pair (`make own-checks-r1_1`), the stricter
   antenna deck on the 1.1 top (`make antenna-strict-r1_1`), the hand-off
   views of 1.1 (`make handoff-r1_1`), and the clean-checkout `make signoff`
