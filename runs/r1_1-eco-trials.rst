@@ -472,9 +472,16 @@ without their non-default rule.
 
 With that, the first retry routed 261 nets again (from 22 back to 8) and the
 second 10, and the same 8 marks stayed at the same four places, so the
-cause lies at those cells and their pins, not in the routes around them. Not
-read yet: which of the four places hold a cell that the round resized or
-placed, and each one's pin access. The top's round was left there.
+cause lies at those cells and their pins, not in the routes around them. On
+``r1_1_dev5``'s database, each of the places where its route kept a mark
+(four of them the same places) holds a delay cell that the round's hold
+repair added (``hold5``, ``hold6``, ``hold7``, ``hold9``,
+``sg13g2_dlygate4sd3_1``), placed flush against an unchanged cell. The
+round's hold repair works on eight endpoints within its 0.05 ns margin, the
+worst a register file flop's scan input (-0.219 ns), which sign-off does not
+time; it cannot mend that one (RSZ-0064). Not yet read: the delay cell's pin
+access beside its neighbours, and whether the other seven endpoints need the
+cells at all. The top's round was left there.
 
 Top, on the release 1.0 views
 -----------------------------
