@@ -473,10 +473,11 @@ without their non-default rule.
 With that, the first retry routed 261 nets again (from 22 back to 8) and the
 second 10, and the same 8 marks stayed at the same four places, so the
 cause lies at those cells and their pins, not in the routes around them. On
-``r1_1_dev5``'s database, each of the places where its route kept a mark
-(four of them the same places) holds a delay cell that the round's hold
+``r1_1_dev5``'s database, both places where its route kept marks, and three
+of the four places of the last try, hold a delay cell that the round's hold
 repair added (``hold5``, ``hold6``, ``hold7``, ``hold9``,
-``sg13g2_dlygate4sd3_1``), placed flush against an unchanged cell. The
+``sg13g2_dlygate4sd3_1``), placed flush against an unchanged cell; the fourth
+is on the net of the round's buffer behind a slow gate. The
 round's hold repair works on eight endpoints within its 0.05 ns margin, the
 worst a register file flop's scan input (-0.219 ns), which sign-off does not
 time; it cannot mend that one (RSZ-0064). Not yet read: the delay cell's pin
