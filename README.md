@@ -108,7 +108,7 @@ requests, each with its own write pointer (interface, Hit store and readout;
 plan, Readout request and Release 1.1 readout change). The change is made as a
 functional ECO on the routed databases of release 1.0, which `make` still
 builds from the unchanged sources; the RTL, model and bench change is the patch
-`eco/release-1.1.patch`. It is not signed off yet.
+`eco/release-1.1.patch`. Its partition is signed off; its top is not yet.
 
 Done:
 - The specification, reviewed with worked cases before the RTL (design review,
@@ -201,8 +201,8 @@ Weaknesses found so far:
 
 Both levels are signed off, and released as 1.0 at commit 34fb032 (see
 Release 1.0). The RTL is frozen and the outline fixed (see `doc/plan.rst`,
-RTL freeze). Release 1.1 is not signed off (see Release 1.1).
-`signoff/pending` is empty.
+RTL freeze). Release 1.1 is not released: its partition is signed off, its
+top not yet (see Release 1.1). `signoff/pending` is empty.
 
 How the design got there:
 - Specification, interface and review table (R1 to R14, and C1 to C11 for the
