@@ -480,9 +480,16 @@ repair added (``hold5``, ``hold6``, ``hold7``, ``hold9``,
 is on the net of the round's buffer behind a slow gate. The
 round's hold repair works on eight endpoints within its 0.05 ns margin, the
 worst a register file flop's scan input (-0.219 ns), which sign-off does not
-time; it cannot mend that one (RSZ-0064). Not yet read: the delay cell's pin
-access beside its neighbours, and whether the other seven endpoints need the
-cells at all. The top's round was left there.
+time; it cannot mend that one (RSZ-0064). A copy of the round with its hold
+repair left out (variant ``r1_1_dev6``, not a release step; settled setup
++0.178 ns, hold -0.219 ns on that scan input) routed from 24 violations to 2
+by the fourth pass and kept those 2 through both retries: one Metal2 short
+between ``slice_bin[7]`` and the net of the round's buffer behind a slow gate
+(``eco_gate``), at x = 3,200.1 um. So six of the last try's eight marks came
+with the hold repair's delay cells, and the other two with that buffer. Not
+yet read: the pin access of both kinds of cell beside their neighbours, and
+whether the other seven hold endpoints need the delay cells. The top's round
+was left there.
 
 Top, on the release 1.0 views
 -----------------------------

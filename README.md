@@ -158,10 +158,10 @@ Open:
   with a site of padding on the round's cells, and with every signal and
   clock net around the violations routed again; the last tries kept the same
   8 Metal2 marks at four places (r1_1-eco-trials). The round stops on
-  unrouted nets rather than write a layout with them. On a capped copy, the
-  marks sat at delay cells that the round's hold repair had added flush
-  against unchanged cells, while that repair's worst endpoint is a scan
-  input that sign-off does not time. Next: those cells' pin access, and a
+  unrouted nets rather than write a layout with them. The marks sit at the
+  cells that the round adds: a copy without its hold repair (whose worst
+  endpoint is a scan input that sign-off does not time) kept only the 2 at
+  the buffer it puts behind a slow gate. Next: those cells' pin access, and a
   hold repair limited to the endpoints that sign-off times. The top's static drop with the
   widened straps has not been measured in a full run.
 - The own checks on the 1.1 pair (`make own-checks-r1_1`), the stricter
