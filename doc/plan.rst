@@ -1268,9 +1268,14 @@ through these steps, as flow variants of its own:
    layer RC fitted to sign-off's extraction. Each round estimates its cells'
    nets again once they are legalized, and repairs again while setup misses
    (up to three passes), since legalization in a crowded area can move a new
-   cell far from where the repair put it. A round's detailed route is capped
-   at 12 passes; the nets at its remaining violations are then routed again,
-   up to twice.
+   cell far from where the repair put it. A net that the incremental global
+   route leaves with neither wire nor route (it drops the wire of every net
+   an edit touched, but routes only those whose pins moved) is routed inside
+   its pins' bounding box. At the top, the unchanged nets whose Metal1 or
+   Metal2 wires cross a cell that the round adds or moves are routed again
+   with it, since the detailed router cannot move a wire without a global
+   route. A round's detailed route is capped at 12 passes, and a round whose
+   route ends with violations stops.
 
 The partition goes first. Its views are written again from ``r1_1``, one
 session a corner, and the top's change runs on those views with the four

@@ -103,13 +103,14 @@ $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ANTENNA_TCL = $(FLOW_DIR)/scripts/eco_a
 # Each round repairs again on the legalized positions while setup misses (eco.tcl, SETTLING), and
 # the partition's slow wide gates on failing paths get output buffers, as the top's do.
 $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_SETTLE_PASSES = 3
-# A detailed route that still has violations after 12 passes routes the nets at its violations
-# again, twice at most (eco.tcl, ROUTE RETRIES); the partition's routes ended within 6 passes.
+# A detailed route is capped at 12 passes, and a round whose route ends with violations stops
+# (eco.tcl); the partition's routes ended within 6 passes.
 $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ROUTE_END_ITER = 12
-$(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ROUTE_RETRIES = 2
 ctp_quad-r1_1-eco1 ctp_quad-r1_1-eco: export ECO_GATE_SLEW = 0.4
-# The top's new cells keep a site from their neighbours (eco.tcl, ECO_PADDING).
+# The top's new cells keep a site from their neighbours (eco.tcl, ECO_PADDING), and the unchanged
+# nets whose wires cross them are routed again with them (eco.tcl, COVERING WIRES).
 ctp_top-r1_1-eco1 ctp_top-r1_1-eco: export ECO_PADDING = 1
+ctp_top-r1_1-eco1 ctp_top-r1_1-eco: export ECO_COVERING_WIRES = 1
 $(1)-r1_1-eco1: sram-views
 	$$(call eco_round,$(1),r1_1_fix,r1_1_eco1)
 

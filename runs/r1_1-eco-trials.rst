@@ -437,7 +437,7 @@ shorts, 6 spacing) among unchanged nets of the south band at x = 2,951 to
 3,060 um (``slice_threshold`` bits among them), and the round stopped on
 unrouted nets. The rounds of release 1.1 now cap a route at 24 passes, and
 route the nets that its report names again, wires removed, up to twice
-(``ECO_ROUTE_END_ITER``, ``ECO_ROUTE_RETRIES``). The partition's rounds had
+(``ECO_ROUTE_END_ITER``, and the retries since replaced, below). The partition's rounds had
 routed clean within 10 passes, so the cap does not change them.
 
 Round one again with the cap and the retries: the route followed the same
@@ -490,6 +490,47 @@ with the hold repair's delay cells, and the other two with that buffer. Not
 yet read: the pin access of both kinds of cell beside their neighbours, and
 whether the other seven hold endpoints need the delay cells. The top's round
 was left there.
+
+Cause of the top round's marks
+------------------------------
+
+Copies of round one that write their database before and after the detailed
+route (variants ``r1_1_dev7`` to ``r1_1_dev11``, not release steps) showed
+three causes, none of them in the routes around the marks:
+
+- The incremental global route removes the wire of every net that an edit
+  touched on the way (a buffer that the repair inserted and took back, a
+  flop resized in place, a cell that legalization moved and put back), but
+  routes again only the nets whose pins end up elsewhere, and the detailed
+  router routes only nets with a global route. Round one left 19 nets
+  without a wire that way, ``scan_en`` and a resized flop's D input among
+  them, so the round stopped on unrouted nets whatever its marks. The
+  retries, which removed the wires of the nets at the violations, added to
+  them (274 nets without a wire on ``r1_1_dev7``'s database). Each net left
+  with neither wire nor global route now gets guides over its pins'
+  bounding box, on Metal1 for pin access and on every routing layer, and is
+  routed in it (``eco.tcl``, UNGUIDED NETS). The rounds of release 1.0 and
+  of the signed-off partition ended with every net routed, so none of their
+  nets was in that state and the step does nothing there.
+- The 8 marks sat on the input or output pins of the round's hold buffers
+  and of its buffer behind a slow gate, under the Metal2 wire of an
+  unchanged net: a 17 um vertical wire of ``_02194_`` over ``hold7``'s input,
+  clock leaf wires over ``hold5``'s input and the gate buffer's. Those nets
+  have no global route, so the detailed router keeps their wires and cannot
+  reach the pins. The top's rounds now route again every unchanged net with
+  a Metal1 or Metal2 shape or a first-level via over a cell that the round
+  adds or moves (``ECO_COVERING_WIRES``, 49 nets on round one).
+- Routing again in the same session misleads. A copy whose retries moved
+  the cells at the marks with more padding (``r1_1_dev10``) ended with 23
+  violations, among them the old shorts at the places that the cells had
+  left; a detailed route in a new session on the database it wrote found 7,
+  none at those places. The retries are removed: a round whose capped route
+  ends with violations now stops and writes its database as
+  ``6_0_eco_stopped.odb``.
+
+With the guides and the covering nets (``r1_1_dev11``), round one's detailed
+route went from 411 violations to 0 in four passes, and needed no antenna
+diode.
 
 Top, on the release 1.0 views
 -----------------------------

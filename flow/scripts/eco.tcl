@@ -243,9 +243,8 @@ if {[info exists ::env(ECO_SETTLE_PASSES)]} {
 # Every net whose pins changed or whose cells moved or changed is routed again, and so is every net
 # that the previous route's report names: a functional ECO's route can end with a few shorts
 # against the supply straps on nets that a round would not otherwise touch.
-# The signal nets that a detailed route's report names, and, where reach (um) is given, the other
-# signal and clock nets whose pins span a box within reach of a violation
-proc report_nets {report {reach -1}} {
+# The signal nets that a detailed route's report names
+proc report_nets {report} {
   set block [ord::get_db_block]
   set nets [dict create]
   if {![file exists $report]} {
@@ -260,30 +259,143 @@ proc report_nets {report {reach -1}} {
       dict set nets $name $net
     }
   }
-  if {$reach < 0} {
-    return $nets
+  return $nets
+}
+# COVERING WIRES
+# A cell that the round adds or moves can land with its pins under the Metal1 or Metal2 wire of an
+# unchanged net. That net has no global route, so the detailed router keeps its wire where it is
+# and cannot reach the pin: release 1.1's first top round kept shorts at the input pins of its
+# hold buffers and of its buffer behind a slow gate under a 17 um Metal2 wire of an unchanged net
+# and under clock leaf wires (r1_1-eco-trials). Where ECO_COVERING_WIRES is set, every unchanged net
+# with a Metal1 or Metal2 shape or a first-level via over such a cell loses its wire before the
+# detailed route, and gets guides over its pins with the other nets left without a route (below).
+proc covering_nets {touched} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::placed($name)]
+        && $::placed($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      lappend cells [$inst getBBox]
+    }
   }
-  set dbu [$block getDbUnitsPerMicron]
-  set boxes {}
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    lappend boxes [lmap value [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] {
-      expr {round($value * $dbu)}
-    }]
-  }
+  set reach 10000
+  set nets [dict create]
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
       continue
     }
     set hull [$net getTermBBox]
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$hull xMin] <= $x1 && [$hull xMax] >= $x0 && [$hull yMin] <= $y1 && [$hull yMax] >= $y0} {
-        dict set nets [$net getName] $net
-        break
+    set near {}
+    foreach cell $cells {
+      if {[$hull xMin] - $reach <= [$cell xMax] && [$hull xMax] + $reach >= [$cell xMin]
+          && [$hull yMin] - $reach <= [$cell yMax] && [$hull yMax] + $reach >= [$cell yMin]} {
+        lappend near $cell
       }
+    }
+    if {![llength $near]} {
+      continue
+    }
+    $itr begin $wire
+    set covers 0
+    while {!$covers && [$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getBlockVia]
+          }
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$level < 1 || $level > 2} {
+          continue
+        }
+        foreach cell $near {
+          if {[$shape xMin] < [$cell xMax] && [$shape xMax] > [$cell xMin]
+              && [$shape yMin] < [$cell yMax] && [$shape yMax] > [$cell yMin]} {
+            set covers 1
+            break
+          }
+        }
+        if {$covers} {
+          break
+        }
+      }
+    }
+    if {$covers} {
+      dict set nets [$net getName] $net
     }
   }
   return $nets
+}
+
+# UNGUIDED NETS
+# The incremental global route removes the wire of every net that an edit touched on the way (a
+# buffer that the repair inserted and took back, a cell resized in place, a cell that legalization
+# moved and put back) but routes only the nets whose pins end up elsewhere, and the detailed router
+# routes only nets with a global route. Release 1.1's first top round left 19 such nets without a
+# wire (scan_en, a resized flop's D input among them; r1_1-eco-trials). Each net that has neither
+# wire nor guides after the incremental global route gets guides over the bounding box of its pins,
+# snapped out to the global routing cells, on Metal1 for pin access and on every routing layer
+# with the vias between them, and the detailed router routes it inside that box.
+proc guide_unguided_nets {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set grid_y [[$block getGCellGrid] getGridY]
+  set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  set die [$block getDieArea]
+  set first [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set last [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set guided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [$net getWire] ne "NULL" || [llength [$net getGuides]]
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set x0 [expr {max([$die xMin], [lindex $grid_x 0] + ($x0 - [lindex $grid_x 0]) / $step_x * $step_x)}]
+    set y0 [expr {max([$die yMin], [lindex $grid_y 0] + ($y0 - [lindex $grid_y 0]) / $step_y * $step_y)}]
+    set x1 [expr {min([$die xMax], [lindex $grid_x 0] + (($x1 - [lindex $grid_x 0]) / $step_x + 1) * $step_x)}]
+    set y1 [expr {min([$die yMax], [lindex $grid_y 0] + (($y1 - [lindex $grid_y 0]) / $step_y + 1) * $step_y)}]
+    set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+    set below [$tech findRoutingLayer 1]
+    odb::dbGuide_create $net $below [$tech findRoutingLayer $first] $rect 0
+    for {set level $first} {$level <= $last} {incr level} {
+      set layer [$tech findRoutingLayer $level]
+      odb::dbGuide_create $net $layer $layer $rect 0
+      if {$level < $last} {
+        odb::dbGuide_create $net $layer [$tech findRoutingLayer [expr {$level + 1}]] $rect 0
+      }
+    }
+    lappend guided [$net getName]
+  }
+  if {[llength $guided]} {
+    utl::info FLW 990 "ECO: [llength $guided] nets left without wire or global route got guides over their pins:\
+      [join [lrange $guided 0 19] {, }][expr {[llength $guided] > 20 ? ", ..." : ""}]"
+  }
 }
 set touched [dict merge [touched_nets] \
   [report_nets [string map {/results/ /reports/} [file dirname $::env(ECO_ODB)]]/6_0_eco_drc.rpt]]
@@ -300,6 +412,15 @@ utl::info FLW 982 "ECO: [dict size $touched] nets touched, [llength [array names
 # Release 1.1 lets a route with a few overflowing global cells through (ECO_GLOBAL_ROUTE_ARGS)
 set global_route_args [expr {[info exists ::env(ECO_GLOBAL_ROUTE_ARGS)] ? $::env(ECO_GLOBAL_ROUTE_ARGS) : ""}]
 log_cmd global_route -end_incremental {*}$global_route_args
+if {[info exists ::env(ECO_COVERING_WIRES)]} {
+  set covering [covering_nets $touched]
+  dict for {name net} $covering {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 992 "ECO: [dict size $covering] unchanged nets with wires over the round's cells routed again:\
+    [join [lrange [dict keys $covering] 0 19] {, }][expr {[dict size $covering] > 20 ? ", ..." : ""}]"
+}
+guide_unguided_nets
 eco_report "after repair (estimated on touched nets)"
 
 set route_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
@@ -309,38 +430,22 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args ECO_ROUTE_END_ITER -droute_end_iter 1
 log_cmd detailed_route {*}$route_args
 
-# ROUTE RETRIES
-# A round's detailed route can end with a few violations among unchanged nets in a crowded area:
-# release 1.1's first top round kept 3 to 14 in the south band from its sixth pass to its 64th
-# (r1_1-eco-trials), and routing again only the nets that the report named left the same 6; with
-# the signal nets around them too, 8 stayed, some at a clock leaf's wire. Where ECO_ROUTE_RETRIES
-# is set, those nets and every other signal and clock net whose pins span a box within
-# ECO_RETRY_REACH um of a violation (3 unless set) lose their wires and are routed again, up to
-# that many times, with ECO_ROUTE_END_ITER passes each.
-if {[info exists ::env(ECO_ROUTE_RETRIES)]} {
-  set retry_reach [expr {[env_var_exists_and_non_empty ECO_RETRY_REACH] ? $::env(ECO_RETRY_REACH) : 3}]
-  for {set retry 1} {$retry <= $::env(ECO_ROUTE_RETRIES)} {incr retry} {
-    set named [report_nets $route_report $retry_reach]
-    if {![dict size $named]} {
-      break
-    }
-    log_cmd global_route -start_incremental
-    # A clock net is routed again without its non-default rule, as in the change (functional_eco.tcl)
-    dict for {name net} $named {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-      }
-    }
-    utl::info FLW 989 "ECO: route retry $retry, [dict size $named] nets at the route's violations routed again"
-    log_cmd global_route -end_incremental {*}$global_route_args
-    log_cmd detailed_route {*}$route_args
+# A route capped at ECO_ROUTE_END_ITER passes can end with violations left; the round then stops
+# rather than write a layout with them. Routing again in the same session is no remedy: after
+# cells had moved between two detailed routes, the second reported shorts at the places that
+# they had left, which a new session on the written database did not find (r1_1-eco-trials).
+if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
+  set handle [open $route_report]
+  set left [regexp -all {violation type:} [read $handle]]
+  close $handle
+  if {$left} {
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_stopped.odb
+    utl::error FLW 991 "ECO: the detailed route ends with $left violations"
   }
 }
 if {![design_is_routed]} {
+  # The database as routed, for reading the route's report against it
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_stopped.odb
   utl::error FLW 983 "ECO: design has unrouted nets"
 }
 # Rerouted long nets can break the antenna rules again. Release 1.1 places its own diodes
