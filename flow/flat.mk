@@ -212,6 +212,23 @@ FLAT_TIGHT = $(FLAT_DIR)/tight_budget
 FLAT_TIGHT_RUN = $(call flat_run,func,slow,$(FLAT_TIGHT),FLAT_PARASITICS=none FLAT_QUAD_SDC=$(FLAT_CASES)/tight_link_budget.sdc \
 	FLAT_SDC=$(FLAT_CASES)/core_clock_uncertainty.sdc)
 
+# A spare flop whose clock pin leaves its low tie must stay an unclocked-pin problem: the check
+# leaves out only spare clock pins on a low tie (flat_timing.tcl). Run on the netlists of a release
+# that has spare cells, without parasitics.
+FLAT_CLOCKED_SPARE = $(FLAT_DIR)/clocked_spare
+FLAT_CLOCKED_SPARE_RUN = $(call flat_run,func,slow,$(FLAT_CLOCKED_SPARE),FLAT_PARASITICS=none \
+	FLAT_TOP_NETLIST=$(FLAT_CLOCKED_SPARE)/ctp_top.v)
+.PHONY: flat-spare-test
+flat-spare-test: $(FLAT_NETLISTS)/ctp_quad.v $(FLAT_NETLISTS)/ctp_top.v $(FLAT_LIBERTY_slow)
+	rm -rf $(FLAT_CLOCKED_SPARE) && mkdir -p $(FLAT_CLOCKED_SPARE)
+	sed -E '/ spare_ctp_top_0_0_flop_1 \(/ s/\.CLK\([^)]*\)/.CLK(scan_en)/' $(FLAT_NETLISTS)/ctp_top.v \
+	  > $(FLAT_CLOCKED_SPARE)/ctp_top.v
+	grep -q ' spare_ctp_top_0_0_flop_1 (.CLK(scan_en)' $(FLAT_CLOCKED_SPARE)/ctp_top.v \
+	  || { echo "flat-spare-test: no spare flop spare_ctp_top_0_0_flop_1 to take off its tie"; exit 1; }
+	$(call flat_expect_failure,a spare flop clocked from scan_en,$(FLAT_CLOCKED_SPARE_RUN),$(FLAT_CLOCKED_SPARE).log,the timing setup has problems: Warning: There are [0-9]* unclocked)
+	grep -x '  spare_ctp_top_0_0_flop_1/CLK' $(FLAT_CLOCKED_SPARE)/flat_timing.rpt
+	grep 'left out of check_setup' $(FLAT_CLOCKED_SPARE)/flat_timing.rpt
+
 flat-timing-test:
 	$(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) flat-proofs FLAT_DIR=$(FLAT_DIR)/test \
 	  FLAT_QUAD_ODB=$(FLAT_MECHANICS_QUAD_ODB) FLAT_TOP_ODB=$(FLAT_MECHANICS_TOP_ODB)

@@ -7,7 +7,11 @@ R11_CHECK_SYNTH ?= r1_1_synth
 R11_CHECK_VIEWS ?= $(R11_VIEWS)
 R11_CHECK_OUTPUT ?= $(R11_DIR)
 R11_CHECK_SIGNOFF ?= $(FLOW_BUILD)/signoff
-R11_OWN_CHECKS = $(patsubst check-utilization,check-utilization-r1_1,$(OWN_CHECKS))
+# Release 1.1 adds spare cells, whose flops stay out of the chains: a spare flop on a real clock
+# must still fail the chain count (check-spare-flops-test) and flat timing's setup check
+# (flat-spare-test).
+R11_OWN_CHECKS = $(patsubst check-utilization,check-utilization-r1_1,$(OWN_CHECKS)) check-spare-flops-test \
+	flat-spare-test
 
 # Scan shift
 R11_CHECK_SETTINGS = SCAN_QUAD_ODB=$(call r11_results,ctp_quad,$(R11_CHECK_QUAD))/6_final.odb \

@@ -26,7 +26,7 @@ scan_run = timeout $(SCAN_TIMEOUT) $(1)/obj/Vscan_shift_tb > $(1)/shift.log 2>&1
 scan_verdict = grep -E '^(PASS|FAIL|chain|scan_shift:)' $(1)/shift.log | head -n 40; \
 	grep -Eq '^scan_shift: [0-9]+ passed, 0 failed$$' $(1)/shift.log
 
-.PHONY: scan-shift-ctp_quad scan-shift-ctp_top scan-shift-test check-top-chains-test
+.PHONY: scan-shift-ctp_quad scan-shift-ctp_top scan-shift-test check-top-chains-test check-spare-flops-test
 scan-shift-ctp_quad:
 	$(call scan_netlist,$(SCAN_QUAD_ODB),$(SCAN_WORK)/ctp_quad)
 	$(call scan_build,$(SCAN_WORK)/ctp_quad,$(SCAN_WORK)/ctp_quad/ctp_quad.v)
@@ -56,10 +56,17 @@ scan-shift-test:
 	grep -E '^(FAIL|scan_shift:)' $(SCAN_WORK)/broken/shift.log
 	grep -Eq '^scan_shift: [0-9]+ passed, 1 failed$$' $(SCAN_WORK)/broken/shift.log
 
+# chain_check_fails: case script, work folder, what it breaks, the error that must stop the check
+chain_check_fails = mkdir -p $(SCAN_WORK)/$(2) && \
+	if CHAIN_ODB=$(SCAN_TOP_ODB) openroad -exit -no_init -threads 4 tests/cases/$(1) \
+	  > $(SCAN_WORK)/$(2)/chains.log 2>&1; then \
+	  echo "check_top_chains passed $(3)"; exit 1; fi && \
+	grep '$(4)' $(SCAN_WORK)/$(2)/chains.log
+
 # The order check must stop at a top flop without its shift input.
 check-top-chains-test:
-	mkdir -p $(SCAN_WORK)/broken_top
-	if CHAIN_ODB=$(SCAN_TOP_ODB) openroad -exit -no_init -threads 4 tests/cases/break_top_chain.tcl \
-	  > $(SCAN_WORK)/broken_top/chains.log 2>&1; then \
-	  echo "check_top_chains passed a broken chain"; exit 1; fi
-	grep 'FLW-0966' $(SCAN_WORK)/broken_top/chains.log
+	$(call chain_check_fails,break_top_chain.tcl,broken_top,a broken chain,FLW-0966)
+
+# A spare flop on a real clock is no spare: the count of clocked scan flops must then fail.
+check-spare-flops-test:
+	$(call chain_check_fails,clock_spare_flop.tcl,clocked_spare,a clocked spare flop outside the chains,FLW-0968)

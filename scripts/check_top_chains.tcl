@@ -41,11 +41,18 @@ proc scan_loads {net index} {
 }
 
 # DESIGN
+# The spare flops are never clocked and stay out of the chains
+source [file join [file dirname [info script]] spare_flops.tcl]
 set flops 0
+set spares 0
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    incr flops
+    if {[is_spare_flop $inst]} {
+      incr spares
+    } else {
+      incr flops
+    }
   } elseif {[[$inst getMaster] getName] eq "ctp_quad"} {
     lappend partitions [$inst getName]
   }
@@ -108,4 +115,5 @@ if {[dict size $visited] != $flops || $lengths ne $recorded} {
   utl::error FLW 968 "The chains hold [dict size $visited] of $flops scan flops, in chains of $lengths\
     against the recorded $recorded."
 }
-utl::info FLW 969 "[llength $lengths] chains of [join $lengths {, }] top flops, each through [join $partitions {, }]."
+utl::info FLW 969 "[llength $lengths] chains of [join $lengths {, }] top flops, each through [join $partitions {, }];\
+  $spares spare flops left out."

@@ -328,7 +328,50 @@ if {$parasitics eq "spef"} {
 set ::clock_tree_built 1
 quiet_read $sdc_file { read_sdc $sdc_file }
 
-set problems [capture { check_setup -verbose -no_clock -generated_clocks -loops }]
+# The spare flops (flow/scripts/spare_cells.tcl) hold their clock pins on a low tie cell, so
+# check_setup lists those pins as unclocked. A listed pin is left out only when it is the CLK pin
+# of an instance named spare_* on a net that sg13g2_tielo drives; a section whose pins are all
+# left out goes with them, and every other line stays a problem.
+proc spare_clock_pin {name} {
+  if {![regexp {(^|/)spare_[^/]*/CLK$} $name]} {
+    return 0
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc without_spare_clocks {problems} {
+  set sections {}
+  foreach line [split [string trim $problems] \n] {
+    if {[regexp {^\s+(\S+)$} $line -> name] && [llength $sections]} {
+      if {[spare_clock_pin $name]} {
+        incr ::spare_clock_pins
+        continue
+      }
+      lset sections end 1 [concat [lindex $sections end 1] [list $line]]
+    } else {
+      lappend sections [list $line {}]
+    }
+  }
+  set kept {}
+  foreach section $sections {
+    lassign $section header lines
+    if {[llength $lines] || ![regexp {unclocked register/latch pins} $header]} {
+      lappend kept $header {*}$lines
+    }
+  }
+  return [join $kept \n]
+}
+set ::spare_clock_pins 0
+set problems [without_spare_clocks [capture { check_setup -verbose -no_clock -generated_clocks -loops }]]
+puts $report "\nSpare flop clock pins on a low tie, left out of check_setup: $::spare_clock_pins"
 if {[string trim $problems] ne ""} {
   puts $report "\n$problems"
   fail "the timing setup has problems: [lindex [split [string trim $problems] \n] 0]"

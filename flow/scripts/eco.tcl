@@ -209,13 +209,18 @@ check_placement -verbose
 # repair_design, which estimates those nets anew from the legalized places before it repairs
 # (on that round the report then read -0.779 ns). While setup still misses, the pass repairs setup
 # and hold on the new places and legalizes again.
+# A round that has added or changed no cell has nothing to settle: the top's second round of
+# release 1.1 found no setup miss, and its repair_design on the unchanged places stopped on a net
+# whose route it could not follow (RSZ-0074).
 proc refresh_estimates {} {
+  set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[info exists ::placed($name)]
         && $::placed($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
       continue
     }
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -224,10 +229,13 @@ proc refresh_estimates {} {
       }
     }
   }
+  return $changed
 }
 if {[info exists ::env(ECO_SETTLE_PASSES)]} {
   for {set pass 1} {$pass <= $::env(ECO_SETTLE_PASSES)} {incr pass} {
-    refresh_estimates
+    if {![refresh_estimates]} {
+      break
+    }
     log_cmd repair_design {*}$margin_args
     eco_report "settling pass $pass, estimated on the legalized places"
     if {[sta::worst_slack_cmd max] >= 0} {

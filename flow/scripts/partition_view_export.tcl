@@ -1,4 +1,5 @@
-# The block as DEF, with what DEF does not carry: don't-touch marks and the block's properties
+# The block as DEF, with what DEF does not carry: don't-touch marks, the block's properties and its
+# global supply connections (without them a later global_connect leaves new cells unpowered)
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
 write_def $::env(VIEW_DIR)/block.def
@@ -22,5 +23,12 @@ foreach property [odb::dbProperty_getProperties $block] {
     3 { puts $out [list double_property $name [[odb::dbDoubleProperty_find $block $name] getValue]] }
     default { utl::error FLW 1023 "partition view: block property $name of type [$property getType]" }
   }
+}
+foreach connection [$block getGlobalConnects] {
+  set region [$connection getRegion]
+  if {$region ne "NULL"} {
+    utl::error FLW 1025 "partition view: global connection of [[$connection getNet] getName] in region [$region getName]"
+  }
+  puts $out [list global_connection [[$connection getNet] getName] [$connection getInstPattern] [$connection getPinPattern]]
 }
 close $out

@@ -22,5 +22,11 @@ proc bool_property {name value} {
 proc double_property {name value} {
   odb::dbDoubleProperty_create $::block $name $value
 }
+proc global_connection {net instances pins} {
+  add_global_connection -net $net -inst_pattern $instances -pin_pattern $pins
+}
 source $::env(VIEW_DIR)/attributes.tcl
+if {![llength [$block getGlobalConnects]]} {
+  utl::error FLW 1026 "partition view: no global supply connection carried over"
+}
 write_db $::env(VIEW_ODB)

@@ -11,16 +11,23 @@ if {$property eq "NULL"} {
 }
 set lengths [$property getValue]
 
-# A flop outside the chains would go unseen by the shift test
+# A flop outside the chains would go unseen by the shift test; the spare flops are never clocked
+source [file join [file dirname [info script]] .. spare_flops.tcl]
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    incr flops
+    if {[is_spare_flop $inst]} {
+      incr spares
+    } else {
+      incr flops
+    }
   }
 }
 if {$flops != [tcl::mathop::+ {*}$lengths]} {
-  utl::error FLW 972 "$design has $flops scan flops, but its chains hold [tcl::mathop::+ {*}$lengths]."
+  utl::error FLW 972 "$design has $flops scan flops and $spares spare flops, but its chains hold [tcl::mathop::+ {*}$lengths]."
 }
+utl::info FLW 1027 "$design: $flops scan flops in the chains, $spares spare flops left out"
 
 # PARTITIONS AHEAD OF THE TOP CHAINS
 set partitions 0
