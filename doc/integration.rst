@@ -20,7 +20,9 @@ earlier builds.
 Release 1.1
 -----------
 
-Release 1.1 changes the readout inside the strip, and at its pins only the
+Both levels of release 1.1 are signed off (SIGNOFF PASS with ``--release``;
+the README, Release 1.1), but its clean-checkout build has not been run, so
+the released design is still release 1.0. Release 1.1 changes the readout inside the strip, and at its pins only the
 width of the supply straps. The outline, the signal pins and their order, the
 supply entry points, the clock and reset ports, the scan ports and the
 register map are those of release 1.0. The 84 TopMetal2 supply straps, which
@@ -46,6 +48,11 @@ pins do not change. The change was made as a functional ECO on the routed
 release 1.0 databases of both levels, with every unchanged cell kept in name,
 master and place. Every view in `Hand-off views`_ is written again from the
 release 1.1 databases (``make handoff-r1_1``, into ``build/release-1.1``).
+The scan chains keep their ports and order; in release 1.1 a partition chain
+holds 565 to 582 flops and a full chain 2,840 to 2,908, of which 515 to 580
+at the top (``make own-checks-r1_1``). Each level also holds spare-cell
+clusters (``spare_<level>_*``) whose scan flops stay out of the chains and are
+never clocked.
 
 Outline and pins
 ----------------
@@ -360,10 +367,29 @@ top.
      - 1.118%
      - 1.063%
      -
+   * - top, release 1.1 (4.9 um straps)
+     - 244, 240
+     - 1.0%
+     - 0.889%
+     - 0.832%
+     - release 1.1 top, ``r1_1`` (sign-off, ``--record``)
+   * - partition, release 1.1
+     - 504, 551
+     - 1.5%
+     - 0.125%
+     - 0.138%
+     - release 1.1 partition, ``r1_1`` (sign-off)
+   * - both, release 1.1
+     -
+     - 2.5%
+     - 1.014%
+     - 0.970%
+     -
 
 The top's worst points lie on the inner partitions (VDD at ``u_quad1``, VSS at
 ``u_quad2``), where sign-off loads each partition as one point at its centre
-with the 61.3 mW of its own run.
+with the 61.3 mW of its own run (61.88 mW in release 1.1, whose strip draws
+276.9 mW; the wider straps take the top's drop down from 0.993% to 0.889%).
 
 We chose these sources from three trials on the previous top
 (ctp_top-d4-final), run in sign-off's own power and IR checks with the sources

@@ -532,6 +532,98 @@ With the guides and the covering nets (``r1_1_dev11``), round one's detailed
 route went from 411 violations to 0 in four passes, and needed no antenna
 diode.
 
+Round two, supply connections and spare flops
+---------------------------------------------
+
+Round two on that first round found no setup miss, and its settling pass then
+stopped in ``repair_design`` on a net whose route it could not follow
+(``RSZ-0074``). A round that has added or changed no cell now skips the
+settling passes. With that, round two touched no net and routed clean; the
+[frozen] table listed 654 removed start cells and 1 moved (a flop resized by
+round one).
+
+Sign-off of that top (``--record``, not a release step) passed 29 checks and
+failed two: ``grid`` (651,066 supply pins of fill cells on no net) and ``ir``
+(the round's hold and gate buffers with no supply). The top's change is read
+back from DEF onto the 1.1 partition views, and that round trip had dropped
+the database's global supply connections, so the rounds' ``global_connect``
+connected nothing (``ODB-0378``). The round trip now carries them over like
+the don't-touch marks, and stops if none arrive (``FLW-1026``, seen to stop
+an import whose attributes were written without them). The change and both
+rounds were run again from there.
+
+The own checks on that first pair failed three items, all on the spare
+cells: the partition's and the top's scan checks counted the 12 and 24 spare
+flops as scan flops outside the chains, and flat timing's setup check counted
+their 72 clock pins, held on a low tie, as unclocked. A spare flop now counts
+as such by its name and its clock on a ``sg13g2_tielo`` output together
+(``scripts/spare_flops.tcl``), and flat timing leaves out only such clock pins
+from ``check_setup``'s list, naming how many. Two tests show a clocked spare
+still failing: ``check-spare-flops-test`` (a spare's clock moved onto a chained
+flop's clock net: ``FLW-0968``) and ``flat-spare-test`` (a spare's clock on
+``scan_en`` in the flat netlist: the setup check fails and names that pin).
+On the first pair, the partition's scan shift then passed its 8 chains.
+
+Top sign-off
+------------
+
+The change, run again with the supply connections carried over, and both
+rounds (``make ctp_top-r1_1-fix ctp_top-r1_1-eco1 ctp_top-r1_1-eco``, commit
+5370be7) gave the same figures: round one from ``-0.484`` ns setup, settled
+at +0.178 ns, 32 touched nets, 49 covering nets, 68 nets routed in guides over
+their pins, 411 violations to 0 in four passes, no antenna diode; round two
+no change; 654 removed and 1 moved start cells under ``except``, 701 cells
+added and 2 resized in all. Sign-off:
+
+::
+
+    SIGNOFF PASS ctp_top_r1_1: 31 passed; not applicable: rebuilt, faults, record   (--record)
+    SIGNOFF PASS ctp_top_r1_1: 32 passed; not applicable: rebuilt, faults           (--release)
+
+Setup +0.177 ns, hold +0.011 ns (shift, fast corner, ``axi_wdata[15]``), static
+IR 0.889% VDD and 0.832% VSS against the 1.0% share (0.993% in release 1.0
+with 4 um straps), 30 of 30 mutants caught in all and 19 of 20 in control (the
+survivor is the partition request queue's full guard, which the top never
+reaches), frozen passing with 655 names under ``except``. The record's 21
+figures went into ``runs/signoff.csv`` as ``ctp_top_r1_1``. Layout picture:
+``runs/ctp_top-r1_1.png``.
+
+Own checks on the pair (``make own-checks-r1_1``): all pass but flat timing,
+whose latency table puts ``u_quad0``'s registers +0.194 ns (func, slow) and
++0.172 ns (shift, slow) after the top's mean against 0.15 ns; setup +0.102
+ns and hold +0.040 ns at worst, every budget met. Every copy's registers sit
+about 0.05 ns later than in release 1.0 (``u_quad0`` +0.146 ns there), while
+the top's mean stayed at 2.49 ns. ``u_quad0``'s branch has no pad to remove:
+it hangs straight off the west end of the trunk, so the trunk rule's other
+means, a delay stage ahead of the top's tree, is the remedy. A copy of round
+one with one more ``sg13g2_buf_16`` stage at the clock port (``ECO_TREE_PADS``,
+variant ``r1_1_dev12``, not a release step) routed clean (609 violations to
+0 in four passes); flat timing on it (sign-off's extraction of that
+database, the signed-off partition) found no miss:
+
+::
+
+    func  slow  u_quad0 +0.098  u_quad1 -0.040  u_quad2 +0.043  u_quad3 +0.021
+    func  fast  u_quad0 +0.058  u_quad1 -0.037  u_quad2 -0.014  u_quad3 +0.011
+    shift slow  u_quad0 +0.077  u_quad1 -0.061  u_quad2 +0.021  u_quad3 -0.001
+    shift fast  u_quad0 +0.048  u_quad1 -0.047  u_quad2 -0.025  u_quad3 +0.001
+    worst setup +0.102 ns, worst hold +0.003 ns (shift, fast)
+
+The stricter antenna deck on the signed-off 1.1 top GDS (23 min) reported 8
+marks, on the two gate fingers of ``fanout3682/A`` (``sg13g2_buf_1``, net
+``net4026``) inside the partition, ratio 200.3 against 200 on Metal4, Metal5,
+TopMetal1 and TopMetal2 (``build/release-1.1/antenna/summary.txt``).
+
+A build from a clean clone of df68913 (not a release record; stopped after
+the 1.1 partition) gave ``6f63411dac190f8f1b6d47d489abbc5b`` and
+``53a3c21f125af17bca7bdcb4dff1c6c1`` for the release 1.0 ``eco/6_final.odb``
+of partition and top, as the release-1.0 record, and
+``d3d609b4c3b64ca7c4340d5c597a5ae5`` for the 1.1 partition's
+``r1_1/6_final.odb``, the signed-off one byte for byte (its GDS has another
+checksum, not compared further). Its steps took 3,772 s (1.0 partition), 5,271 s (1.0 top,
+beside the next) and 4,519 s (1.1 partition with its views), at 4 and 8
+threads beside this work.
+
 Top, on the release 1.0 views
 -----------------------------
 

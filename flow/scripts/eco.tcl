@@ -86,6 +86,30 @@ if {[info exists ::env(ECO_SKEW_LIMIT)]} {
   utl::info FLW 987 "ECO: $skew_buffers clock buffers ahead of registers more than $skew_limit ns early"
 }
 
+# TREE PADS
+# The top's tree is delayed at the clock port by sg13g2_buf_16 stages (clktrunk_tree_*), so that
+# the partitions' registers, behind the trunk and their own insertion, meet the top's registers
+# (flow/ctp_top/clock_trunk.tcl). Release 1.1's partition tree is about 0.05 ns longer, and flat
+# timing put u_quad0's registers 0.194 ns after the top's against the 0.15 ns target
+# (r1_1-eco-trials). Where ECO_TREE_PADS is set, that many more stages go in at the port ahead of
+# the present chain, with the names the trunk step would have given them.
+if {[info exists ::env(ECO_TREE_PADS)]} {
+  set port_net [[$block findBTerm clk] getNet]
+  for {set added 0} {$added < $::env(ECO_TREE_PADS)} {incr added} {
+    set stages [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clktrunk_tree_*]
+    set first [lindex [lsort -dictionary $stages] end]
+    if {$first eq "" || [[[$block findInst $first] findITerm A] getNet] ne $port_net} {
+      utl::error FLW 1028 "ECO: no delay stage of the top's tree on the clock port (found [llength $stages])"
+    }
+    set next clktrunk_tree_[expr {[string range $first [string length clktrunk_tree_] end] + 1}]
+    lassign [[[$block findInst $first] findITerm A] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $first/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $next -net_name ${next}_clk
+  }
+  utl::info FLW 1029 "ECO: $::env(ECO_TREE_PADS) delay stages added ahead of the top's tree"
+}
+
 set margin_args {}
 append_env_var margin_args CAP_MARGIN -cap_margin 1
 append_env_var margin_args SLEW_MARGIN -slew_margin 1

@@ -98,7 +98,7 @@ pictures and the cell classes. What was not run for the release, and why:
   (parasitics-correlation).
 - CI (`make ci`) runs the short checks, not the full build.
 
-## Release 1.1 (in progress)
+## Release 1.1 (signed off, not yet released)
 
 Release 1.1 removes the two readout weaknesses of 1.0, which share one cause:
 a partition latched its write pointer when a request arrived, and a request
@@ -108,7 +108,9 @@ requests, each with its own write pointer (interface, Hit store and readout;
 plan, Readout request and Release 1.1 readout change). The change is made as a
 functional ECO on the routed databases of release 1.0, which `make` still
 builds from the unchanged sources; the RTL, model and bench change is the patch
-`eco/release-1.1.patch`. Its partition is signed off; its top is not yet.
+`eco/release-1.1.patch`. Both levels are signed off (SIGNOFF PASS with
+`--record` and then `--release`). The clean-checkout `make signoff` of the
+release 1.1 commit has not been run yet, so release 1.1 has no release commit.
 
 Done:
 - The specification, reviewed with worked cases before the RTL (design review,
@@ -132,48 +134,66 @@ Done:
   extraction, each now estimating again after legalization and repairing
   again while setup misses. The top's change also widens its TopMetal2 straps
   from 4.0 to 4.9 um for the partitions' added power (r1_1-eco-trials).
-- The partition: SIGNOFF PASS with `--record` and then with `--release`
-  (31 checks; setup +0.102 ns, hold +0.051 ns; `frozen` passes with 733
-  removed and 9 moved start cells under `except`). The change added 1,459
-  cells in all (927 by the copy, the rest buffers, clock gates and spares),
-  resized 18 start cells, removed 733 start cells (42 registers among them;
-  fill and diodes not counted), and routed 2,366 nets again; its two timing rounds routed 380 and 24 nets again
-  (r1_1-eco-trials). Two causes had to go first: legalization had put a
-  round's buffer 181 um away across an SRAM while the round's estimate kept
-  its old place (-2.439 ns at sign-off against -0.251 estimated), and the
-  span's subtraction at the request ports, which the queue entries now leave
-  to the scan's start (plan, Release 1.1 readout change).
-- `make signoff` builds release 1.1 (release 1.0 as its start, the change,
-  sign-off with `--record` and then `--release`, `own-checks-r1_1`,
-  `antenna-strict-r1_1`, `handoff-r1_1`); `make signoff-1.0` builds release
-  1.0 alone.
+- Release 1.0 as the start: a build from a clean clone (of df68913) gave the
+  release-1.0 checksums of the record (`6f63411dac190f8f1b6d47d489abbc5b` for
+  the partition's `eco/6_final.odb`, `53a3c21f125af17bca7bdcb4dff1c6c1` for
+  the top's), and the signed-off 1.1 partition database byte for byte
+  (`d3d609b4c3b64ca7c4340d5c597a5ae5`); it was stopped after those steps, and
+  is not the release record (runs/r1_1-eco-trials.rst).
+
+ECO figures per level (`scripts/frozen_except.tcl` and the rounds' logs; fill
+and antenna diodes not counted):
+
+| level | cells added | start cells removed | resized | moved | nets routed again |
+|---|---|---|---|---|---|
+| ctp_quad (r1_1, 2cdb1b2) | 1,459 (927 by the copy) | 733 (42 registers) | 18 | 9 | 2,366 by the change; 380 and 24 by the two timing rounds |
+| ctp_top (r1_1, 5370be7) | 701 (375 by the copy, 28 fanout buffers) | 654 (66 registers) | 2 | 1 | 1,430 by the change; round one 32 touched nets, 49 unchanged nets whose wires crossed its new cells, 68 routed inside guides over their pins; round two none |
+
+Sign-off of 1.1 (`signoff run signoff/LEVEL_r1_1.toml`, `--record` into
+`build/signoff/release-1.1/LEVEL_record`, then `--release`):
+
+| level | verdict | setup | hold | static IR | frozen |
+|---|---|---|---|---|---|
+| ctp_quad | SIGNOFF PASS, 30 checks with `--record`, 31 with `--release` | +0.102 ns | +0.051 ns | 0.125% VDD, 0.138% VSS (1.5% share) | pass, 733 removed and 9 moved start cells under `except` |
+| ctp_top | SIGNOFF PASS, 31 checks with `--record`, 32 with `--release` | +0.177 ns | +0.011 ns | 0.889% VDD, 0.832% VSS (1.0% share; 0.993% in 1.0, before the wider straps) | pass, 654 removed and 1 moved start cells under `except` |
+
+Own checks on the 1.1 pair (`make own-checks-r1_1`, `antenna-strict-r1_1`):
+- Pass: scan shift of both levels (partition chains 565 to 582 flops, full
+  chains 2,840 to 2,908), the top's chain order and its broken-chain test,
+  utilization (52.94%), channels (39.84 um), TopMetal2 spacing at both levels,
+  the settings' clear and its failing test, four-state (508 cycles), the
+  clocked-spare tests of the scan count and of flat timing.
+- Flat timing closes (setup +0.102 ns, hold +0.040 ns at worst over both modes
+  and corners, every partition budget met at every copy), but its latency
+  table has 2 misses: `u_quad0`'s registers sit +0.194 ns (func, slow) and
+  +0.172 ns (shift, slow) from the top's mean register latency, against the
+  0.15 ns closure target (1.0: +0.146 ns). The 1.1 partition's tree is about
+  0.05 ns longer at every copy (its new flops' gate copies), and the top's
+  trunk pads were left as balanced for release 1.0. `make own-checks-r1_1`
+  therefore fails on `flat-timing`.
+- The kit's stricter antenna deck on the 1.1 top GDS (23 min): 8 marks on the
+  two gate fingers of one input, `fanout3682/A` (`sg13g2_buf_1`, net `net4026`)
+  inside the partition, at a ratio of 200.3 against 200 on Metal4, Metal5,
+  TopMetal1 and TopMetal2. Release 1.0's GDS had none there.
 
 Open:
-- The top on the signed-off partition's views is not signed off. Its change
-  routes clean (with its fanout step on every touched net over eight
-  loads), and its first timing round settles at +0.178 ns, but that round's
-  detailed route has not ended clean in six tries: 6 to 14 violations stay
-  among unchanged nets of the crowded south band, Metal2 shorts at cell pins
-  and Metal5 shorts, through 64 passes, through routing the named nets again,
-  with a site of padding on the round's cells, and with every signal and
-  clock net around the violations routed again; the last tries kept the same
-  8 Metal2 marks at four places (r1_1-eco-trials). The round stops on
-  unrouted nets rather than write a layout with them. The marks sit at the
-  cells that the round adds: a copy without its hold repair (whose worst
-  endpoint is a scan input that sign-off does not time) kept only the 2 at
-  the buffer it puts behind a slow gate. Next: those cells' pin access, and a
-  hold repair limited to the endpoints that sign-off times. The top's static drop with the
-  widened straps has not been measured in a full run.
-- The own checks on the 1.1 pair (`make own-checks-r1_1`), the stricter
-  antenna deck on the 1.1 top (`make antenna-strict-r1_1`), the hand-off
-  views of 1.1 (`make handoff-r1_1`), and the clean-checkout `make signoff`
-  of release 1.1 with its record.
-- `flow/scripts/eco.tcl` gained settings that only release 1.1 sets
-  (`ECO_GLOBAL_ROUTE_ARGS`, `ECO_ANTENNA_TCL`, `ECO_SETTLE_PASSES`), and now
-  also routes again every net that the previous round's route report names;
-  release 1.0's rounds started from clean routes, so their commands are
-  unchanged. A rebuild of release 1.0 against its recorded checksums has not
-  been run since.
+- The clean-checkout `make signoff` of the release 1.1 commit, with its
+  record in runs/ and wall time, and then the release commit in this
+  section, the targets table moved to 1.1 and the integration note's
+  release line. The 1.0 part alone took 3 h 49 min; a rehearsal from a clean
+  clone took 63 min for the 1.0 partition, 88 min for the 1.0 top and 75 min
+  for the 1.1 partition.
+- The flat-timing latency miss above: one more delay stage ahead of the
+  top's tree, as the trunk rule adds them (plan, Clock tree), is the fix in
+  view.
+- A copy of the top's first round with one more delay stage ahead of the
+  top's tree (variant `r1_1_dev12`, not a release step) routed clean and
+  brought every copy within -0.061 to +0.098 ns of the top in flat timing,
+  with no miss (setup +0.102 ns, hold +0.003 ns at worst); it is not signed
+  off (r1_1-eco-trials).
+
+Also run on the 1.1 pair: `make handoff-r1_1` (the hand-off views and their
+manifest in `build/release-1.1/handoff`, 220 s).
 
 Weaknesses found so far:
 - The new partition netlist starts at 52.94% utilization in the release
@@ -193,6 +213,28 @@ Weaknesses found so far:
   backed by a bench assertion that every run checks, that no partition's scan
   reaches 255 hits (`BENCH_PROBES`), not by a formal proof; the assertion
   fails on an RTL whose scans start counting at 250 (r1_1-eco-trials).
+- Sign-off's mutation run on the 1.1 top (control draw, 19 of 20 caught)
+  leaves one survivor: the partition request queue's full guard held open
+  (`request_write - request_read != REQUESTS` stuck at 1 in `u_quad3`). In
+  the top it never acts: a partition's queue holds only requests whose scan
+  has not started, the top issues a request once per trigger queue entry and
+  frees the entry only after the event's fragments are complete, and that
+  queue has four entries, so a partition never receives a fifth request
+  while four wait. The argument is not yet backed by a bench assertion, and
+  adding one changes the bench that both levels' sign-off ran.
+- `flow/scripts/eco.tcl` gained steps that only release 1.1's settings reach
+  (`ECO_COVERING_WIRES`, `ECO_ROUTE_END_ITER`, `ECO_PADDING`,
+  `ECO_SETTLE_PASSES`), and two that run everywhere but act only where a
+  round changed cells or where the incremental global route left a net with
+  neither wire nor route; release 1.0's rounds ended with every net routed,
+  so none acts there. The clean-clone rehearsal that reproduced release 1.0's
+  checksums ran the script as of df68913, before those two.
+- A detailed route run a second time in one OpenROAD session reported shorts
+  at places that moved cells had left, which a new session did not find
+  (r1_1-eco-trials); the ECO rounds therefore route once. The antenna step
+  still routes a second time in the session after placing diodes: the
+  partition's round one did so for 13 diodes and its sign-off DRC passed, and
+  the top's rounds needed none.
 - The model holds the time base in IDLE only for queued triggers; a run
   restarted within `post + 17` cycles of a lost trigger would differ from the
   RTL. No test does that.
@@ -201,8 +243,9 @@ Weaknesses found so far:
 
 Both levels are signed off, and released as 1.0 at commit 34fb032 (see
 Release 1.0). The RTL is frozen and the outline fixed (see `doc/plan.rst`,
-RTL freeze). Release 1.1 is not released: its partition is signed off, its
-top not yet (see Release 1.1). `signoff/pending` is empty.
+RTL freeze). Release 1.1 is signed off at both levels but not released: its
+clean-checkout build has not been run (see Release 1.1). `signoff/pending` is
+empty.
 
 How the design got there:
 - Specification, interface and review table (R1 to R14, and C1 to C11 for the
