@@ -609,6 +609,16 @@ database, the signed-off partition) found no miss:
     shift fast  u_quad0 +0.048  u_quad1 -0.047  u_quad2 -0.025  u_quad3 +0.001
     worst setup +0.102 ns, worst hold +0.003 ns (shift, fast)
 
+The same stage in the release steps (``ECO_TREE_PADS = 1`` on round one, not
+committed) failed sign-off: round one routed clean, but round two, on the
+later clock, repaired 44 hold endpoints with 43 delay cells, then placed 6
+antenna diodes and routed a second time in the same session, and sign-off
+(``--record``) found 19 open nets and one Metal2 short (``net8900``, an
+antenna diode's net, with ``u_trigger.cluster_hit[36]``), with hold -0.009 ns
+(shift, fast, ``axi_wdata[15]``). That is the in-session second route of the
+antenna step, listed as a weakness. The signed-off databases were put back,
+and the delay stage is not in the release steps.
+
 The stricter antenna deck on the signed-off 1.1 top GDS (23 min) reported 8
 marks, on the two gate fingers of ``fanout3682/A`` (``sg13g2_buf_1``, net
 ``net4026``) inside the partition, ratio 200.3 against 200 on Metal4, Metal5,

@@ -189,8 +189,12 @@ Open:
 - A copy of the top's first round with one more delay stage ahead of the
   top's tree (variant `r1_1_dev12`, not a release step) routed clean and
   brought every copy within -0.061 to +0.098 ns of the top in flat timing,
-  with no miss (setup +0.102 ns, hold +0.003 ns at worst); it is not signed
-  off (r1_1-eco-trials).
+  with no miss (setup +0.102 ns, hold +0.003 ns at worst). Run as a release
+  step, its second round repaired hold with 43 delay cells, placed 6 antenna
+  diodes and routed again in the same session, and sign-off found 19 open
+  nets and a short; the signed-off databases were kept and the stage is not
+  in the release steps (r1_1-eco-trials). Next: the antenna step's second
+  route in a session of its own, then the delay stage.
 
 Also run on the 1.1 pair: `make handoff-r1_1` (the hand-off views and their
 manifest in `build/release-1.1/handoff`, 220 s).
@@ -233,8 +237,10 @@ Weaknesses found so far:
   at places that moved cells had left, which a new session did not find
   (r1_1-eco-trials); the ECO rounds therefore route once. The antenna step
   still routes a second time in the session after placing diodes: the
-  partition's round one did so for 13 diodes and its sign-off DRC passed, and
-  the top's rounds needed none.
+  partition's round one did so for 13 diodes and its sign-off DRC passed, the
+  signed-off top's rounds needed none, and a top round with a delay stage
+  ahead of its tree that placed 6 left 19 open nets and a short
+  (r1_1-eco-trials).
 - The model holds the time base in IDLE only for queued triggers; a run
   restarted within `post + 17` cycles of a lost trigger would differ from the
   RTL. No test does that.
