@@ -20,6 +20,7 @@ include flow/power.mk
 include flow/release.mk
 include flow/release-checks.mk
 include flow/antenna.mk
+include eco/probes.mk
 
 # DESIGN DESCRIPTIONS
 designs:

@@ -1263,7 +1263,8 @@ through these steps, as flow variants of its own:
 #. Spare cells are placed and the touched nets are routed incrementally, a
    touched clock net without its non-default rule. Antenna diodes go beside
    the sinks of the nets that break the rule, and the level's timing ECO
-   rounds follow as in release 1.0 (``r1_1_eco1``, then ``r1_1``). The
+   rounds follow as in release 1.0 (at the partition ``r1_1_eco1``, then
+   ``r1_1``; the top's three are below). The
    partition's rounds, like the top's, now estimate touched nets with the
    layer RC fitted to sign-off's extraction. Each round estimates its cells'
    nets again once they are legalized, and repairs again while setup misses
@@ -1276,6 +1277,16 @@ through these steps, as flow variants of its own:
    with it, since the detailed router cannot move a wire without a global
    route. A round's detailed route is capped at 12 passes, and a round whose
    route ends with violations stops.
+#. The 1.1 partition's tree is about 0.05 ns longer at every copy, which put
+   ``u_quad0`` past the 0.15 ns latency target (Clock tree). The top's first
+   round therefore adds one more ``sg13g2_buf_16`` delay stage ahead of its
+   tree, as the trunk rule does. That stage moves the top's registers later
+   against ``scan_clk``'s mean arrival, from which the ports' shift budgets
+   count, so the top takes three rounds: func (``r1_1_eco1``), shift
+   (``r1_1_eco2``), which repairs the ports' shift hold, and func
+   (``r1_1``). A top round whose route leaves antenna violations ends there,
+   and its diodes are placed and routed in an OpenROAD session of their own,
+   since a second detailed route in one session has left opens and shorts.
 
 The partition goes first. Its views are written again from ``r1_1``, one
 session a corner, and the top's change runs on those views with the four

@@ -77,11 +77,16 @@ ECO_HOLD_MARGIN = 0.05
 # limit 0.5 ns on port registers; ctp_top-d4-trunk had its register clock's AXI registers at 0.55),
 # and its slow wide gates on failing paths get an output buffer (eco.tcl, SLOW WIDE GATES).
 ECO_SKEW_ctp_top = ECO_SKEW_LIMIT=0.4 ECO_GATE_SLEW=0.4
-# $(1) level, $(2) variant repaired, $(3) variant written
-eco_round = signoff run signoff/$(1).toml -D final=$(2) --only parasitics -j 4 --out $(FLOW_BUILD)/signoff/$(1)_$(3)_input && \
+# $(1) level, $(2) variant repaired, $(3) variant written. A round that leaves its antenna diodes to
+# a session of their own writes 6_0_eco_routed.odb (eco.tcl, ECO_ANTENNA_SESSION).
+eco_round = rm -f $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_0_eco_routed.odb && \
+	signoff run signoff/$(1).toml -D final=$(2) --only parasitics -j 4 --out $(FLOW_BUILD)/signoff/$(1)_$(3)_input && \
 	$(call flow_make,$(1),FLOW_VARIANT=$(3) ECO_ODB=$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.odb \
 	  ECO_SPEF_DIR=$(FLOW_BUILD)/signoff/$(1)_$(3)_input/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_SKEW_$(1)) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run) && \
+	{ test ! -f $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_0_eco_routed.odb || \
+	  { $(call flow_make,$(1),FLOW_VARIANT=$(3) \
+	    RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_antenna_round.tcl RUN_LOG_NAME_STEM=6_0_eco_antennas run); }; } && \
 	test -f $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_1_fill.odb && \
 	$(call flow_make,$(1),FLOW_VARIANT=$(3) do-6_report do-gds) && \
 	cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.sdc

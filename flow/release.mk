@@ -73,13 +73,22 @@ R11_GRID_ctp_top = $(FLOW_DIR)/ctp_top/r1_1_grid.tcl
 r11_spares_ctp_quad = SPARE_COLUMNS=4 SPARE_ROWS=3
 r11_spares_ctp_top = SPARE_COLUMNS=12 SPARE_ROWS=2 SPARE_AREA="4.8 3.78 5845.92 381.78"
 
+# TIMING ROUNDS
+# The partition takes two rounds. The top's first round puts a delay stage ahead of its tree
+# (eco.tcl, TREE PADS), which moves its registers later against the partitions' and against
+# scan_clk's mean, so a round in shift mode repairs the ports' shift hold between two func rounds.
+r11_rounds_ctp_quad = ctp_quad-r1_1-eco1 ctp_quad-r1_1-eco
+r11_rounds_ctp_top = ctp_top-r1_1-eco1 ctp_top-r1_1-eco2 ctp_top-r1_1-eco
+r11_before_last_ctp_quad = r1_1_eco1
+r11_before_last_ctp_top = r1_1_eco2
+
 # Each step is a target of its own without prerequisites, so that a step can be run again alone;
 # $(1)-r1_1-layout runs them in order.
 define r11_level
 .PHONY: $(1)-r1_1-layout $(1)-r1_1-synth $(1)-r1_1-points $(1)-r1_1-fix $(1)-r1_1-eco1 $(1)-r1_1-eco \
 	$(1)-r1_1-frozen
 $(1)-r1_1-layout:
-	$$(MAKE) --no-print-directory $(1)-r1_1-synth $(1)-r1_1-points $(1)-r1_1-fix $(1)-r1_1-eco1 $(1)-r1_1-eco
+	$$(MAKE) --no-print-directory $(1)-r1_1-synth $(1)-r1_1-points $(1)-r1_1-fix $(r11_rounds_$(1))
 
 $(1)-r1_1-synth: sram-views
 	test -d $(R11_SOURCE)/rtl || $$(MAKE) --no-print-directory release-1.1-source
@@ -109,13 +118,13 @@ $(1)-r1_1-eco1 $(1)-r1_1-eco: export ECO_ROUTE_END_ITER = 12
 ctp_quad-r1_1-eco1 ctp_quad-r1_1-eco: export ECO_GATE_SLEW = 0.4
 # The top's new cells keep a site from their neighbours (eco.tcl, ECO_PADDING), and the unchanged
 # nets whose wires cross them are routed again with them (eco.tcl, COVERING WIRES).
-ctp_top-r1_1-eco1 ctp_top-r1_1-eco: export ECO_PADDING = 1
-ctp_top-r1_1-eco1 ctp_top-r1_1-eco: export ECO_COVERING_WIRES = 1
+ctp_top-r1_1-eco1 ctp_top-r1_1-eco2 ctp_top-r1_1-eco: export ECO_PADDING = 1
+ctp_top-r1_1-eco1 ctp_top-r1_1-eco2 ctp_top-r1_1-eco: export ECO_COVERING_WIRES = 1
 $(1)-r1_1-eco1: sram-views
 	$$(call eco_round,$(1),r1_1_fix,r1_1_eco1)
 
 $(1)-r1_1-eco: sram-views
-	$$(call eco_round,$(1),r1_1_eco1,r1_1)
+	$$(call eco_round,$(1),$(r11_before_last_$(1)),r1_1)
 	$$(MAKE) --no-print-directory $(1)-r1_1-frozen
 
 # The start cells that the change removed or moved, for the [frozen] table of sign-off
@@ -129,8 +138,23 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call r11_level,$(level))))
 
 # The top's steps read the partition's views and GDS of release 1.1.
-ctp_top-r1_1-eco1 ctp_top-r1_1-eco: export ABSTRACT_DIR = $(R11_VIEWS)
-ctp_top-r1_1-eco1 ctp_top-r1_1-eco: export PARTITION_GDS = $(call r11_results,ctp_quad,r1_1)/6_final.gds
+ctp_top-r1_1-eco1 ctp_top-r1_1-eco2 ctp_top-r1_1-eco: export ABSTRACT_DIR = $(R11_VIEWS)
+ctp_top-r1_1-eco1 ctp_top-r1_1-eco2 ctp_top-r1_1-eco: export PARTITION_GDS = $(call r11_results,ctp_quad,r1_1)/6_final.gds
+
+# The top's rounds route their antenna diodes in a session of their own (eco.tcl, ECO_ANTENNA_SESSION).
+ctp_top-r1_1-eco1 ctp_top-r1_1-eco2 ctp_top-r1_1-eco: export ECO_ANTENNA_SESSION = 1
+ctp_top-r1_1-eco1: export ECO_TREE_PADS = 1
+
+# The top's shift round, with the settings of its func rounds
+.PHONY: ctp_top-r1_1-eco2
+ctp_top-r1_1-eco2: export LAYER_PARASITICS_FILE = $(FLOW_DIR)/ctp_top/layer_rc.tcl
+ctp_top-r1_1-eco2: export ECO_GLOBAL_ROUTE_ARGS = $(R11_ROUTE_ARGS)
+ctp_top-r1_1-eco2: export ECO_ANTENNA_TCL = $(FLOW_DIR)/scripts/eco_antennas.tcl
+ctp_top-r1_1-eco2: export ECO_SETTLE_PASSES = 3
+ctp_top-r1_1-eco2: export ECO_ROUTE_END_ITER = 12
+ctp_top-r1_1-eco2: export ECO_MODE = shift
+ctp_top-r1_1-eco2: sram-views
+	$(call eco_round,ctp_top,r1_1_eco1,r1_1_eco2)
 
 # PARTITION VIEWS OF RELEASE 1.1
 # One session for each corner, from the changed partition with its sign-off parasitics.

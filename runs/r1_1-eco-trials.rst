@@ -634,6 +634,75 @@ checksum, not compared further). Its steps took 3,772 s (1.0 partition), 5,271 s
 beside the next) and 4,519 s (1.1 partition with its views), at 4 and 8
 threads beside this work.
 
+Top with the delay stage
+------------------------
+
+The failed release step had three causes, each fixed in the flow:
+
+* The antenna step's second detailed route in the same session. A round with
+  antenna violations left after its route now writes ``6_0_eco_routed.odb``
+  and ends (``ECO_ANTENNA_SESSION``, top only), and ``eco_antenna_round.tcl``
+  places the diodes and routes them once in a new session, with the round's
+  covering-wire and guide steps.
+* The short at a diode's pin. The covering-wire step skipped the diodes,
+  whose master type is ``CORE_ANTENNACELL``, not ``CORE``: the first run with
+  the new session stopped (FLW-0991) on two Metal2 shorts between ``net8900``
+  and ``net9547`` at ``antenna_r1_1_4/A``, the same place as the earlier
+  short. Diodes now count, and the next run rerouted 7 and 11 unchanged nets
+  over them in the two antenna sessions.
+* The hold miss at ``axi_wdata[15]``. In shift the port budgets count from
+  ``scan_clk``'s mean arrival over every register, the partitions' included,
+  and the delay stage moves only the top's registers later, so the register
+  file's capture edge moves away from that mean. A func round cannot see it.
+  The top now takes a round in shift mode (``ECO_MODE = shift``) between its
+  two func rounds.
+
+The last func round also stopped once in its settling pass on RSZ-0074
+(``_19876_/Y`` on ``_03891_``: found route to 1 pins, expected 2). Settling
+now ends there with a warning (FLW-1031) and the round goes on; that round had
+no setup miss to settle.
+
+Rounds (``make ctp_top-r1_1-eco1 ctp_top-r1_1-eco2 ctp_top-r1_1-eco``, each
+from sign-off's extraction of the one before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - mode
+     - start setup / hold (ns)
+     - cells added
+     - route
+     - antenna diodes
+   * - ``r1_1_eco1``
+     - func
+     - -0.484 / -0.219
+     - 1 delay stage, 5 gate buffers, 8 hold buffers
+     - 609 violations to 0 in four passes (207 s), 72 covering nets
+     - none
+   * - ``r1_1_eco2``
+     - shift
+     - +4.351 / -0.051
+     - 39 hold buffers
+     - 463 to 0 (162 s), 69 covering nets
+     - 4, on ``axi_wdata[16..19]``, routed in their own session (24 to 0, 162 s)
+   * - ``r1_1``
+     - func
+     - +0.170 / -0.265
+     - 13 hold buffers
+     - 920 to 0 (182 s), 133 covering nets
+     - 7, on ``net8900`` and ``net10527``, in their own session (58 to 0, 175 s)
+
+The func hold figures are the flow's, which times the register clock's scan
+inputs that sign-off does not (``-0.222`` ns before, above). The frozen table:
+654 removed and 2 moved start cells, 801 cells added and 3 start cells
+resized (fill and diodes not counted). Odb checksums: ``r1_1_eco1``
+``643c41b971e7059fa2e6ef9163f685cb``, ``r1_1_eco2``
+``25e965b1e9f6eed91b7a179c47dd0391``, ``r1_1``
+``e2b55a97fe8d6a02e9d2c908780be8b6``.
+
+SIGNOFF_RESULTS_HERE
+
 Top, on the release 1.0 views
 -----------------------------
 

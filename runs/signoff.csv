@@ -70,16 +70,16 @@ ctp_top_r1_1,bench_traffic_end_ns,79290.1
 ctp_top_r1_1,bench_traffic_start_ns,1860.1
 ctp_top_r1_1,bench_trigger_latency_cycles,6
 ctp_top_r1_1,bench_workload_overwritten_events,0
-ctp_top_r1_1,cell_area_um2,606563
+ctp_top_r1_1,cell_area_um2,608298
 ctp_top_r1_1,core_area_um2,7.44077e+06
 ctp_top_r1_1,die_area_um2,7.49723e+06
-ctp_top_r1_1,excepted_endpoints,9374
+ctp_top_r1_1,excepted_endpoints,9378
 ctp_top_r1_1,exceptions,4
-ctp_top_r1_1,hold_slack_ns,0.011464
+ctp_top_r1_1,hold_slack_ns,0.065027
 ctp_top_r1_1,max_delays_ns,35
 ctp_top_r1_1,period_ns,7.5
-ctp_top_r1_1,power_mw,276.944
-ctp_top_r1_1,setup_slack_ns,0.176715
+ctp_top_r1_1,power_mw,277.008
+ctp_top_r1_1,setup_slack_ns,0.173201
 ctp_top_r1_1,synth_cells,16194
-ctp_top_r1_1,timed_endpoints,30350
-ctp_top_r1_1,wire_length_um,3.27692e+06
+ctp_top_r1_1,timed_endpoints,30352
+ctp_top_r1_1,wire_length_um,3.28006e+06

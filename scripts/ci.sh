@@ -29,6 +29,7 @@ function_group() {
   step model make --no-print-directory model
   step release_1_1_sim make --no-print-directory release-1.1-sim
   step release_1_1_r12_on_1_0 make --no-print-directory release-1.1-r12-on-1.0
+  step release_1_1_probe_fails make --no-print-directory release-1.1-probe-test
   step signoff_ctp_top_r1_1 signoff run signoff/ctp_top_r1_1.toml --only lock,design,bench -j 4 --out build/signoff/ci_ctp_top_r1_1
   step eco_points_fails make --no-print-directory eco-points-test
 }

@@ -8,7 +8,10 @@ set antenna_block [ord::get_db_block]
 set antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
 set antenna_report $::env(REPORTS_DIR)/6_0_eco_antenna_repair.rpt
 set antenna_diodes 0
-for {set round 0} {$round < 5 && [check_antennas -report_file $antenna_report]} {incr round} {
+# In a session of its own (ECO_ANTENNA_SESSION) the step makes one round, so that each session
+# routes once.
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_SESSION)] ? 1 : 5}]
+for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $antenna_report]} {incr round} {
   set violating {}
   set handle [open $antenna_report]
   foreach line [split [read $handle] "\n"] {
@@ -67,6 +70,21 @@ for {set round 0} {$round < 5 && [check_antennas -report_file $antenna_report]} 
     $inst setPlacementStatus PLACED
   }
   log_cmd global_route -end_incremental {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
-  log_cmd detailed_route {*}$route_args
+  if {[info exists ::env(ECO_ANTENNA_SESSION)]} {
+    # The diodes can land under the wires of unchanged nets, as the round's cells can
+    # (eco_route.tcl, COVERING WIRES).
+    if {[info exists ::env(ECO_COVERING_WIRES)]} {
+      set covering [covering_nets [touched_nets]]
+      dict for {name net} $covering {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 992 "ECO: [dict size $covering] unchanged nets with wires over the diodes routed again:\
+        [join [lrange [dict keys $covering] 0 19] {, }][expr {[dict size $covering] > 20 ? ", ..." : ""}]"
+    }
+    guide_unguided_nets
+    eco_detailed_route $route_args
+  } else {
+    log_cmd detailed_route {*}$route_args
+  }
 }
 utl::info FLW 1015 "ECO: $antenna_diodes antenna diodes added"

@@ -375,8 +375,8 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff` | the hand-off views into `build/handoff`: assembled top GDS, partition LEF and Liberty per corner, netlists with and without scan, SPEF per level and corner and SDC per mode from sign-off, the partition's budgets as SDC and table, the flat timing reports, and a manifest |
 | `make antenna-strict` | the kit's antenna deck in the stricter copy that counts a driver joined only through a higher metal, on a GDS (`ANTENNA_GDS`, the top's final GDS by default), with a summary in `build/antenna`; `antenna-strict-test` checks the summary on a one-item report and a cut-off one |
 | `make release-1.1-source` | the sources of release 1.1: a copy of `rtl/`, `model/` and `tb/` under `build/release-1.1/src` with `eco/release-1.1.patch` applied |
-| `make release-1.1-sim`, `release-1.1-mutants`, `release-1.1-r12-on-1.0` | the 1.1 bench on the 1.1 RTL, the hand mutants of the change (`eco/mutants`), and the R12 run on the 1.0 RTL, which must fail |
-| `make ctp_quad-r1_1-layout`, `ctp_top-r1_1-layout` | the functional ECO of release 1.1 on the level's release 1.0 database: synthesis (`-synth`), changed registers (`-points`), the change (`-fix`), two timing rounds (`-eco1`, `-eco`) and the [frozen] table for sign-off (`-frozen`); `ctp_top-abstract-r1_1` writes the 1.1 partition views in between |
+| `make release-1.1-sim`, `release-1.1-mutants`, `release-1.1-r12-on-1.0`, `release-1.1-probe-test` | the 1.1 bench on the 1.1 RTL, the hand mutants of the change (`eco/mutants`), the R12 run on the 1.0 RTL, which must fail, and the request queue's full-guard probe, which must fail on a trigger queue with one more entry (`eco/probes`) |
+| `make ctp_quad-r1_1-layout`, `ctp_top-r1_1-layout` | the functional ECO of release 1.1 on the level's release 1.0 database: synthesis (`-synth`), changed registers (`-points`), the change (`-fix`), the timing rounds (`-eco1`, at the top `-eco2` in shift mode, `-eco`) and the [frozen] table for sign-off (`-frozen`); `ctp_top-abstract-r1_1` writes the 1.1 partition views in between |
 | `make ci` | the test command: everything that CI runs |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls it).
