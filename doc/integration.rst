@@ -54,6 +54,32 @@ at the top (``make own-checks-r1_1``). Each level also holds spare-cell
 clusters (``spare_<level>_*``) whose scan flops stay out of the chains and are
 never clocked.
 
+The strip's clock insertion delays are longer in release 1.1, since the top
+puts one more delay stage ahead of its tree to meet the partitions' longer
+trees. The chip's tree should be balanced to these figures in place of the
+release 1.0 ones in `Clock`_ (flat timing of release 1.1, ``make
+own-checks-r1_1``, sign-off's extraction per corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - slow (ns)
+     - fast (ns)
+   * - top's registers on ``core_clk``, mean
+     - 2.599
+     - 1.141
+   * - top's registers on ``reg_clk``, mean
+     - 2.762
+     - 1.233
+   * - partitions' registers, mean of each copy
+     - 2.559 to 2.697
+     - 1.104 to 1.199
+
+The copies lie within -0.063 to +0.098 ns of the top's mean in both modes and
+corners. In mode ``shift`` the top's registers sit at 2.622 ns (slow) and
+1.154 ns (fast).
+
 Outline and pins
 ----------------
 

@@ -701,7 +701,50 @@ resized (fill and diodes not counted). Odb checksums: ``r1_1_eco1``
 ``25e965b1e9f6eed91b7a179c47dd0391``, ``r1_1``
 ``e2b55a97fe8d6a02e9d2c908780be8b6``.
 
-SIGNOFF_RESULTS_HERE
+Sign-off of that top (``signoff run signoff/ctp_top_r1_1.toml``):
+
+::
+
+    SIGNOFF PASS ctp_top_r1_1: 31 passed; not applicable: rebuilt, faults, record   (--record)
+    SIGNOFF PASS ctp_top_r1_1: 32 passed; not applicable: rebuilt, faults           (--release)
+
+    slack setup/func/slow_1p08V_125C pass 0.1732 ns (at least 0)
+    slack hold/shift/fast_1p32V_m40C pass 0.065027 ns (at least 0), u_trigger.cluster_mask[71]$_DFF_PN0_/Q to u_trigger_queue.g_entry[3].u_entry.q[107]$_DFF_PN0_/D
+    ir drop/VDD 0.88917 % (at most 1), 10.7 mV at u_quad1
+    ir drop/VSS 0.83242 % (at most 1), 9.99 mV at u_quad2
+    mutants control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+    frozen placement pass 0 changes
+        note: placement: frozen.except allows 656 changes
+
+The shift round took the AXI write ports out of the worst hold paths (the ten
+worst in shift at the fast corner all lie between the trigger and its queue).
+The record's figures replaced the earlier ``ctp_top_r1_1`` rows of
+``runs/signoff.csv`` (hold 0.011 to 0.065 ns, setup 0.177 to 0.173 ns, cell
+area 606,563 to 608,298 um2). The partition was signed off again on the same
+database with the bench of this commit (``--record``, then ``--release``,
+both SIGNOFF PASS with the same figures), since the bench's queue-full probe
+changed.
+
+Own checks on the pair (``make own-checks-r1_1``): all pass. Flat timing has no
+miss (setup +0.102 ns, hold +0.057 ns at worst):
+
+::
+
+    func  slow  u_quad0 +0.098  u_quad1 -0.040  u_quad2 +0.042  u_quad3 +0.020
+    func  fast  u_quad0 +0.058  u_quad1 -0.037  u_quad2 -0.015  u_quad3 +0.011
+    shift slow  u_quad0 +0.075  u_quad1 -0.063  u_quad2 +0.019  u_quad3 -0.003
+    shift fast  u_quad0 +0.045  u_quad1 -0.050  u_quad2 -0.028  u_quad3 -0.002
+
+The scan chains keep their lengths (8 top chains of 515 to 580 flops, full
+chains of 2,840 to 2,908). The stricter antenna deck on this top's GDS (1,572
+s) gave the same 8 marks at ``fanout3682/A`` inside the partition, ratio
+200.3. ``make handoff-r1_1`` wrote the hand-off views of this pair (193 s).
+Layout picture: ``runs/ctp_top-r1_1.png``.
+
+A clean clone of 00924ee, started as a rehearsal before this change, gave the
+release 1.0 partition's checksum again (``6f63411dac190f8f1b6d47d489abbc5b``,
+3,884 s) and was stopped during the 1.1 partition, since its top steps were
+the ones replaced here.
 
 Top, on the release 1.0 views
 -----------------------------

@@ -133,7 +133,10 @@ Done:
   timing rounds of release 1.0 with the layer RC fitted to sign-off's
   extraction, each now estimating again after legalization and repairing
   again while setup misses. The top's change also widens its TopMetal2 straps
-  from 4.0 to 4.9 um for the partitions' added power (r1_1-eco-trials).
+  from 4.0 to 4.9 um for the partitions' added power, adds one more delay
+  stage ahead of its tree for the partitions' longer trees, and takes a round
+  in shift mode between its two func rounds for the ports' shift hold
+  (r1_1-eco-trials).
 - Release 1.0 as the start: a build from a clean clone (of df68913) gave the
   release-1.0 checksums of the record (`6f63411dac190f8f1b6d47d489abbc5b` for
   the partition's `eco/6_final.odb`, `53a3c21f125af17bca7bdcb4dff1c6c1` for
@@ -147,7 +150,7 @@ and antenna diodes not counted):
 | level | cells added | start cells removed | resized | moved | nets routed again |
 |---|---|---|---|---|---|
 | ctp_quad (r1_1, 2cdb1b2) | 1,459 (927 by the copy) | 733 (42 registers) | 18 | 9 | 2,366 by the change; 380 and 24 by the two timing rounds |
-| ctp_top (r1_1, 5370be7) | 701 (375 by the copy, 28 fanout buffers) | 654 (66 registers) | 2 | 1 | 1,430 by the change; round one 32 touched nets, 49 unchanged nets whose wires crossed its new cells, 68 routed inside guides over their pins; round two none |
+| ctp_top (r1_1, 0469e3a) | 801 (375 by the copy, 28 fanout buffers, 1 delay stage, 5 gate buffers, 60 hold buffers) | 654 (66 registers) | 3 | 2 | 1,430 by the change; then 48, 82 and 103 touched nets in the three rounds, with 72, 69 and 133 unchanged nets whose wires crossed their new cells, and 7 and 11 more over the antenna diodes of rounds two and three; 2,173 in all (sign-off's count) |
 
 Sign-off of 1.1 (`signoff run signoff/LEVEL_r1_1.toml`, `--record` into
 `build/signoff/release-1.1/LEVEL_record`, then `--release`):
@@ -155,7 +158,7 @@ Sign-off of 1.1 (`signoff run signoff/LEVEL_r1_1.toml`, `--record` into
 | level | verdict | setup | hold | static IR | frozen |
 |---|---|---|---|---|---|
 | ctp_quad | SIGNOFF PASS, 30 checks with `--record`, 31 with `--release` | +0.102 ns | +0.051 ns | 0.125% VDD, 0.138% VSS (1.5% share) | pass, 733 removed and 9 moved start cells under `except` |
-| ctp_top | SIGNOFF PASS, 31 checks with `--record`, 32 with `--release` | +0.177 ns | +0.011 ns | 0.889% VDD, 0.832% VSS (1.0% share; 0.993% in 1.0, before the wider straps) | pass, 654 removed and 1 moved start cells under `except` |
+| ctp_top | SIGNOFF PASS, 31 checks with `--record`, 32 with `--release` | +0.173 ns | +0.065 ns | 0.889% VDD, 0.832% VSS (1.0% share; 0.993% in 1.0, before the wider straps) | pass, 654 removed and 2 moved start cells under `except` |
 
 Own checks on the 1.1 pair (`make own-checks-r1_1`, `antenna-strict-r1_1`):
 - Pass: scan shift of both levels (partition chains 565 to 582 flops, full
@@ -163,15 +166,14 @@ Own checks on the 1.1 pair (`make own-checks-r1_1`, `antenna-strict-r1_1`):
   utilization (52.94%), channels (39.84 um), TopMetal2 spacing at both levels,
   the settings' clear and its failing test, four-state (508 cycles), the
   clocked-spare tests of the scan count and of flat timing.
-- Flat timing closes (setup +0.102 ns, hold +0.040 ns at worst over both modes
-  and corners, every partition budget met at every copy), but its latency
-  table has 2 misses: `u_quad0`'s registers sit +0.194 ns (func, slow) and
-  +0.172 ns (shift, slow) from the top's mean register latency, against the
-  0.15 ns closure target (1.0: +0.146 ns). The 1.1 partition's tree is about
-  0.05 ns longer at every copy (its new flops' gate copies), and the top's
-  trunk pads were left as balanced for release 1.0. `make own-checks-r1_1`
-  therefore fails on `flat-timing`.
-- The kit's stricter antenna deck on the 1.1 top GDS (23 min): 8 marks on the
+- Flat timing: no miss. Setup +0.102 ns and hold +0.057 ns at worst over
+  both modes and corners, every partition budget met at every copy, and every
+  copy's registers within -0.063 to +0.098 ns of the top's mean latency
+  against the 0.15 ns target. The 1.1 partition's tree is about 0.05 ns longer
+  at every copy, which had put `u_quad0` at +0.194 ns; the top's first round
+  now adds one more delay stage ahead of its tree (plan, Release 1.1 readout
+  change).
+- The kit's stricter antenna deck on the 1.1 top GDS (26 min): 8 marks on the
   two gate fingers of one input, `fanout3682/A` (`sg13g2_buf_1`, net `net4026`)
   inside the partition, at a ratio of 200.3 against 200 on Metal4, Metal5,
   TopMetal1 and TopMetal2. Release 1.0's GDS had none there.
@@ -182,22 +184,12 @@ Open:
   section, the targets table moved to 1.1 and the integration note's
   release line. The 1.0 part alone took 3 h 49 min; a rehearsal from a clean
   clone took 63 min for the 1.0 partition, 88 min for the 1.0 top and 75 min
-  for the 1.1 partition.
-- The flat-timing latency miss above: one more delay stage ahead of the
-  top's tree, as the trunk rule adds them (plan, Clock tree), is the fix in
-  view.
-- A copy of the top's first round with one more delay stage ahead of the
-  top's tree (variant `r1_1_dev12`, not a release step) routed clean and
-  brought every copy within -0.061 to +0.098 ns of the top in flat timing,
-  with no miss (setup +0.102 ns, hold +0.003 ns at worst). Run as a release
-  step, its second round repaired hold with 43 delay cells, placed 6 antenna
-  diodes and routed again in the same session, and sign-off found 19 open
-  nets and a short; the signed-off databases were kept and the stage is not
-  in the release steps (r1_1-eco-trials). Next: the antenna step's second
-  route in a session of its own, then the delay stage.
+  for the 1.1 partition. The top's three rounds took about 45 min and each
+  level's two sign-off runs about 40 min (partition) and 80 min (top), so the
+  whole build takes about 5 h and must start at the beginning of a session.
 
 Also run on the 1.1 pair: `make handoff-r1_1` (the hand-off views and their
-manifest in `build/release-1.1/handoff`, 220 s).
+manifest in `build/release-1.1/handoff`, 193 s).
 
 Weaknesses found so far:
 - The new partition netlist starts at 52.94% utilization in the release
@@ -221,26 +213,35 @@ Weaknesses found so far:
   leaves one survivor: the partition request queue's full guard held open
   (`request_write - request_read != REQUESTS` stuck at 1 in `u_quad3`). In
   the top it never acts: a partition's queue holds only requests whose scan
-  has not started, the top issues a request once per trigger queue entry and
-  frees the entry only after the event's fragments are complete, and that
-  queue has four entries, so a partition never receives a fifth request
-  while four wait. The argument is not yet backed by a bench assertion, and
-  adding one changes the bench that both levels' sign-off ran.
+  has not started, and the trigger queue (four entries) frees an entry when
+  that event's header leaves the event builder, which follows the trailer of
+  the event before. A trigger therefore enters the queue only after every
+  partition has begun the scan of the event four entries before it, and at
+  most three requests wait when a new one arrives. The argument is backed by
+  a bench assertion that every run checks at every copy (`BENCH_PROBES`): no
+  request reaches a partition whose queue is full (at its own `REQUESTS`).
+  Sign-off builds its bench without the probes, so the survivor stays in its
+  report. The assertion fails on a trigger queue with one more entry (`make
+  release-1.1-probe-test`, in CI: all four copies at cycle 33,335 of the
+  `readout` run). The ring and readout runs reach three waiting requests at
+  every copy, so the bound is met with no room.
 - `flow/scripts/eco.tcl` gained steps that only release 1.1's settings reach
   (`ECO_COVERING_WIRES`, `ECO_ROUTE_END_ITER`, `ECO_PADDING`,
-  `ECO_SETTLE_PASSES`), and two that run everywhere but act only where a
+  `ECO_SETTLE_PASSES`, `ECO_ANTENNA_SESSION`, `ECO_MODE`, `ECO_TREE_PADS`), and two that run everywhere but act only where a
   round changed cells or where the incremental global route left a net with
   neither wire nor route; release 1.0's rounds ended with every net routed,
   so none acts there. The clean-clone rehearsal that reproduced release 1.0's
   checksums ran the script as of df68913, before those two.
 - A detailed route run a second time in one OpenROAD session reported shorts
   at places that moved cells had left, which a new session did not find
-  (r1_1-eco-trials); the ECO rounds therefore route once. The antenna step
-  still routes a second time in the session after placing diodes: the
-  partition's round one did so for 13 diodes and its sign-off DRC passed, the
-  signed-off top's rounds needed none, and a top round with a delay stage
-  ahead of its tree that placed 6 left 19 open nets and a short
-  (r1_1-eco-trials).
+  (r1_1-eco-trials); the ECO rounds therefore route once. The top's rounds
+  place and route their antenna diodes in a session of their own. The
+  partition's antenna step still routes a second time in its session: its
+  round one did so for 13 diodes and its sign-off passed (routing, DRC and
+  LVS), while an earlier top round that did so left 19 open nets and a short.
+- The top's last round stops settling on RSZ-0074 (a net whose global route
+  misses one of its pins) and goes on with a warning (FLW-1031). That round
+  had no setup miss to settle, and sign-off passed on its result.
 - The model holds the time base in IDLE only for queued triggers; a run
   restarted within `post + 17` cycles of a lost trigger would differ from the
   RTL. No test does that.
