@@ -741,6 +741,17 @@ s) gave the same 8 marks at ``fanout3682/A`` inside the partition, ratio
 200.3. ``make handoff-r1_1`` wrote the hand-off views of this pair (193 s).
 Layout picture: ``runs/ctp_top-r1_1.png``.
 
+A clean-checkout ``make signoff`` of 0469e3a, the commit that holds these
+flow inputs, started at 17:07 UTC beside the sign-off runs above, is a
+rehearsal, not the release record. Its steps took 4,300 s (1.0 partition),
+4,764 s (1.0 top) and 4,124 s (1.1 partition with its views, beside the 1.0
+top), and its odb files equal the ones signed off here byte for byte: the 1.0
+partition and top (``6f63411d...``, ``53a3c21f...``), the 1.1 partition
+(``d3d609b4...``), and the top's ``r1_1_fix`` (``d8f17800...``),
+``r1_1_eco1`` (``643c41b9...``) and ``r1_1_eco2`` (``25e965b1...``, with its
+antenna session). Its last top round, sign-off and own checks were still
+running when this record was written, and are not part of it.
+
 A clean clone of 00924ee, started as a rehearsal before this change, gave the
 release 1.0 partition's checksum again (``6f63411dac190f8f1b6d47d489abbc5b``,
 3,884 s) and was stopped during the 1.1 partition, since its top steps were
