@@ -9,20 +9,27 @@ holds the compare slices, the four event buffers and the centre logic. Every
 signal pin lies on the north or the south edge, and the strip is supplied
 through its TopMetal2 straps. Ports, registers and the event format are given
 in the interface note (*Ozonation-CTP interface*). Figures below name the run
-that made them (records in ``runs/``). The released design is release 1.0,
-built by ``make signoff`` from a clean checkout of commit 34fb032 (run
-release-1.0, SIGNOFF PASS with ``--release`` at both levels). That build
-reproduced the databases of ctp_quad-d4-route3 and ctp_top-d4-phase byte for
-byte, and the flat timing of flat-timing-phase, so figures marked with those
-runs are figures of the release; figures marked with other runs come from
-earlier builds.
+that made them (records in ``runs/``). The released design is release 1.1,
+built by ``make signoff`` from a clean checkout of commit 2576a33 (run
+release-1.1, SIGNOFF PASS with ``--release`` at both levels, the locked
+limits compared). It is release 1.0 with the readout change of `Release
+1.1`_ made on its routed databases; that build reproduced the signed-off 1.1
+databases of r1_1-eco-trials byte for byte, so figures marked with that run's
+1.1 pair are figures of the release. Release 1.0 was built by ``make
+signoff`` from a clean checkout of commit 34fb032 (run release-1.0), which
+reproduced the databases of ctp_quad-d4-route3 and ctp_top-d4-phase and the
+flat timing of flat-timing-phase. The sections after `Release 1.1`_ give
+release 1.0's figures under those runs' names; what release 1.1 changed for
+the chip (clock insertion delays, scan chain lengths, supply straps, views)
+is in `Release 1.1`_, and `Supply entry and IR drop`_ gives both releases'
+figures. Figures marked with other runs come from earlier builds.
 
 Release 1.1
 -----------
 
-Both levels of release 1.1 are signed off (SIGNOFF PASS with ``--release``;
-the README, Release 1.1), but its clean-checkout build has not been run, so
-the released design is still release 1.0. Release 1.1 changes the readout inside the strip, and at its pins only the
+Both levels of release 1.1 are signed off (SIGNOFF PASS with ``--release``
+in run release-1.1; the README, Release 1.1), and release 1.1 is the released
+design. Release 1.1 changes the readout inside the strip, and at its pins only the
 width of the supply straps. The outline, the signal pins and their order, the
 supply entry points, the clock and reset ports, the scan ports and the
 register map are those of release 1.0. The 84 TopMetal2 supply straps, which

@@ -750,7 +750,11 @@ partition and top (``6f63411d...``, ``53a3c21f...``), the 1.1 partition
 (``d3d609b4...``), and the top's ``r1_1_fix`` (``d8f17800...``),
 ``r1_1_eco1`` (``643c41b9...``) and ``r1_1_eco2`` (``25e965b1...``, with its
 antenna session). Its last top round, sign-off and own checks were still
-running when this record was written, and are not part of it.
+running when this record was written, and are not part of it; they left no
+result, since the machine was replaced before they ended. The release record
+is run release-1.1: a clean checkout of 2576a33, which has these flow inputs,
+gave the same odb files byte for byte, the top's last round included
+(``e2b55a97...``), and SIGNOFF PASS at both levels.
 
 A clean clone of 00924ee, started as a rehearsal before this change, gave the
 release 1.0 partition's checksum again (``6f63411dac190f8f1b6d47d489abbc5b``,

@@ -285,6 +285,16 @@ known after global and detailed routing.
      - partition: congested at the bank channel's west end
      - 0 after the first detailed route
      - partition netlist at 53.07% starting utilization
+   * - `release-1.1`_
+     - 2576a33
+     - both levels, from a clean checkout: release 1.0, then the 1.1 change
+     - GDS, sign-off ``--release`` PASS at both 1.1 levels, own checks, hand-off
+     - +0.102 / +0.173 (sign-off)
+     - 0.00
+     - +0.051 / +0.065 (sign-off)
+     - 0
+     - 0
+     - databases byte-identical to those signed off in r1_1-eco-trials
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -313,3 +323,4 @@ known after global and detailed routing.
 .. _flat-timing-phase: flat-timing-phase.rst
 .. _release-1.0: release-1.0.rst
 .. _r1_1-eco-trials: r1_1-eco-trials.rst
+.. _release-1.1: release-1.1.rst

@@ -10,47 +10,51 @@ event on a 64-bit valid/ready stream. Registers sit behind AXI4-Lite at half the
 core clock. The top level `ctp_top` holds four copies of the hardened partition
 `ctp_quad` and 12 SRAMs.
 
-![ctp_top of release 1.0: the four partitions in a row above the band, run release-1.0 at commit 34fb032](runs/release-1.0.png)
+![ctp_top of release 1.1: the four partitions in a row above the band, run release-1.1 at commit 2576a33](runs/release-1.1.png)
 
 ## Targets and measured results
 
-Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup
-uncertainty; hold is at every corner. Figures marked "sign-off" come from
-`signoff run --release` on the routed layouts of run release-1.0 (propagated
-clocks, parasitics extracted at each corner); the others from the flow or the
-project's own scripts in that run, unless another run is named. Records are in
-`runs/`.
+The figures are those of release 1.1 (see Release 1.1), built by `make
+signoff` from a clean checkout of commit 2576a33 (run release-1.1); release
+1.0's are in the record of run release-1.0 and in Release 1.0 below. Slack is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty; hold is at every
+corner. Figures marked "sign-off" come from `signoff run --release` on the
+routed layouts of that run (propagated clocks, parasitics extracted at each
+corner); the others from the flow or the project's own scripts in that run,
+unless another run is named. Records are in `runs/`.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, partition | 7.5 ns | setup +0.121 ns, hold +0.066 ns, every mode and corner (sign-off) | release-1.0 (34fb032) |
-| core clock, top | 7.5 ns | setup +0.182 ns, hold +0.019 ns, every mode and corner (sign-off) | release-1.0 (34fb032) |
-| placed timing, both levels | within 5% (-0.375 ns) | partition +0.09 ns, top -0.06 ns, after placement repair | release-1.0 (34fb032) |
-| flat timing across both levels | closes | setup +0.121 ns, hold +0.031 ns at worst over both modes and corners, with sign-off's extraction of each corner; no reset assertion path into a running clock; no misses (`make flat-timing`) | release-1.0 (34fb032) |
-| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.023 to +0.146 ns of the top's mean register latency, at both corners and in both modes | release-1.0 (34fb032) |
-| partition budgets in all four positions | every port group within budget | every port group within budget at every copy in both modes and at both corners | release-1.0 (34fb032) |
-| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles (sign-off bench, `+test=workload`) | release-1.0 (34fb032) |
-| stored hits per cycle per quadrant | 1.0 | 1.0 (sign-off bench) | release-1.0 (34fb032) |
-| columns per cycle | 1.0 | 1.0 (sign-off bench) | release-1.0 (34fb032) |
-| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 (sign-off bench) | release-1.0 (34fb032) |
-| cells as placed, in all | about 84,000 | 139,247 at D = 4 (4 x 27,258 and 30,215 at the top); by class in the plan, Placed count by class (`make cell-classes`) | release-1.0 (34fb032) |
+| core clock, partition | 7.5 ns | setup +0.102 ns, hold +0.051 ns, every mode and corner (sign-off) | release-1.1 (2576a33) |
+| core clock, top | 7.5 ns | setup +0.173 ns, hold +0.065 ns, every mode and corner (sign-off) | release-1.1 (2576a33) |
+| placed timing, both levels | within 5% (-0.375 ns) | partition +0.09 ns, top -0.06 ns, after placement repair; release 1.1 keeps those placements and has no placement stage of its own | release-1.0 (34fb032) |
+| flat timing across both levels | closes | setup +0.102 ns, hold +0.057 ns at worst over both modes and corners, with sign-off's extraction of each corner; no reset assertion path into a running clock; no misses (`make own-checks-r1_1`) | release-1.1 (2576a33) |
+| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.063 to +0.098 ns of the top's mean register latency, at both corners and in both modes | release-1.1 (2576a33) |
+| partition budgets in all four positions | every port group within budget | all 80 rows (five port groups, four copies, two modes, two corners) within budget | release-1.1 (2576a33) |
+| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles (sign-off bench, `+test=workload`) | release-1.1 (2576a33) |
+| stored hits per cycle per quadrant | 1.0 | 1.0 (sign-off bench) | release-1.1 (2576a33) |
+| columns per cycle | 1.0 | 1.0 (sign-off bench) | release-1.1 (2576a33) |
+| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 (sign-off bench) | release-1.1 (2576a33) |
+| readout held up (R12) | every hit of the window that the ring still holds (interface, Hit store and readout) | every hit stored before the request kept after a hold of 20,000 cycles, a hold past 512 writes flagged (`+test=delayed`); the R12 run fails on the 1.0 RTL (`make release-1.1-sim`, `release-1.1-r12-on-1.0`) | release-1.1 (2576a33), `.ci/run` |
+| burst of four triggers at the full hit rate | every event keeps its hits (plan, Readout request) | down to adjacent columns with the reset window; 450 columns apart with the widest window (`make release-1.1-sim`; about 100 columns in 1.0) | release-1.1 (2576a33), `.ci/run` |
+| cells as placed, in all | about 84,000 | 142,547 at D = 4 (4 x 28,045 and 30,367 at the top, sign-off's placed count); release 1.0's by class in the plan, Placed count by class | release-1.1 (2576a33) |
 | ring depth | 4 to 12, nearest 84,000 cells | D = 4, the smallest | ctp_quad-d8-place (1ad740b), ctp_quad-d4-place (256ad9e) |
-| partition utilization at the start of placement | 52% | 51.97% (`make check-utilization`) | release-1.0 (34fb032) |
-| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um, 1,240,195 um2 (sign-off goal at most 1,240,200) | release-1.0 (34fb032) |
-| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,230 um2 (sign-off goal at most 7,497,300) | release-1.0 (34fb032) |
-| channels between partitions | at most 40 um | 39.84 um (`make check-channels`) | release-1.0 (34fb032) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide, both levels (`make check-tm2-ctp_quad`, `check-tm2-ctp_top`) | release-1.0 (34fb032) |
-| scan | 8 chains a level, flushed on the routed netlists | 8 of 561 to 562 flops (partition), 8 of 2,823 to 2,828 flops through the partitions, with a top register beside every partition scan pin (top), all pass (`make scan-shift-ctp_quad`, `scan-shift-ctp_top`) | release-1.0 (34fb032) |
-| no control output unknown after reset | Icarus four-state run | pass (`make fourstate`, 508 cycles) | release-1.0 (34fb032) |
-| static IR drop | 1.5% partition, 1.0% top | partition 0.137%, top 0.993%, each fed at its stated supply entry (sign-off) | release-1.0 (34fb032) |
-| DRC, LVS, antennas | clean | partition pass; top pass, its DRC on the kit's main deck only (see Release 1.0) | release-1.0 (34fb032) |
-| port-register skew | 0.5 ns with macros | partition 0.131 ns; top 0.338 ns (sign-off) | release-1.0 (34fb032) |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 100% in control; top 100% of 30, 95% of 20 in control (sign-off) | release-1.0 (34fb032) |
-| coverage | 90% of lines and branches | partition 100% and 98.4%, top 99.8% and 98.7% (sign-off) | release-1.0 (34fb032) |
+| partition utilization at the start of placement | 52% | 52.94% for the 1.1 netlist in the release outline (`make own-checks-r1_1`); 51.97% for 1.0's, whose placement 1.1 keeps | release-1.1 (2576a33) |
+| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um, 1,240,195 um2 (sign-off goal at most 1,240,200), unchanged from 1.0 (sign-off's `frozen`) | release-1.1 (2576a33) |
+| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,230 um2 (sign-off goal at most 7,497,300), unchanged from 1.0 | release-1.1 (2576a33) |
+| channels between partitions | at most 40 um | 39.84 um | release-1.1 (2576a33) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide (the top's straps are 4.9 um), both levels | release-1.1 (2576a33) |
+| scan | 8 chains a level, flushed on the routed netlists | 8 of 565 to 582 flops (partition), 8 of 2,840 to 2,908 flops through the partitions, 515 to 580 of them at the top, with a top register beside every partition scan pin; all pass | release-1.1 (2576a33) |
+| no control output unknown after reset | Icarus four-state run | pass (508 cycles) | release-1.1 (2576a33) |
+| static IR drop | 1.5% partition, 1.0% top | partition 0.138% (VSS; VDD 0.125%), top 0.889% (VDD; VSS 0.832%), each fed at its stated supply entry (sign-off) | release-1.1 (2576a33) |
+| DRC, LVS, antennas | clean | pass at both levels (sign-off), the top's DRC on the kit's main deck only; the kit's stricter antenna deck marks one partition gate at 200.3 against 200 (see Release 1.1) | release-1.1 (2576a33) |
+| port-register skew | 0.5 ns with macros | partition 0.311 ns; top 0.327 ns (sign-off) | release-1.1 (2576a33) |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 95% of 20 in control; top 100% of 30, 95% of 20 in control (sign-off) | release-1.1 (2576a33) |
+| coverage | 90% of lines and branches | partition 100% and 98.6%, top 99.8% and 98.8% (sign-off) | release-1.1 (2576a33) |
 
 The clock-path slew is not limited in the constraints, so it has no own check;
 sign-off's own clock-slew check at the typical corner (150 ps) applies
-(partition 44.8 ps, top 56.0 ps, release-1.0).
+(partition 44.8 ps, top 56.0 ps, release-1.1).
 
 ## Release 1.0
 
@@ -98,7 +102,7 @@ pictures and the cell classes. What was not run for the release, and why:
   (parasitics-correlation).
 - CI (`make ci`) runs the short checks, not the full build.
 
-## Release 1.1 (signed off, not yet released)
+## Release 1.1
 
 Release 1.1 removes the two readout weaknesses of 1.0, which share one cause:
 a partition latched its write pointer when a request arrived, and a request
@@ -109,8 +113,26 @@ plan, Readout request and Release 1.1 readout change). The change is made as a
 functional ECO on the routed databases of release 1.0, which `make` still
 builds from the unchanged sources; the RTL, model and bench change is the patch
 `eco/release-1.1.patch`. Both levels are signed off (SIGNOFF PASS with
-`--record` and then `--release`). The clean-checkout `make signoff` of the
-release 1.1 commit has not been run yet, so release 1.1 has no release commit.
+`--record` and then `--release`).
+
+Release 1.1 is commit 2576a33. `make signoff` from a fresh clone of that
+commit, with `build/` empty, built release 1.0 at both levels as the start,
+made the change on both levels with its timing rounds, signed off both 1.1
+levels with the locked limits compared, ran every own check of the 1.1 pair
+and the kit's stricter antenna deck, wrote the 1.1 hand-off views, and ended
+with status 0 after 3 h 40 min on this machine (run release-1.1, with its
+step times):
+
+| level | verdict | checks |
+|---|---|---|
+| partition `ctp_quad` | SIGNOFF PASS | 31 passed with `--release`, `lock`, `frozen` and `record` among them; not applicable: rebuilt, levels, faults |
+| top `ctp_top` | SIGNOFF PASS | 32 passed with `--release`, `lock`, `frozen`, `levels` and `record` among them; not applicable: rebuilt, faults |
+
+Both reports state `release: true` with no check left unrun. Every final
+database of the build, of release 1.0 and of each 1.1 step, equals the one
+signed off before it byte for byte (md5 in run release-1.1), so the figures
+below are figures of the release, and `runs/signoff.csv` was left unchanged
+by both records. Nothing is open in `signoff/pending`.
 
 Done:
 - The specification, reviewed with worked cases before the RTL (design review,
@@ -137,30 +159,33 @@ Done:
   stage ahead of its tree for the partitions' longer trees, and takes a round
   in shift mode between its two func rounds for the ports' shift hold
   (r1_1-eco-trials).
-- Release 1.0 as the start: a build from a clean clone (of df68913) gave the
-  release-1.0 checksums of the record (`6f63411dac190f8f1b6d47d489abbc5b` for
-  the partition's `eco/6_final.odb`, `53a3c21f125af17bca7bdcb4dff1c6c1` for
-  the top's), and the signed-off 1.1 partition database byte for byte
-  (`d3d609b4c3b64ca7c4340d5c597a5ae5`); it was stopped after those steps, and
-  is not the release record (runs/r1_1-eco-trials.rst).
+- Release 1.0 as the start: the release build of 1.1 (run release-1.1) gave
+  the release-1.0 checksums of the record (`6f63411dac190f8f1b6d47d489abbc5b`
+  for the partition's `eco/6_final.odb`, `53a3c21f125af17bca7bdcb4dff1c6c1`
+  for the top's), as did two earlier clean clones (run r1_1-eco-trials),
+  and then the signed-off 1.1 databases byte for byte (partition
+  `d3d609b4c3b64ca7c4340d5c597a5ae5`, top
+  `e2b55a97fe8d6a02e9d2c908780be8b6`).
 
 ECO figures per level (`scripts/frozen_except.tcl` and the rounds' logs; fill
 and antenna diodes not counted):
 
 | level | cells added | start cells removed | resized | moved | nets routed again |
 |---|---|---|---|---|---|
-| ctp_quad (r1_1, 2cdb1b2) | 1,459 (927 by the copy) | 733 (42 registers) | 18 | 9 | 2,366 by the change; 380 and 24 by the two timing rounds |
+| ctp_quad (r1_1, 2cdb1b2) | 1,459 (927 by the copy) | 733 (42 registers) | 18 | 9 | 2,366 by the change; 380 and 24 by the two timing rounds; 3,153 in all (sign-off's count) |
 | ctp_top (r1_1, 0469e3a) | 801 (375 by the copy, 28 fanout buffers, 1 delay stage, 5 gate buffers, 60 hold buffers) | 654 (66 registers) | 3 | 2 | 1,430 by the change; then 48, 82 and 103 touched nets in the three rounds, with 72, 69 and 133 unchanged nets whose wires crossed their new cells, and 7 and 11 more over the antenna diodes of rounds two and three; 2,173 in all (sign-off's count) |
 
 Sign-off of 1.1 (`signoff run signoff/LEVEL_r1_1.toml`, `--record` into
-`build/signoff/release-1.1/LEVEL_record`, then `--release`):
+`build/signoff/release-1.1/LEVEL_record`, then `--release`; run release-1.1,
+the same figures as the working build's in r1_1-eco-trials):
 
 | level | verdict | setup | hold | static IR | frozen |
 |---|---|---|---|---|---|
 | ctp_quad | SIGNOFF PASS, 30 checks with `--record`, 31 with `--release` | +0.102 ns | +0.051 ns | 0.125% VDD, 0.138% VSS (1.5% share) | pass, 733 removed and 9 moved start cells under `except` |
 | ctp_top | SIGNOFF PASS, 31 checks with `--record`, 32 with `--release` | +0.173 ns | +0.065 ns | 0.889% VDD, 0.832% VSS (1.0% share; 0.993% in 1.0, before the wider straps) | pass, 654 removed and 2 moved start cells under `except` |
 
-Own checks on the 1.1 pair (`make own-checks-r1_1`, `antenna-strict-r1_1`):
+Own checks on the 1.1 pair (`make own-checks-r1_1`, `antenna-strict-r1_1`;
+run release-1.1):
 - Pass: scan shift of both levels (partition chains 565 to 582 flops, full
   chains 2,840 to 2,908), the top's chain order and its broken-chain test,
   utilization (52.94%), channels (39.84 um), TopMetal2 spacing at both levels,
@@ -173,23 +198,27 @@ Own checks on the 1.1 pair (`make own-checks-r1_1`, `antenna-strict-r1_1`):
   at every copy, which had put `u_quad0` at +0.194 ns; the top's first round
   now adds one more delay stage ahead of its tree (plan, Release 1.1 readout
   change).
-- The kit's stricter antenna deck on the 1.1 top GDS (26 min): 8 marks on the
+- The kit's stricter antenna deck on the 1.1 top GDS (22 min): 8 marks on the
   two gate fingers of one input, `fanout3682/A` (`sg13g2_buf_1`, net `net4026`)
   inside the partition, at a ratio of 200.3 against 200 on Metal4, Metal5,
   TopMetal1 and TopMetal2. Release 1.0's GDS had none there.
 
-Open:
-- The clean-checkout `make signoff` of the release 1.1 commit, with its
-  record in runs/ and wall time, and then the release commit in this
-  section, the targets table moved to 1.1 and the integration note's
-  release line. The 1.0 part alone took 3 h 49 min; a rehearsal from a clean
-  clone took 63 min for the 1.0 partition, 88 min for the 1.0 top and 75 min
-  for the 1.1 partition. The top's three rounds took about 45 min and each
-  level's two sign-off runs about 40 min (partition) and 80 min (top), so the
-  whole build takes about 5 h and must start at the beginning of a session.
+Also run in the release build: `make handoff-r1_1` (the hand-off views and
+their manifest in `build/release-1.1/handoff`, 166 s). The bench runs of the
+change (`release-1.1-sim`, `release-1.1-r12-on-1.0`,
+`release-1.1-probe-test`) are in `make ci`, not in `make signoff`; `.ci/run`
+on a clean clone of 2576a33 passed beside the release build.
 
-Also run on the 1.1 pair: `make handoff-r1_1` (the hand-off views and their
-manifest in `build/release-1.1/handoff`, 193 s).
+What was not run for release 1.1, and why:
+- The top's DRC runs the kit's main rules only (`decks.extra_rules =
+  false`, as in 1.0). The partition's `--record` run ran the kit's extra
+  rules as well and passed; its `--release` run leaves them out, as sign-off
+  does at a release of over 10,000 cells.
+- Flat timing has no typical corner and no crosstalk.
+- `make parasitics-correlation` and `make cell-classes` were not run on the
+  1.1 databases; the plan's placed count by class is release 1.0's.
+- GDS files carry their write dates and were not compared between builds;
+  the databases they are written from are equal.
 
 Weaknesses found so far:
 - The new partition netlist starts at 52.94% utilization in the release
@@ -230,8 +259,8 @@ Weaknesses found so far:
   `ECO_SETTLE_PASSES`, `ECO_ANTENNA_SESSION`, `ECO_MODE`, `ECO_TREE_PADS`), and two that run everywhere but act only where a
   round changed cells or where the incremental global route left a net with
   neither wire nor route; release 1.0's rounds ended with every net routed,
-  so none acts there. The clean-clone rehearsal that reproduced release 1.0's
-  checksums ran the script as of df68913, before those two.
+  so none acts there. The release build of 1.1 (run release-1.1) ran the
+  script with all of them and gave release 1.0's checksums.
 - A detailed route run a second time in one OpenROAD session reported shorts
   at places that moved cells had left, which a new session did not find
   (r1_1-eco-trials); the ECO rounds therefore route once. The top's rounds
@@ -248,11 +277,11 @@ Weaknesses found so far:
 
 ## Status
 
-Both levels are signed off, and released as 1.0 at commit 34fb032 (see
-Release 1.0). The RTL is frozen and the outline fixed (see `doc/plan.rst`,
-RTL freeze). Release 1.1 is signed off at both levels but not released: its
-clean-checkout build has not been run (see Release 1.1). `signoff/pending` is
-empty.
+Both levels are signed off and released as 1.1 at commit 2576a33, a
+functional ECO of the readout on the databases of release 1.0 (see Release
+1.1); release 1.0 (commit 34fb032, see Release 1.0) stays buildable from main
+with `make signoff-1.0`. The RTL is frozen and the outline fixed (see
+`doc/plan.rst`, RTL freeze). `signoff/pending` is empty.
 
 How the design got there:
 - Specification, interface and review table (R1 to R14, and C1 to C11 for the
@@ -309,12 +338,13 @@ Weaknesses:
   unlike its other ports, because a registered ready would repeat words.
 - The kit's SRAM Liberty states the `A_DOUT` capacitance limit in farads under
   a pF unit; the flow reads corrected copies from `build/sram_views`.
-- Mutant survivors: two in the partition (the link merge's write valid and the stretch counters left unreset) and one at the top (a readout window start reloaded in every cycle) survive sign-off's mutation run. Each is argued equivalent and backed by a bench assertion that every run checks (`BENCH_PROBES`), not by a formal proof; the stretch-counter assertion measured exactly the 16 cycles it needs, with no margin. The bench killed the tank ring's read-slot mask mutant and two mutants of the late-request flag.
+- Mutant survivors in release 1.0 (for 1.1 see Release 1.1): two in the partition (the link merge's write valid and the stretch counters left unreset) and one at the top (a readout window start reloaded in every cycle) survive sign-off's mutation run. Each is argued equivalent and backed by a bench assertion that every run checks (`BENCH_PROBES`), not by a formal proof; the stretch-counter assertion measured exactly the 16 cycles it needs, with no margin. The bench killed the tank ring's read-slot mask mutant and two mutants of the late-request flag.
 - The cell count is 1.7 times the 84,000 of the specification at the smallest
   ring depth; the plan, Placed count by class, breaks it down.
-- The top's static IR drop is 0.993% against its 1.0% share, with the supply
-  entry that the integration note states, so a weaker chip grid at the strip's
-  edges would exceed it.
+- The top's static IR drop is 0.889% against its 1.0% share in release 1.1
+  (0.993% in 1.0, before the wider straps), with the supply entry that the
+  integration note states, so a weaker chip grid at the strip's edges could
+  exceed it.
 - The register settings clear at the third edge through data inputs whose
   other inputs still settle from the register interface's own asynchronous
   clear. `make check-settings-clear` shows by constant propagation through the
@@ -370,7 +400,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cell-classes` | the final databases' placed cells by class (logic, flops, clock, repair buffers by cause, antenna cells) |
 | `make pictures` | the layout picture of each level's final database (`build/pictures`), written by the OpenROAD viewer offscreen; fails if a picture is not written |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | release 1.1 from a clean checkout: both levels of release 1.0 to GDS as the start, the change of both levels with its timing rounds, the 1.1 partition views, `signoff run` of both 1.1 levels (`--record` into `build/signoff/release-1.1/LEVEL_record`, then `--release` into `build/signoff/release-1.1/LEVEL`), `own-checks-r1_1`, `antenna-strict-r1_1` and `handoff-r1_1`; step times in `build/logs/signoff.times`; it fails at the end if any step failed (not yet run from a clean checkout) |
+| `make signoff` | release 1.1 from a clean checkout: both levels of release 1.0 to GDS as the start, the change of both levels with its timing rounds, the 1.1 partition views, `signoff run` of both 1.1 levels (`--record` into `build/signoff/release-1.1/LEVEL_record`, then `--release` into `build/signoff/release-1.1/LEVEL`), `own-checks-r1_1`, `antenna-strict-r1_1` and `handoff-r1_1`; step times in `build/logs/signoff.times`; it fails at the end if any step failed (3 h 40 min from a clean checkout of 2576a33 in release-1.1) |
 | `make signoff-1.0` | release 1.0 alone, as `make signoff` built it at commit 34fb032: both levels to GDS, `signoff run --record` on both, the own checks, and the hand-off views in `build/handoff` (3 h 49 min in release-1.0, at 4 threads for the partition and 8 for the top) |
 | `make own-checks-r1_1`, `antenna-strict-r1_1`, `handoff-r1_1` | the own checks, the strict antenna deck and the hand-off views on the release 1.1 layouts, into `build/release-1.1` and `build/signoff/release-1.1`; the utilization check there places the 1.1 partition netlist to its start (`ctp_quad-r1_1-placement-start`) |
 | `make handoff` | the hand-off views into `build/handoff`: assembled top GDS, partition LEF and Liberty per corner, netlists with and without scan, SPEF per level and corner and SDC per mode from sign-off, the partition's budgets as SDC and table, the flat timing reports, and a manifest |
