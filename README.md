@@ -129,8 +129,9 @@ step times):
 | top `ctp_top` | SIGNOFF PASS | 32 passed with `--release`, `lock`, `frozen`, `levels` and `record` among them; not applicable: rebuilt, faults |
 
 Both reports state `release: true` with no check left unrun. Every final
-database of the build, of release 1.0 and of each 1.1 step, equals the one
-signed off before it byte for byte (md5 in run release-1.1), so the figures
+database of the build, of release 1.0 and of each 1.1 step, equals byte for
+byte the one that the earlier builds gave and signed off (md5 in run
+release-1.1), so the figures
 below are figures of the release, and `runs/signoff.csv` was left unchanged
 by both records. Nothing is open in `signoff/pending`.
 
