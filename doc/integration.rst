@@ -9,11 +9,14 @@ holds the compare slices, the four event buffers and the centre logic. Every
 signal pin lies on the north or the south edge, and the strip is supplied
 through its TopMetal2 straps. Ports, registers and the event format are given
 in the interface note (*Ozonation-CTP interface*). Figures below name the run
-that made them (records in ``runs/``). The released design is release 1.1,
-built by ``make signoff`` from a clean checkout of commit 2576a33 (run
-release-1.1, SIGNOFF PASS with ``--release`` at both levels, the locked
-limits compared). It is release 1.0 with the readout change of `Release
-1.1`_ made on its routed databases; that build reproduced the signed-off 1.1
+that made them (records in ``runs/``). The released design is release 1.2,
+built by ``make signoff`` from a clean checkout of commit 02eb3c3 (run
+release-1.2, SIGNOFF PASS with ``--release`` at both levels, the locked
+limits compared). It is release 1.1 with the metal-only ID change of
+`Release 1.2`_; every timing, supply and outline figure of release 1.1 holds
+for it unchanged. Release 1.1, built by ``make signoff`` from a clean checkout
+of commit 2576a33 (run release-1.1), is release 1.0 with the readout change
+of `Release 1.1`_ made on its routed databases; that build reproduced the signed-off 1.1
 databases of r1_1-eco-trials byte for byte, so figures marked with that run's
 1.1 pair are figures of the release. Release 1.0 was built by ``make
 signoff`` from a clean checkout of commit 34fb032 (run release-1.0), which
@@ -44,16 +47,22 @@ the clock tree and the port budgets are those of release 1.1, and every view
 in `Hand-off views`_ is written again from the release 1.2 databases (``make
 handoff-r1_2``, into ``build/release-1.2``). The partition's Liberty views
 differ from release 1.1's only in two constraint values of ``scan_en``, by at
-most 0.3 ps. Release 1.2 is signed off at both levels on the build of run
-r1_2-metal-eco. It becomes the released design once ``make signoff`` has
-built it from a clean checkout; until then release 1.1 is.
+most 0.3 ps. Release 1.2 is signed off at both levels in its release build
+(run release-1.2, commit 02eb3c3), whose databases equal those of the
+development build (run r1_2-metal-eco). The kit's extra rule decks, which
+release sign-off leaves out at this size, pass on the partition. On the top
+they mark 21 pSD.k islands (minimum pSD area) at the east end of the top's
+rows under the SRAM band, where two single fill cells abut on a row's last
+site; these lie in the base layers of release 1.1 and need a base-layer
+release to fix. The latch-up deck did not finish on the top (README, Release
+1.2).
 
 Release 1.1
 -----------
 
 Both levels of release 1.1 are signed off (SIGNOFF PASS with ``--release``
-in run release-1.1; the README, Release 1.1), and release 1.1 is the released
-design. Release 1.1 changes the readout inside the strip, and at its pins only the
+in run release-1.1; the README, Release 1.1); release 1.2 replaces it as the
+released design. Release 1.1 changes the readout inside the strip, and at its pins only the
 width of the supply straps. The outline, the signal pins and their order, the
 supply entry points, the clock and reset ports, the scan ports and the
 register map are those of release 1.0. The 84 TopMetal2 supply straps, which

@@ -1414,3 +1414,9 @@ Its ``layers`` key names the metal and cut layers that must stay as they were,
 so it lists every layer that the change does not use. The top's equivalence
 check compares the changed layout with the 1.2 RTL's synthesis; the partition's
 RTL is release 1.1's.
+
+The top's DRC with the kit's extra rule decks has a configuration of its own
+(``ctp_top_r1_2_extra``), run alone (run release-1.2). Its pSD.k markers at
+the row ends lie in the base layers and are left to a base-layer release; its
+latch-up deck, which sign-off runs flat on one thread, did not finish. Both
+are open in ``signoff/pending`` (the README, Release 1.2).

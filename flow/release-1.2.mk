@@ -141,3 +141,28 @@ metal-eco-test: sram-views
 	$(call r12_expect_stop,ctp_quad,r1_2_jump_blocked,FLW-1114)
 	$(call r12_expect_stop,ctp_top,r1_2_wrong_pin,FLW-1104)
 	rm -rf $(foreach level,$(LEVELS),$(call r12_results,$(level),r1_2_test))
+
+# STAND-IN FOR THE TOP'S EXTRA-RULES DRC
+# Sign-off runs the kit's extra rule decks flat, each on one thread, and on the 1.2 top two of them
+# did not finish (signoff/pending). In their place, the kit's own runner in its default deep mode runs
+# the full deck (main and extra rules; density off, as in sign-off) on the 1.2 top GDS, four tables at
+# a time, and fails on any marker (scripts/kit_drc_deep.sh). Off-grid checks are left out: in deep mode
+# they mark the pin boxes inside the kit's SRAM cell RM_IHPSG13_1P_BLDRV (1 nm off the 5 nm grid),
+# which sign-off takes as a black box; sign-off's main deck checks the grid on the rest and passes.
+# kit-drc-deep-test shows the script failing on a Metal1 line under the minimum width.
+R12_KIT_DRC = $(R12_DIR)/kit_drc_deep
+R12_KIT_DRC_TEST = $(R12_DIR)/kit-drc-deep-test
+.PHONY: kit-drc-deep-r1_2 kit-drc-deep-test
+kit-drc-deep-r1_2:
+	PYTHON_EXE=$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/kit_drc_deep.sh \
+	  $(call r12_results,ctp_top,r1_2)/6_final.gds ctp_top $(R12_KIT_DRC) --mp 4 --no_offgrid
+
+kit-drc-deep-test:
+	rm -rf $(R12_KIT_DRC_TEST) && mkdir -p $(R12_KIT_DRC_TEST)
+	$(PYTHON_EXE) $(FLOW_PROJECT)/tests/cases/drc_narrow_metal1.py $(R12_KIT_DRC_TEST)/narrow_metal1.gds
+	if PYTHON_EXE=$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/kit_drc_deep.sh $(R12_KIT_DRC_TEST)/narrow_metal1.gds \
+	  narrow_metal1 $(R12_KIT_DRC_TEST)/out --table metal1 > $(R12_KIT_DRC_TEST)/run.log 2>&1; then \
+	  cat $(R12_KIT_DRC_TEST)/run.log; echo "kit_drc_deep.sh passed a Metal1 line of 0.10 um"; exit 1; fi
+	cat $(R12_KIT_DRC_TEST)/run.log
+	grep -qx 'rule M1.a 1' $(R12_KIT_DRC_TEST)/run.log && grep -qx 'kit_drc_deep: fail, 1 markers' $(R12_KIT_DRC_TEST)/run.log \
+	  || { echo "kit_drc_deep.sh stopped without the M1.a marker"; exit 1; }

@@ -140,8 +140,10 @@ The top's DRC with the kit's extra rule decks (``make drc-extra-r1_2``,
 started at 03:23 UTC. Sign-off splits it into the main deck's front-end,
 back-end and well parts and six extra decks, each KLayout run flat on one
 thread. By 04:47 the three main parts and four extra decks had written their
-reports, and extras 0 and 4 were still running after 84 minutes. A first start
+reports, and extras 0 and 4 were still running after 84 minutes; they were
+stopped after at least 100 minutes (still running at 05:08), with nothing written. A first start
 at 02:36 on the top's first route was stopped when the top was routed again.
+The second run, beside the release build, is in run release-1.2.
 
 Own checks of the 1.2 pair (``make own-checks-r1_2``, 1,271 s) all pass: scan
 shift of both levels (partition chains 565 to 582 flops, full chains 2,840 to
@@ -170,5 +172,5 @@ partition's (``ab1a3ec2...``). ``make metal-eco-test`` stops the script on a
 jump given 3 um of clearance (FLW-1114, the VSS Metal5 pad 2.8 um away) and on
 a change file that names the wrong net at a pin (FLW-1104).
 
-``make handoff-r1_2`` wrote the 1.2 hand-off views (224 s). Not run on this
-build: the clean-checkout ``make signoff``.
+``make handoff-r1_2`` wrote the 1.2 hand-off views (224 s). The
+clean-checkout ``make signoff`` is run release-1.2.

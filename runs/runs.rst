@@ -305,6 +305,16 @@ known after global and detailed routing.
      - 0
      - 0
      - cells unchanged (0 added, removed, resized, moved); 1 and 5 nets rerouted
+   * - `release-1.2`_
+     - 02eb3c3
+     - both levels, from a clean checkout: releases 1.0 and 1.1, then the 1.2 change
+     - GDS, sign-off ``--release`` PASS at both 1.2 levels, own checks, hand-off
+     - +0.102 / +0.173 (sign-off)
+     - 0.00
+     - +0.051 / +0.065 (sign-off)
+     - 0
+     - 0
+     - databases byte-identical to those of r1_2-metal-eco; the top's extra-rules DRC: 21 pSD.k markers in the base layers, latch-up deck unfinished (signoff/pending)
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -335,3 +345,4 @@ known after global and detailed routing.
 .. _r1_1-eco-trials: r1_1-eco-trials.rst
 .. _release-1.1: release-1.1.rst
 .. _r1_2-metal-eco: r1_2-metal-eco.rst
+.. _release-1.2: release-1.2.rst

@@ -10,13 +10,15 @@ event on a 64-bit valid/ready stream. Registers sit behind AXI4-Lite at half the
 core clock. The top level `ctp_top` holds four copies of the hardened partition
 `ctp_quad` and 12 SRAMs.
 
-![ctp_top of release 1.1: the four partitions in a row above the band, run release-1.1 at commit 2576a33](runs/release-1.1.png)
+![ctp_top of release 1.2: the four partitions in a row above the band, run release-1.2 at commit 02eb3c3](runs/release-1.2.png)
 
 ## Targets and measured results
 
-The figures are those of release 1.1 (see Release 1.1), built by `make
-signoff` from a clean checkout of commit 2576a33 (run release-1.1); release
-1.0's are in the record of run release-1.0 and in Release 1.0 below. Slack is at the slow corner
+The figures are those of release 1.2 (see Release 1.2), built by `make
+signoff` from a clean checkout of commit 02eb3c3 (run release-1.2); release
+1.2 is a metal-only change of release 1.1, and every figure below equals 1.1's
+(run release-1.1, commit 2576a33). Release 1.0's are in the record of run
+release-1.0 and in Release 1.0 below. Slack is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty; hold is at every
 corner. Figures marked "sign-off" come from `signoff run --release` on the
 routed layouts of that run (propagated clocks, parasitics extracted at each
@@ -25,36 +27,36 @@ unless another run is named. Records are in `runs/`.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, partition | 7.5 ns | setup +0.102 ns, hold +0.051 ns, every mode and corner (sign-off) | release-1.1 (2576a33) |
-| core clock, top | 7.5 ns | setup +0.173 ns, hold +0.065 ns, every mode and corner (sign-off) | release-1.1 (2576a33) |
+| core clock, partition | 7.5 ns | setup +0.102 ns, hold +0.051 ns, every mode and corner (sign-off) | release-1.2 (02eb3c3) |
+| core clock, top | 7.5 ns | setup +0.173 ns, hold +0.065 ns, every mode and corner (sign-off) | release-1.2 (02eb3c3) |
 | placed timing, both levels | within 5% (-0.375 ns) | partition +0.09 ns, top -0.06 ns, after placement repair; release 1.1 keeps those placements and has no placement stage of its own | release-1.0 (34fb032) |
-| flat timing across both levels | closes | setup +0.102 ns, hold +0.057 ns at worst over both modes and corners, with sign-off's extraction of each corner; no reset assertion path into a running clock; no misses (`make own-checks-r1_1`) | release-1.1 (2576a33) |
-| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.063 to +0.098 ns of the top's mean register latency, at both corners and in both modes | release-1.1 (2576a33) |
-| partition budgets in all four positions | every port group within budget | all 80 rows (five port groups, four copies, two modes, two corners) within budget | release-1.1 (2576a33) |
-| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles (sign-off bench, `+test=workload`) | release-1.1 (2576a33) |
-| stored hits per cycle per quadrant | 1.0 | 1.0 (sign-off bench) | release-1.1 (2576a33) |
-| columns per cycle | 1.0 | 1.0 (sign-off bench) | release-1.1 (2576a33) |
-| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 (sign-off bench) | release-1.1 (2576a33) |
-| readout held up (R12) | every hit of the window that the ring still holds (interface, Hit store and readout) | every hit stored before the request kept after a hold of 20,000 cycles, a hold past 512 writes flagged (`+test=delayed`); the R12 run fails on the 1.0 RTL (`make release-1.1-sim`, `release-1.1-r12-on-1.0`) | release-1.1 (2576a33), `.ci/run` |
-| burst of four triggers at the full hit rate | every event keeps its hits (plan, Readout request) | down to adjacent columns with the reset window; 450 columns apart with the widest window (`make release-1.1-sim`; about 100 columns in 1.0) | release-1.1 (2576a33), `.ci/run` |
-| cells as placed, in all | about 84,000 | 142,547 at D = 4 (4 x 28,045 and 30,367 at the top, sign-off's placed count); release 1.0's by class in the plan, Placed count by class | release-1.1 (2576a33) |
+| flat timing across both levels | closes | setup +0.102 ns, hold +0.057 ns at worst over both modes and corners, with sign-off's extraction of each corner; no reset assertion path into a running clock; no misses (`make own-checks-r1_2`) | release-1.2 (02eb3c3) |
+| partition registers against the top's | within 0.15 ns (closure target) | every copy within -0.063 to +0.098 ns of the top's mean register latency, at both corners and in both modes | release-1.2 (02eb3c3) |
+| partition budgets in all four positions | every port group within budget | all 80 rows (five port groups, four copies, two modes, two corners) within budget | release-1.2 (02eb3c3) |
+| trigger latency, stretched column to pin | at most 7 cycles | 6 cycles (sign-off bench, `+test=workload`) | release-1.2 (02eb3c3) |
+| stored hits per cycle per quadrant | 1.0 | 1.0 (sign-off bench) | release-1.2 (02eb3c3) |
+| columns per cycle | 1.0 | 1.0 (sign-off bench) | release-1.2 (02eb3c3) |
+| readout rate at half hit rate (R9) | 0.5 to 1 entry per cycle | 0.5 (sign-off bench) | release-1.2 (02eb3c3) |
+| readout held up (R12) | every hit of the window that the ring still holds (interface, Hit store and readout) | every hit stored before the request kept after a hold of 20,000 cycles, a hold past 512 writes flagged (`+test=delayed`); the R12 run fails on the 1.0 RTL (`make release-1.1-sim`, `release-1.1-r12-on-1.0`); the 1.2 bench keeps these runs (`release-1.2-sim`) | `.ci/run` (02eb3c3) |
+| burst of four triggers at the full hit rate | every event keeps its hits (plan, Readout request) | down to adjacent columns with the reset window; 450 columns apart with the widest window (`make release-1.1-sim` and `release-1.2-sim`; about 100 columns in 1.0) | `.ci/run` (02eb3c3) |
+| cells as placed, in all | about 84,000 | 142,547 at D = 4 (4 x 28,045 and 30,367 at the top, sign-off's placed count); release 1.0's by class in the plan, Placed count by class | release-1.2 (02eb3c3) |
 | ring depth | 4 to 12, nearest 84,000 cells | D = 4, the smallest | ctp_quad-d8-place (1ad740b), ctp_quad-d4-place (256ad9e) |
-| partition utilization at the start of placement | 52% | 52.94% for the 1.1 netlist in the release outline (`make own-checks-r1_1`); 51.97% for 1.0's, whose placement 1.1 keeps | release-1.1 (2576a33) |
-| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um, 1,240,195 um2 (sign-off goal at most 1,240,200), unchanged from 1.0 (sign-off's `frozen`) | release-1.1 (2576a33) |
-| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,230 um2 (sign-off goal at most 7,497,300), unchanged from 1.0 | release-1.1 (2576a33) |
-| channels between partitions | at most 40 um | 39.84 um | release-1.1 (2576a33) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide (the top's straps are 4.9 um), both levels | release-1.1 (2576a33) |
-| scan | 8 chains a level, flushed on the routed netlists | 8 of 565 to 582 flops (partition), 8 of 2,840 to 2,908 flops through the partitions, 515 to 580 of them at the top, with a top register beside every partition scan pin; all pass | release-1.1 (2576a33) |
-| no control output unknown after reset | Icarus four-state run | pass (508 cycles) | release-1.1 (2576a33) |
-| static IR drop | 1.5% partition, 1.0% top | partition 0.138% (VSS; VDD 0.125%), top 0.889% (VDD; VSS 0.832%), each fed at its stated supply entry (sign-off) | release-1.1 (2576a33) |
-| DRC, LVS, antennas | clean | pass at both levels (sign-off), the top's DRC on the kit's main deck only; the kit's stricter antenna deck marks one partition gate at 200.3 against 200 (see Release 1.1; release 1.2 has no mark) | release-1.1 (2576a33) |
-| port-register skew | 0.5 ns with macros | partition 0.311 ns; top 0.327 ns (sign-off) | release-1.1 (2576a33) |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 95% of 20 in control; top 100% of 30, 95% of 20 in control (sign-off) | release-1.1 (2576a33) |
-| coverage | 90% of lines and branches | partition 100% and 98.6%, top 99.8% and 98.8% (sign-off) | release-1.1 (2576a33) |
+| partition utilization at the start of placement | 52% | 52.94% for the 1.1 netlist in the release outline (`make own-checks-r1_2`); 51.97% for 1.0's, whose placement 1.1 keeps | release-1.2 (02eb3c3) |
+| partition outline | from the scan netlist at 52% | 1,420.32 x 873.18 um, 1,240,195 um2 (sign-off goal at most 1,240,200), unchanged from 1.0 (sign-off's `frozen`) | release-1.2 (02eb3c3) |
+| die outline | strip about five times as long as tall | 5,850.72 x 1,281.42 um, 7,497,230 um2 (sign-off goal at most 7,497,300), unchanged from 1.0 | release-1.2 (02eb3c3) |
+| channels between partitions | at most 40 um | 39.84 um | release-1.2 (02eb3c3) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide (the top's straps are 4.9 um), both levels | release-1.2 (02eb3c3) |
+| scan | 8 chains a level, flushed on the routed netlists | 8 of 565 to 582 flops (partition), 8 of 2,840 to 2,908 flops through the partitions, 515 to 580 of them at the top, with a top register beside every partition scan pin; all pass | release-1.2 (02eb3c3) |
+| no control output unknown after reset | Icarus four-state run | pass (508 cycles) | release-1.2 (02eb3c3) |
+| static IR drop | 1.5% partition, 1.0% top | partition 0.138% (VSS; VDD 0.125%), top 0.889% (VDD; VSS 0.832%), each fed at its stated supply entry (sign-off) | release-1.2 (02eb3c3) |
+| DRC, LVS, antennas | clean | pass at both levels (sign-off, the top's DRC on the kit's main deck); the kit's extra rule decks on the top: 21 pSD.k markers in the base layers, and one extra deck did not finish (`signoff/pending`, see Release 1.2); the kit's stricter antenna deck: no mark at either level (release 1.1 had one partition gate at 200.3 against 200) | release-1.2 (02eb3c3) |
+| port-register skew | 0.5 ns with macros | partition 0.311 ns; top 0.327 ns (sign-off) | release-1.2 (02eb3c3) |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% of 30, 95% of 20 in control; top 100% of 30, 95% of 20 in control (sign-off) | release-1.2 (02eb3c3) |
+| coverage | 90% of lines and branches | partition 100% and 98.6%, top 99.8% and 98.8% (sign-off) | release-1.2 (02eb3c3) |
 
 The clock-path slew is not limited in the constraints, so it has no own check;
 sign-off's own clock-slew check at the typical corner (150 ps) applies
-(partition 44.8 ps, top 56.0 ps, release-1.1).
+(partition 44.8 ps, top 56.0 ps, release-1.2).
 
 ## Release 1.0
 
@@ -278,6 +280,12 @@ Weaknesses found so far:
 
 ## Release 1.2
 
+Release 1.2 is released at commit 02eb3c3: `make signoff` from a clean
+checkout of that commit built it, with releases 1.0 and 1.1 as its starts,
+and signed it off at both levels in 4 h 17 min (run release-1.2; its 1.2
+databases equal those of the development build, run r1_2-metal-eco, byte for
+byte).
+
 Release 1.2 gives `ID` a revision field: it reads `0x43545002` (revision 2)
 where releases 1.0 and 1.1 read `0x43545001`, so that software can tell which
 readout it drives (interface, Registers). The same change clears the kit's
@@ -304,16 +312,16 @@ that its change does not use: Metal1, Via1, Metal2, Via2, TopVia1 and
 TopMetal1 in the partition, TopVia1, TopMetal1, TopVia2 and TopMetal2 at the
 top. No `except` is needed.
 
-Sign-off on this build (run r1_2-metal-eco, from the 1.1 databases of run
-release-1.1, whose checksums they keep):
+Sign-off in the release build (run release-1.2; the development build, run
+r1_2-metal-eco, gave the same figures):
 
 | level | verdict | setup | hold | static IR | frozen |
 |---|---|---|---|---|---|
 | ctp_quad | SIGNOFF PASS, 30 checks with `--record` (the kit's extra rule decks included), 31 with `--release` | +0.102 ns | +0.051 ns | 0.138% VSS | pass, nothing under `except` |
 | ctp_top | SIGNOFF PASS, 31 checks with `--record` (`levels` on the 1.2 partition's run), 32 with `--release` | +0.173 ns | +0.065 ns | 0.889% VDD | pass, nothing under `except` |
 
-Own checks on the 1.2 pair (`make own-checks-r1_2`, 21 min, and
-`antenna-strict-r1_2`, 35 min; run r1_2-metal-eco), all passing:
+Own checks on the 1.2 pair (`make own-checks-r1_2`, 19 min, and
+`antenna-strict-r1_2`, 34 min; run release-1.2), all passing:
 - Scan shift of both levels (partition chains 565 to 582 flops, full chains
   2,840 to 2,908), the top's chain order and its broken-chain test,
   utilization (52.94%, the 1.1 netlist's start), channels (39.84 um),
@@ -329,45 +337,70 @@ Own checks on the 1.2 pair (`make own-checks-r1_2`, 21 min, and
   the top's, which holds the four copies (release 1.1 had 8 marks at
   `fanout3682/A`). The target now fails on any mark.
 
-The top's DRC with the kit's extra rule decks (`make drc-extra-r1_2`, run by
-sign-off alone on the 1.2 top GDS with a patience of 12): started at 03:23 UTC beside the rest; four of its six extra decks and the
-front-end, back-end and well decks had finished by 04:47, and two extra decks
-were still running after 84 minutes when this was written. Its result is not
-recorded yet.
+The top's DRC with the kit's extra rule decks fails, and both of its items
+are listed in `signoff/pending`. `make drc-extra-r1_2` runs it by sign-off
+alone on the 1.2 top GDS (`signoff/ctp_top_r1_2_extra.toml`, `--only drc`,
+patience 12), which runs each of the six extra decks flat on one KLayout
+thread (run release-1.2):
+- The main deck's three parts and extra decks 1, 2, 3 and 5 finished within
+  40 minutes with no marker.
+- Extra deck 0 finished after 4 h 38 min with 21 markers of pSD.k (minimum
+  pSD area 0.25 um2). Each lies where two abutting `sg13g2_fill_1` on the last
+  site of the top's rows 0 to 41 (the band's east end, x 5,845.4 um) join their
+  pSD into an island of 0.22 um2. Such an island is a fault in the base layers
+  of release 1.1, which 1.2 keeps: no metal change can mend it. The fix,
+  leaving no pair of single fill cells on a row's last site, waits for a
+  release with new base layers.
+- Extra deck 4 (latch-up rules) had written nothing after 5 h 8 min, when it
+  was ended (an earlier run was stopped after at least 100 minutes). That
+  item's reason starts with 'tool:'. Its stand-in, the kit's own runner in deep
+  mode (`make kit-drc-deep-r1_2`), finished every main-deck table with no
+  marker of the design's own, but its extra-rule table had not finished after
+  2 h 10 min either, so the latch-up rules are unchecked on the top.
 
-Also run on this build: `make handoff-r1_2` (the hand-off views and their
-manifest in `build/release-1.2/handoff`, 224 s), `release-1.2-sim` (12 of 12
-runs pass), `release-1.2-id-on-1.1` and `metal-eco-test`; the top's and the
-partition's changes, run again with the committed scripts, wrote the same
-databases.
+The partition's `--record` run passes the extra rule decks (run release-1.2).
+Details are in run release-1.2.
 
-What was not run for release 1.2, and why:
-- The clean-checkout `make signoff` (releases 1.0 and 1.1 as starts, then the
-  1.2 change, its sign-off, own checks and hand-off views): it takes about
-  four hours and is the next step. The figures above come from this session's
-  build on the release build of 1.1.
-- The partition's `--record` run ran the extra rule decks (pass, 1,893 s);
-  the top's own configuration leaves them to `ctp_top_r1_2_extra.toml`.
+Also run: `make handoff-r1_2` (the hand-off views and their manifest in
+`build/release-1.2/handoff`, 177 s, run release-1.2), `release-1.2-sim` (12
+of 12 runs pass) and `release-1.2-id-on-1.1` (in `.ci/run`), and
+`metal-eco-test` (run r1_2-metal-eco); the top's and the partition's changes,
+run again with the committed scripts, wrote the same databases, and so did
+the release build.
+
+What was not run for release 1.2, or did not finish, and why:
+- The kit's extra rule decks on the top: one of sign-off's extra decks, and
+  the stand-in's extra-rule table, did not finish (above; `signoff/pending`).
+  The partition's `--record` run ran the extra rule decks (pass, 1,764 s in
+  run release-1.2); the top's own configuration leaves them to
+  `ctp_top_r1_2_extra.toml`, as sign-off does at a release of over 10,000
+  cells.
+- `make kit-drc-deep-r1_2` as committed, with the off-grid checks left out:
+  its first start, with them in, was stopped once the runner's own run had
+  shown that the kit's SRAM cell alone gives those marks.
+- `make parasitics-correlation` and `make cell-classes` on the 1.2 build.
 
 The review of the change (R24 to R32 in `doc/design_review.rst`) found no
 serious fault; the bench now reads ID in the first read after a register
 reset and writes ID's complement (R24, R25), and the change script stops on
 an antenna violation and searches 0.6 um for room (R29, R32).
 
-Release 1.2 is not yet released: `make signoff` has not yet built it from a
-clean checkout. Until that run is recorded, release 1.1 stays the released
-design, and the targets table above follows release 1.1.
+Release 1.2 is the released design from commit 02eb3c3 on, and the targets
+table above follows its release build (run release-1.2).
 
 ## Status
 
-Both levels are signed off and released as 1.1 at commit 2576a33, a
-functional ECO of the readout on the databases of release 1.0 (see Release
-1.1); release 1.0 (commit 34fb032, see Release 1.0) stays buildable from main
-with `make signoff-1.0`, and release 1.1 with `make signoff-1.1`. Release 1.2,
-the ID change as a metal-only ECO on the 1.1 databases, passes sign-off at
-both levels on the build of run r1_2-metal-eco, and its clean-checkout build
-(`make signoff`) is still to run (see Release 1.2). The RTL is frozen and the outline fixed (see
-`doc/plan.rst`, RTL freeze). `signoff/pending` is empty.
+Both levels are signed off and released as 1.2 at commit 02eb3c3, the ID
+change as a metal-only ECO on the databases of release 1.1 (see Release 1.2),
+built from a clean checkout by `make signoff`. Release 1.1 (commit 2576a33, a
+functional ECO of the readout on the databases of release 1.0, see Release
+1.1) stays buildable from main with `make signoff-1.1`, and release 1.0
+(commit 34fb032, see Release 1.0) with `make signoff-1.0`. The RTL is frozen
+and the outline fixed (see `doc/plan.rst`, RTL freeze). `signoff/pending`
+holds two rows, both of the top's DRC with the kit's extra rule decks, which
+release sign-off leaves out: 21 pSD.k markers in the base layers, which only a
+base-layer release can fix, and a latch-up deck that did not finish (see
+Release 1.2).
 
 How the design got there:
 - Specification, interface and review table (R1 to R14, and C1 to C11 for the
@@ -466,6 +499,13 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with
 read_slang, Verilator 5, Icarus Verilog, KLayout with its Python module, and
 the IHP SG13G2 kit in `$PDK_ROOT`.
 
+Where sign-off cannot serve the design, the item stays open in
+`signoff/pending` with a reason that starts with 'tool:', and the smallest own
+check stands in. One such row is open: one of the kit's extra rule decks,
+which sign-off runs flat on one thread, did not finish on the 1.2 top; the
+stand-in is `make kit-drc-deep-r1_2`, the kit's own runner in deep mode, whose
+extra-rule table did not finish either (see Release 1.2).
+
 ## Building
 
 | command | what it does |
@@ -498,7 +538,8 @@ the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make release-1.2-source`, `release-1.2-sim`, `release-1.2-id-on-1.1` | the sources of release 1.2 (release 1.1's with `eco/release-1.2.patch`, under `build/release-1.2/src`), the 1.2 bench on them, and the 1.2 bench on the 1.1 RTL, which must fail on its ID reads |
 | `make ctp_quad-r1_2`, `ctp_top-abstract-r1_2`, `ctp_top-r1_2-synth`, `ctp_top-r1_2` | the metal-only change of release 1.2 on the level's 1.1 database (`flow/scripts/metal_eco.tcl` with `flow/LEVEL/r1_2_change.tcl`), the 1.2 partition views one session a corner, and the 1.2 top netlist that sign-off's equivalence check reads; `metal-eco-test` shows the change script stopping on a jump without room and on a pin that holds another net |
 | `make signoff-r1_2-ctp_quad`, `signoff-r1_2-ctp_top`, `own-checks-r1_2`, `antenna-strict-r1_2`, `handoff-r1_2` | sign-off, own checks (the four-state run on the final netlists), the strict antenna deck on both GDS files (failing on any mark) and the hand-off views of the 1.2 pair |
-| `make drc-extra-r1_2` | the top's DRC with the kit's extra rule decks on the 1.2 top GDS, alone (`signoff/ctp_top_r1_2_extra.toml`, `--only drc`) |
+| `make drc-extra-r1_2` | the top's DRC with the kit's extra rule decks on the 1.2 top GDS, alone (`signoff/ctp_top_r1_2_extra.toml`, `--only drc`); did not finish (`signoff/pending`) |
+| `make kit-drc-deep-r1_2`, `kit-drc-deep-test` | the stand-in for that row: the kit's own DRC runner in deep mode on the 1.2 top GDS, full deck without density and off-grid checks, failing on any marker (`scripts/kit_drc_deep.sh`); the test shows it failing on a Metal1 line of 0.10 um |
 | `make ci` | the test command: everything that CI runs |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls it).
@@ -510,6 +551,8 @@ constraints that match nothing, illegal macros, unconnected supplies) and
 orientation, scan chains, routing layers), the partition's utilization check,
 the top's synthesis, `signoff run --early` on both levels, the four-state
 simulation, and the benches of releases 1.1 and 1.2 with their runs on the
-older RTL that must fail; every own check is also run once on a bad input
-that it must reject. It takes about 20 minutes (25 steps on a clean clone of fa2029e). `build/` is a link to a cache folder that
+older RTL that must fail; every own check, the DRC stand-in included, is
+also run once on a bad input that it must reject. It takes about 20 minutes
+(25 steps in 950 s on a clean clone of 02eb3c3; the DRC stand-in's failing
+test makes 26). `build/` is a link to a cache folder that
 is not committed; every result is rebuilt from committed files.
