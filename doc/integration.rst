@@ -191,12 +191,13 @@ channels of 39.84 um between them (ctp_top-d4-resets):
 Port budgets and pin order
 --------------------------
 
-Every partition input is captured in a register at its edge and every output
-leaves from a register, except ``rdo_ready`` (see `Known weaknesses`_), so one
-set of budgets holds for all four copies. A budget counts from the mean clock
-arrival at the partition's registers, not from its ``clk`` pin. In mode
-``shift`` every output has 10 ns of the 40 ns scan period and every input
-11 ns, which leaves the top 1 ns of wire behind its own pins' 10 ns, with the
+Every partition input is captured in a register at its edge, except
+``rdo_ready`` (see `Known weaknesses`_) and ``rdo_req_*``, which pass the
+request queue's load select first, and every output leaves from a register, so
+one set of budgets holds for all four copies. A budget counts from the mean
+clock arrival at the partition's registers, not from its ``clk`` pin. In mode
+``shift`` every output has 10 ns of the 40 ns scan period and every input 11
+ns, which leaves the top 1 ns of wire behind its own pins' 10 ns, with the
 early budgets of ``func``.
 
 .. list-table::
@@ -341,13 +342,17 @@ asserted for at least 4 core cycles, and ``clk`` must run throughout.
      - while asserted
    * - ``core_rst_n``
      - clears the core logic (time base to IDLE, ring, pipelines, trigger
-       queue, event buffer pointers, counters) and keeps the register values
+       queue, event buffer pointers, counters) and keeps the register values;
+       an event being sent is cut off without its trailer, so the event
+       receiver is reset with ``core_rst_n`` or drops the incomplete event
      - ``trig_valid`` and ``evt_valid`` low, links and ``evt_ready`` ignored,
        the register bus works and the counters read zero
    * - ``reg_rst_n``
      - returns every register to its reset value, which drops run and
        trig_enable but leaves the core logic; the register clock passes every
-       core pulse meanwhile
+       core pulse meanwhile. ``reg_rst_n`` is the AXI4-Lite interface's reset:
+       the master is reset with it, and a transfer outstanding when it asserts
+       is abandoned
      - the AXI4-Lite ready and valid outputs and ``reg_phase`` low, counters
        kept
 
@@ -615,21 +620,17 @@ Known weaknesses
   clear. Constant propagation through the final netlist shows that the gate
   reset alone sets each of those inputs (``make check-settings-clear``,
   ctp_top-d4-phase); the settling itself is not simulated.
-* At the full hit rate, triggers closer than about 100 columns apart leave the
-  later events of a burst empty and flagged overwritten. The interface allows
-  it.
-* A readout request held up 7,936 cycles or more after its window has its
-  event flagged overwritten instead of keeping its hits.
 * ``rdo_ready`` is not captured in a boundary register, because a registered
   ready would repeat words.
 * The kit's SRAM Liberty states the ``A_DOUT`` capacitance limit in farads
   under a pF unit (6.4e-14). Every timing view here was made with copies that
   give 0.064 pF, and the chip's tools need the same correction.
-* Mutants pass the bar on both levels, but some survive: two in the partition
-  and one at the top, each argued equivalent and backed by a bench assertion,
-  not by a formal proof (ctp_quad-d4-route3, ctp_top-d4-phase).
-* The strip has 139,247 cells, 1.7 times the 84,000 of the specification at
-  the smallest ring depth (flat-timing-phase).
+* Mutants pass the bar on both levels, but some survive: three in the
+  partition and one at the top (release-1.1, release-1.2), each argued
+  equivalent and backed by a bench assertion, not by a formal proof (README,
+  Release 1.1).
+* The strip has 142,547 cells, 1.7 times the 84,000 of the specification at
+  the smallest ring depth (release-1.2).
 * The IR figures hold only if the chip's grid meets the strip at the points
   given in `Supply entry and IR drop`_, and the top's VDD drop leaves almost no
   margin there.

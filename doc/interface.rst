@@ -116,8 +116,10 @@ are every second rising edge of ``clk`` (see `Register clock`_).
 Partition ports
 ---------------
 
-Every partition input is captured in a register at the boundary and every output
-comes straight from a register, so one budget set holds in all four positions.
+Every partition input is captured in a register at the boundary, except
+``rdo_ready``, which meets no register, and ``rdo_req_*``, which pass the
+request queue's load select first. Every output comes straight from a register,
+so one budget set holds in all four positions.
 Quadrant ``q`` (``u_quad0`` to ``u_quad3``, west to east) gets links ``9q`` to
 ``9q+8`` as its local links 0 to 8.
 
@@ -241,9 +243,13 @@ The top keeps a 32-bit time base. Its state follows CONFIG.run:
 * ALIGN (run high, and no readout request waiting to leave): the time base keeps
   counting. At each accepted hit it is
   moved forward, never back, so that the least late hit seen so far has lateness
-  exactly ALIGN.offset. The first accepted hit in ALIGN loads it outright, with
-  the upper half zero. ALIGN lasts ALIGN.cycles cycles from that first hit, then
-  the state goes to RUN.
+  exactly ALIGN.offset. Here the lateness is signed, from -2^15 to 2^15 - 1.
+  The first accepted hit in ALIGN loads it outright, with the upper half zero.
+  A hit counts for ALIGN when it is presented no more than 7 cycles before the
+  first cycle of ALIGN. ALIGN lasts ALIGN.cycles cycles from that first hit,
+  then the state goes to RUN. ALIGN.cycles is taken when the first hit loads
+  the base and ALIGN.offset is added to every hit report during ALIGN, so a
+  write of ALIGN outside IDLE applies from the next alignment.
 * RUN: the time base counts freely; ``cfg_run`` is high in the partitions.
 
 So after alignment by a single hit with bin ``B0`` presented in cycle ``n0``,
@@ -264,14 +270,15 @@ window ``b`` (``w0`` = block 0, ``w1`` = blocks 0 and 1, ``w2`` = 1 and 2,
 Cluster ``(I, J)`` with sum ``N(I,J)`` as the plan defines is *hit* in column
 ``c`` when its threshold is not zero and ``N(I,J) >= threshold``. Column ``c``
 *triggers* when the state is RUN, CONFIG.trig_enable is high, some cluster is
-hit, and ``c`` is more than HOLDOFF columns after the previous trigger.
+hit, and ``c`` is more than HOLDOFF core cycles after the previous trigger,
+with HOLDOFF as it stood when that trigger was issued.
 
 Triggers
 --------
 
 ``trig_valid`` is high for one cycle per trigger. ``trig_time[15:0]`` is the
 column's bin. ``trig_time[31:16]`` counts the wraps of the low half since the
-first alignment load. The trigger pin follows the stretched-column register of
+latest alignment load. The trigger pin follows the stretched-column register of
 column ``c`` by exactly six cycles; that is the trigger latency. For a hit of
 lateness ``D`` presented in cycle ``n``, its column is in the stretched-column
 register in cycle ``n + 4`` and its trigger, if any, is on the pins in cycle
@@ -283,11 +290,11 @@ Hit store and readout
 Each partition writes accepted hits to a 512-entry ring, one per cycle, in the
 order in which a round-robin arbiter over the nine link FIFOs grants them. After
 granting link ``k`` the arbiter next looks at ``k+1``, ``k+2`` and so on, modulo
-nine. An entry holds the packet without its reserved bits, the local link, the
-on-time flag and the low 14 bits of ``BT`` at the write (its write time). When
-no hit has been written for 4096 cycles a marker entry (link field 15) is written
-with the current write time, so entries stay less than 2^13 bins apart. Markers
-never leave the partition.
+nine. After a core reset it looks at link 0 first. An entry holds the packet
+without its reserved bits, the local link, the on-time flag and the low 14 bits
+of ``BT`` at the write (its write time). When no hit has been written for 4096
+cycles a marker entry (link field 15) is written with the current write time, so
+entries stay less than 2^13 bins apart. Markers never leave the partition.
 
 A trigger in column ``c`` is queued with its time and cluster mask. The queue
 holds four triggers. A trigger that finds the queue full is still issued on the
@@ -343,13 +350,6 @@ four must be at least 450 columns apart (the plan, Readout rate).
 When ``evt_ready`` has been held low and rises again, the events of every trigger
 already queued are sent within 15,000 cycles, provided ``evt_ready`` stays high.
 
-This section describes release 1.1. In release 1.0 a request waited until the
-previous request's four fragments were complete, a partition took its write
-pointer when the scan started, a request that left 7,936 or more cycles after
-its window was complete set *overwritten* in its event trailer (bit 16, "any
-overwritten or a late request"), and the time base left IDLE as soon as run
-was high.
-
 Event format
 ------------
 
@@ -397,11 +397,12 @@ Registers
 Byte addresses, 32-bit registers, AXI4-Lite. Unmapped and unaligned addresses
 read zero with SLVERR and ignore writes with SLVERR. Writes to a read-only
 register are ignored with OKAY, and COMMAND reads zero. Write strobes select
-bytes. A read address is registered at the first register-clock edge that sees
-it valid and accepted at the next one, and the read returns the register's value
-at the edge that accepts its address. The slave holds one write at a time: ``axi_awready`` and
-``axi_wready`` stay low while a write response waits on ``axi_bvalid``, and a
-read address is taken only while no read data waits on ``axi_rvalid``.
+bytes. Bits outside the listed fields read zero and ignore writes. A read
+address is registered at the first register-clock edge that sees it valid and
+accepted at the next one, and the read returns the register's value at the edge
+that accepts its address. The slave holds one write at a time: ``axi_awready``
+and ``axi_wready`` stay low while a write response waits on ``axi_bvalid``, and
+a read address is taken only while no read data waits on ``axi_rvalid``.
 ALIGN.cycles must be at least 10.
 
 .. list-table::
@@ -436,7 +437,7 @@ ALIGN.cycles must be at least 10.
      - HOLDOFF
      - RW
      - 0
-     - 15:0 columns after a trigger in which no trigger is issued
+     - 15:0 core cycles after a trigger in which no trigger is issued
    * - 0x014
      - READOUT
      - RW
@@ -451,7 +452,11 @@ ALIGN.cycles must be at least 10.
      - TRIGGERS, EVENTS, LOST, OVERWRITTEN, TRUNCATED, LATE, FUTURE, DROPPED, STORED, COLUMNS
      - RO
      - 0
-     - 32-bit counters, wrap at 2^32; COLUMNS counts cycles in RUN
+     - 32-bit counters, wrap at 2^32; COLUMNS counts cycles in RUN. EVENTS
+       counts an event when the event builder hands its trailer to the event
+       port's output registers, which can be before ``evt_ready`` takes it.
+       STORED counts the hits written to the hit stores, markers not
+       included.
    * - 0x100 .. 0x150
      - THRESHOLD0 .. THRESHOLD20
      - RW
@@ -479,7 +484,7 @@ revision changes whenever software can see a change of behaviour:
      - 2
 
 Software that drives the release 1.1 readout (requests that wait keep their
-hits, bursts of triggers, STATUS reading IDLE only with no request waiting)
+hits, bursts of triggers, STATUS reading ALIGN only once no request waits)
 must find revision 2. A revision of 1 may be either release 1.0 or 1.1.
 
 Requests that meet
@@ -495,9 +500,17 @@ Requests that meet
        the read returns the value before the write
    * - write and read address both valid
      - both are accepted; their order is free
-   * - threshold or window written while in use
-     - applies from a column within four cycles of the write; a column uses the
-       old or the new value of each field, never a mix
+   * - run, trig_enable, threshold or window written while in use
+     - counted from the register-clock edge that accepts the write (the later
+       of its address and data handshakes), applies to every column whose
+       trigger would be on the pins 4 or more cycles after that edge for
+       trig_enable, 5 for run cleared, 7 for a threshold (5 for the 17 clusters
+       of row 4 and column 4, which straddle the partitions) and 13 for the
+       window, and to none before; after run is cleared, hits presented up to
+       5 cycles after that edge are still classified; a column uses the old or
+       the new value of each field, never a mix
+   * - READOUT written while triggers are queued
+     - each trigger uses the value that stood when it was issued
    * - counter read while it counts
      - the value at that register-clock edge; counts of that cycle follow later
    * - COMMAND clear while a counter counts
@@ -543,13 +556,17 @@ Resets
      - ports while asserted
    * - ``core_rst_n``
      - clears the core logic: time base to IDLE, ring, pipelines, trigger and request queues, event
-       buffers' pointers, counters; register values are kept
+       buffers' pointers, counters; register values are kept. An event being
+       sent is cut off without its trailer, so the event receiver is reset
+       with ``core_rst_n`` or drops the incomplete event
      - 4 core cycles
      - ``trig_valid``, ``evt_valid`` low; link inputs and ``evt_ready`` ignored;
        the AXI4-Lite slave keeps working, counters read zero
    * - ``reg_rst_n``
      - returns every register to its reset value; the core logic is not reset,
-       but run and trig_enable fall
+       but run and trig_enable fall. ``reg_rst_n`` is the AXI4-Lite
+       interface's reset: the master is reset with it, and a transfer
+       outstanding when it asserts is abandoned
      - 4 core cycles
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
        ``axi_rvalid``, ``reg_phase`` low; the counters, being core logic, are

@@ -192,10 +192,10 @@ Two lateness values land on the slot being read:
 The ring therefore holds ``D + 1`` live bins in ``D`` slots. Bin ``c`` leaves
 through the read while bin ``c + D`` enters the same slot.
 
-Each tank has a 4-bit stretch counter that is loaded with the window ``W`` when
-its column flag is set and counts down otherwise. The stretched flag is high
-while the counter is not zero, which gives the stretched column defined in the
-interface note, section Tank ring and coincidence.
+Each tank has a 4-bit counter that is loaded with 15 when its column flag is
+set and counts down otherwise. The stretched flag is high while the column flag
+is set or the count plus ``W`` exceeds 16, which gives the stretched column
+defined in the interface note, section Tank ring and coincidence.
 
 Time base and alignment
 -----------------------

@@ -106,10 +106,18 @@ pictures and the cell classes. What was not run for the release, and why:
 
 ## Release 1.1
 
-Release 1.1 removes the two readout weaknesses of 1.0, which share one cause:
-a partition latched its write pointer when a request arrived, and a request
-waited for the previous request's fragments. Each request now leaves the top
-as soon as its window is complete, and each partition keeps a queue of four
+Release 1.1 removes the two readout weaknesses of 1.0, which share one cause: a
+partition latched its write pointer when a request arrived, and a request
+waited for the previous request's fragments. In release 1.0 a request waited at
+the top until the previous request's four fragments were complete, and a
+partition took its write pointer when that request's scan started, as it
+arrived. At the full hit rate, triggers closer than about 100 columns apart
+left the later events of a burst empty and flagged overwritten, and a request
+that left 7,936 or more cycles after its window was complete set *overwritten*
+in its event trailer (bit 16, "any overwritten or a late request") instead of
+keeping its hits. Its time base left IDLE as soon as run was high, and the
+strip had 139,247 cells (flat-timing-phase). Each request now leaves the top as
+soon as its window is complete, and each partition keeps a queue of four
 requests, each with its own write pointer (interface, Hit store and readout;
 plan, Readout request and Release 1.1 readout change). The change is made as a
 functional ECO on the routed databases of release 1.0, which `make` still
@@ -526,7 +534,7 @@ extra-rule table did not finish either (see Release 1.2).
 | `make cell-classes` | the final databases' placed cells by class (logic, flops, clock, repair buffers by cause, antenna cells) |
 | `make pictures` | the layout picture of each level's final database (`build/pictures`), written by the OpenROAD viewer offscreen; fails if a picture is not written |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | release 1.2 from a clean checkout: releases 1.0 and 1.1 of both levels as the starts (the 1.1 databases held to the signed-off checksums by `release-1.1-checksums`), the metal-only change of both levels with the 1.2 partition views, `signoff run` of both 1.2 levels (`--record` into `build/signoff/release-1.2/LEVEL_record`, then `--release` into `build/signoff/release-1.2/LEVEL`), `own-checks-r1_2`, `antenna-strict-r1_2` and `handoff-r1_2`; step times and the 1.2 checksums in `build/logs/signoff.times`; it fails at the end if any step failed. Not yet run from a clean checkout (see Release 1.2) |
+| `make signoff` | release 1.2 from a clean checkout: releases 1.0 and 1.1 of both levels as the starts (the 1.1 databases held to the signed-off checksums by `release-1.1-checksums`), the metal-only change of both levels with the 1.2 partition views, `signoff run` of both 1.2 levels (`--record` into `build/signoff/release-1.2/LEVEL_record`, then `--release` into `build/signoff/release-1.2/LEVEL`), `own-checks-r1_2`, `antenna-strict-r1_2` and `handoff-r1_2`; step times and the 1.2 checksums in `build/logs/signoff.times`; it fails at the end if any step failed (4 h 17 min in release-1.2, commit 02eb3c3) |
 | `make signoff-1.1` | release 1.1 alone, as `make signoff` built it at commit 2576a33 (3 h 40 min in release-1.1) |
 | `make signoff-1.0` | release 1.0 alone, as `make signoff` built it at commit 34fb032: both levels to GDS, `signoff run --record` on both, the own checks, and the hand-off views in `build/handoff` (3 h 49 min in release-1.0, at 4 threads for the partition and 8 for the top) |
 | `make own-checks-r1_1`, `antenna-strict-r1_1`, `handoff-r1_1` | the own checks, the strict antenna deck and the hand-off views on the release 1.1 layouts, into `build/release-1.1` and `build/signoff/release-1.1`; the utilization check there places the 1.1 partition netlist to its start (`ctp_quad-r1_1-placement-start`) |
