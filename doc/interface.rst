@@ -249,7 +249,7 @@ The top keeps a 32-bit time base. Its state follows CONFIG.run:
   first cycle of ALIGN. ALIGN lasts ALIGN.cycles cycles from that first hit,
   then the state goes to RUN. ALIGN.cycles is taken when the first hit loads
   the base and ALIGN.offset is added to every hit report during ALIGN, so a
-  write of ALIGN outside IDLE applies from the next alignment.
+  write of ALIGN in RUN applies from the next alignment.
 * RUN: the time base counts freely; ``cfg_run`` is high in the partitions.
 
 So after alignment by a single hit with bin ``B0`` presented in cycle ``n0``,
