@@ -96,6 +96,7 @@ r11_signoff = signoff run signoff/$(1)_r1_1.toml -j $(SIGNOFF_JOBS) --record --o
 signoff-1.1:
 	mkdir -p build/logs
 	echo "commit $$(git rev-parse HEAD) $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
+	$(MAKE) --no-print-directory release-1.1-source
 	status=0; \
 	( $(call timed,layouts-ctp_quad,$(MAKE) --no-print-directory layouts-ctp_quad) ) || exit 1; \
 	( $(call timed,layouts-ctp_top,$(MAKE) --no-print-directory ctp_top-abstract-final \
@@ -119,7 +120,9 @@ signoff-1.1:
 	exit $$status
 
 # RELEASE 1.2 BUILD
-# Releases 1.0 and 1.1 are built as the starts, as in signoff-1.1, and the 1.1 databases are held to
+# The sources of releases 1.1 and 1.2 are written once, before any step runs beside another: a
+# target that finds them missing writes them, and a rewrite while another step reads them loses
+# files there. Releases 1.0 and 1.1 are built as the starts, as in signoff-1.1, and the 1.1 databases are held to
 # the checksums of the signed-off release. The partition's metal change and views follow its 1.1
 # change, and the top's follows its 1.1 rounds. The partition's sign-off runs beside the top's 1.1
 # rounds, and the own checks and the strict antenna deck beside the top's sign-off. The top's DRC
@@ -134,6 +137,7 @@ release-1.1-checksums:
 signoff:
 	mkdir -p build/logs
 	echo "commit $$(git rev-parse HEAD) $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
+	$(MAKE) --no-print-directory release-1.1-source release-1.2-source
 	status=0; \
 	( $(call timed,layouts-ctp_quad,$(MAKE) --no-print-directory layouts-ctp_quad) ) || exit 1; \
 	( $(call timed,layouts-ctp_top,$(MAKE) --no-print-directory ctp_top-abstract-final \

@@ -9,7 +9,8 @@ R12_VIEWS = $(FLOW_BUILD)/ctp_top/abstract_r1_2
 r12_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)
 
 .PHONY: release-1.2-source
-release-1.2-source: release-1.1-source
+release-1.2-source:
+	test -d $(R11_SOURCE)/rtl || $(MAKE) --no-print-directory release-1.1-source
 	rm -rf $(R12_SOURCE)
 	mkdir -p $(R12_SOURCE)
 	cp -r $(R11_SOURCE)/rtl $(R11_SOURCE)/model $(R11_SOURCE)/tb $(R12_SOURCE)/
@@ -58,10 +59,10 @@ ctp_top-abstract-r1_2:
 # The patched bench on the patched RTL, and the same bench on the release 1.1 RTL, where its AXI
 # run must fail on the ID reads, since that RTL still reads 0x43545001.
 .PHONY: release-1.2-sim release-1.2-id-on-1.1
-release-1.2-sim: release-1.2-source
+release-1.2-sim: release-1.1-source release-1.2-source
 	$(MAKE) --no-print-directory -C $(R12_SOURCE) -f tb/sim.mk sim SIM_BUILD=$(R12_DIR)/bench
 
-release-1.2-id-on-1.1: release-1.2-source
+release-1.2-id-on-1.1: release-1.1-source release-1.2-source
 	rm -rf $(R12_DIR)/on-1.1
 	mkdir -p $(R12_DIR)/on-1.1
 	cp -r $(R11_SOURCE)/rtl $(R12_DIR)/on-1.1/
