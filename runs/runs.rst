@@ -315,6 +315,16 @@ known after global and detailed routing.
      - 0
      - 0
      - databases byte-identical to those of r1_2-metal-eco; the top's extra-rules DRC: 21 pSD.k markers in the base layers, latch-up deck unfinished (signoff/pending)
+   * - `release-1.2-rebuild`_
+     - 5dc0941, resumed at 2a6f777
+     - both levels, on a new machine; stopped once by a source rewrite, resumed
+     - GDS, sign-off ``--release`` PASS at both 1.2 levels, own checks, hand-off
+     - +0.102 / +0.173 (sign-off)
+     - 0.00
+     - +0.051 / +0.065 (sign-off)
+     - 0
+     - 0
+     - 1.1 and 1.2 databases byte-identical to release-1.2's
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -346,3 +356,4 @@ known after global and detailed routing.
 .. _release-1.1: release-1.1.rst
 .. _r1_2-metal-eco: r1_2-metal-eco.rst
 .. _release-1.2: release-1.2.rst
+.. _release-1.2-rebuild: release-1.2-rebuild.rst
