@@ -239,14 +239,18 @@ Time base and alignment
 
 The top keeps a 32-bit time base. Its state follows CONFIG.run:
 
-* IDLE (run low): the time base counts freely and is not aligned.
+* IDLE (run low, or run high while a request waits to leave): the time base
+  counts freely and is not aligned.
 * ALIGN (run high, and no readout request waiting to leave): the time base keeps
   counting. At each accepted hit it is
   moved forward, never back, so that the least late hit seen so far has lateness
   exactly ALIGN.offset. Here the lateness is signed, from -2^15 to 2^15 - 1.
   The first accepted hit in ALIGN loads it outright, with the upper half zero.
   A hit counts for ALIGN when it is presented no more than 7 cycles before the
-  first cycle of ALIGN. ALIGN lasts ALIGN.cycles cycles from that first hit,
+  first cycle of ALIGN. ALIGN begins 4 cycles after the register-clock edge that
+  accepts the write that sets run, or, when a request waits, in the cycle in
+  which the last one leaves. After a core reset with run set, every accepted
+  hit counts. ALIGN lasts ALIGN.cycles cycles from that first hit,
   then the state goes to RUN. ALIGN.cycles is taken when the first hit loads
   the base and ALIGN.offset is added to every hit report during ALIGN, so a
   write of ALIGN in RUN applies from the next alignment.

@@ -926,9 +926,9 @@ Latency budget
 
 The trigger latency is six cycles against a bound of seven, with the spare cycle
 unused. The interface fixes the latency at six, and a station added later would
-change the interface note as well. All partition ports are registered at the
-boundary, so each hop between the levels is a single register-to-register cycle
-and one budget set holds in all four positions. In release 1.1 the request
+change the interface note as well. Every partition port except ``rdo_ready`` is
+registered at the boundary, so each hop between the levels is a single
+register-to-register cycle and one budget set holds in all four positions. In release 1.1 the request
 ports pass only the request queue's load select ahead of their registers; the
 span's 7-bit subtraction follows the queue, when a scan starts.
 
