@@ -251,7 +251,8 @@ The top keeps a 32-bit time base. Its state follows CONFIG.run:
   accepts the write that sets run, or, when a request waits, in the cycle in
   which the last one leaves. After a core reset with run set, every accepted
   hit counts. ALIGN lasts ALIGN.cycles cycles from that first hit,
-  then the state goes to RUN. ALIGN.cycles is taken when the first hit loads
+  then the state goes to RUN. A hit presented in the last 9 cycles of ALIGN
+  does not move the base. ALIGN.cycles is taken when the first hit loads
   the base and ALIGN.offset is added to every hit report during ALIGN, so a
   write of ALIGN in RUN applies from the next alignment.
 * RUN: the time base counts freely; ``cfg_run`` is high in the partitions.
