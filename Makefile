@@ -19,6 +19,7 @@ include flow/handoff.mk
 include flow/power.mk
 include flow/release.mk
 include flow/release-1.2.mk
+include flow/release-1.3.mk
 include flow/release-checks.mk
 include flow/antenna.mk
 include eco/probes.mk
@@ -91,8 +92,6 @@ signoff-1.0:
 # beside the release 1.0 top, and the top's change follows on the new partition views. Sign-off
 # records each level's figures in one run and applies the release bars, which compare with that
 # record, in a second. Times go to the same file.
-r11_signoff = signoff run signoff/$(1)_r1_1.toml -j $(SIGNOFF_JOBS) --record --out $(R11_SIGNOFF)/$(1)_record && \
-	signoff run signoff/$(1)_r1_1.toml -j $(SIGNOFF_JOBS) --release --out $(R11_SIGNOFF)/$(1)
 signoff-1.1:
 	mkdir -p build/logs
 	echo "commit $$(git rev-parse HEAD) $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
@@ -106,11 +105,11 @@ signoff-1.1:
 	  || status=1; \
 	wait $$top || { tail -n 20 build/logs/layouts_ctp_top.log; exit 1; }; \
 	[ $$status = 0 ] || exit 1; \
-	( $(call timed,signoff-r1_1-ctp_quad,$(call r11_signoff,ctp_quad)) ) > build/logs/signoff_r1_1_ctp_quad.log 2>&1 & partition=$$!; \
+	( $(call timed,signoff-r1_1-ctp_quad,$(call release_signoff,ctp_quad,r1_1,$(R11_SIGNOFF))) ) > build/logs/signoff_r1_1_ctp_quad.log 2>&1 & partition=$$!; \
 	( $(call timed,r1_1-ctp_top,$(MAKE) --no-print-directory ctp_top-r1_1-layout) ) || status=1; \
 	wait $$partition || status=1; \
 	tail -n 3 build/logs/signoff_r1_1_ctp_quad.log; \
-	( $(call timed,signoff-r1_1-ctp_top,$(call r11_signoff,ctp_top)) ) > build/logs/signoff_r1_1_ctp_top.log 2>&1 & top=$$!; \
+	( $(call timed,signoff-r1_1-ctp_top,$(call release_signoff,ctp_top,r1_1,$(R11_SIGNOFF))) ) > build/logs/signoff_r1_1_ctp_top.log 2>&1 & top=$$!; \
 	( $(call timed,own-checks-r1_1,$(MAKE) --no-print-directory own-checks-r1_1) ) || status=1; \
 	( $(call timed,antenna-strict-r1_1,$(MAKE) --no-print-directory antenna-strict-r1_1) ) || status=1; \
 	wait $$top || status=1; \
@@ -119,25 +118,30 @@ signoff-1.1:
 	echo "end $$(date -u +%FT%TZ) status $$status" >> $(SIGNOFF_TIMES); \
 	exit $$status
 
-# RELEASE 1.2 BUILD
-# The sources of releases 1.1 and 1.2 are written once, before any step runs beside another: a
-# target that finds them missing writes them, and a rewrite while another step reads them loses
-# files there. Releases 1.0 and 1.1 are built as the starts, as in signoff-1.1, and the 1.1 databases are held to
-# the checksums of the signed-off release. The partition's metal change and views follow its 1.1
-# change, and the top's follows its 1.1 rounds. The partition's sign-off runs beside the top's 1.1
-# rounds, and the own checks and the strict antenna deck beside the top's sign-off. The top's DRC
-# with the kit's extra rule decks is the target drc-extra-r1_2, run beside this one.
+# RELEASE 1.3 BUILD
+# The sources of releases 1.1 to 1.3 are written once, before any step runs beside another.
+# Releases 1.0 to 1.2 are built as the starts, and the 1.1 and 1.2 databases are held to the
+# checksums of the signed-off releases. The partition's 1.3 change, its timing rounds and
+# views follow its 1.2 change, and its sign-off runs beside the top's 1.1 and 1.2 steps. The top's
+# 1.3 database follows its 1.2 one, and its sign-off runs beside the own checks and the strict
+# antenna deck. The top's DRC with the kit's extra rule decks is the target drc-extra-r1_3.
 R11_QUAD_MD5 = d3d609b4c3b64ca7c4340d5c597a5ae5
 R11_TOP_MD5 = e2b55a97fe8d6a02e9d2c908780be8b6
-.PHONY: release-1.1-checksums
+R12_QUAD_MD5 = ab1a3ec26f9eceb6908d03f4792af32b
+R12_TOP_MD5 = 5dc37af86525acde2540cdb82ee29734
+.PHONY: release-1.1-checksums release-1.2-checksums
 release-1.1-checksums:
 	echo "$(R11_QUAD_MD5)  $(call r11_results,ctp_quad,r1_1)/6_final.odb" | md5sum -c
 	echo "$(R11_TOP_MD5)  $(call r11_results,ctp_top,r1_1)/6_final.odb" | md5sum -c
 
+release-1.2-checksums:
+	echo "$(R12_QUAD_MD5)  $(call r12_results,ctp_quad,r1_2)/6_final.odb" | md5sum -c
+	echo "$(R12_TOP_MD5)  $(call r12_results,ctp_top,r1_2)/6_final.odb" | md5sum -c
+
 signoff:
 	mkdir -p build/logs
 	echo "commit $$(git rev-parse HEAD) $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
-	$(MAKE) --no-print-directory release-1.1-source release-1.2-source
+	$(MAKE) --no-print-directory release-1.1-source release-1.2-source release-1.3-source
 	status=0; \
 	( $(call timed,layouts-ctp_quad,$(MAKE) --no-print-directory layouts-ctp_quad) ) || exit 1; \
 	( $(call timed,layouts-ctp_top,$(MAKE) --no-print-directory ctp_top-abstract-final \
@@ -146,24 +150,28 @@ signoff:
 	( $(call timed,r1_1-ctp_quad,$(MAKE) --no-print-directory ctp_quad-r1_1-layout ctp_top-abstract-r1_1) ) \
 	  || status=1; \
 	( $(call timed,r1_2-ctp_quad,$(MAKE) --no-print-directory ctp_quad-r1_2 ctp_top-abstract-r1_2) ) || status=1; \
+	( $(call timed,r1_3-ctp_quad,$(MAKE) --no-print-directory ctp_quad-r1_3-layout ctp_top-abstract-r1_3) ) || status=1; \
 	wait $$top || { tail -n 20 build/logs/layouts_ctp_top.log; exit 1; }; \
 	[ $$status = 0 ] || exit 1; \
-	( $(call timed,signoff-r1_2-ctp_quad,$(MAKE) --no-print-directory signoff-r1_2-ctp_quad) ) \
-	  > build/logs/signoff_r1_2_ctp_quad.log 2>&1 & partition=$$!; \
+	( $(call timed,signoff-r1_3-ctp_quad,$(MAKE) --no-print-directory signoff-r1_3-ctp_quad) ) \
+	  > build/logs/signoff_r1_3_ctp_quad.log 2>&1 & partition=$$!; \
 	( $(call timed,r1_1-ctp_top,$(MAKE) --no-print-directory ctp_top-r1_1-layout) ) || status=1; \
 	( $(call timed,release-1.1-checksums,$(MAKE) --no-print-directory release-1.1-checksums) ) >> $(SIGNOFF_TIMES) 2>&1 \
 	  || status=1; \
 	( $(call timed,r1_2-ctp_top,$(MAKE) --no-print-directory ctp_top-r1_2-synth ctp_top-r1_2) ) || status=1; \
+	( $(call timed,release-1.2-checksums,$(MAKE) --no-print-directory release-1.2-checksums) ) >> $(SIGNOFF_TIMES) 2>&1 \
+	  || status=1; \
+	( $(call timed,r1_3-ctp_top,$(MAKE) --no-print-directory ctp_top-r1_3) ) || status=1; \
 	wait $$partition || status=1; \
-	tail -n 3 build/logs/signoff_r1_2_ctp_quad.log; \
-	( $(call timed,signoff-r1_2-ctp_top,$(MAKE) --no-print-directory signoff-r1_2-ctp_top) ) \
-	  > build/logs/signoff_r1_2_ctp_top.log 2>&1 & top=$$!; \
-	( $(call timed,own-checks-r1_2,$(MAKE) --no-print-directory own-checks-r1_2) ) || status=1; \
-	( $(call timed,antenna-strict-r1_2,$(MAKE) --no-print-directory antenna-strict-r1_2) ) || status=1; \
+	tail -n 3 build/logs/signoff_r1_3_ctp_quad.log; \
+	( $(call timed,signoff-r1_3-ctp_top,$(MAKE) --no-print-directory signoff-r1_3-ctp_top) ) \
+	  > build/logs/signoff_r1_3_ctp_top.log 2>&1 & top=$$!; \
+	( $(call timed,own-checks-r1_3,$(MAKE) --no-print-directory own-checks-r1_3) ) || status=1; \
+	( $(call timed,antenna-strict-r1_3,$(MAKE) --no-print-directory antenna-strict-r1_3) ) || status=1; \
 	wait $$top || status=1; \
-	tail -n 3 build/logs/signoff_r1_2_ctp_top.log; \
-	( $(call timed,handoff-r1_2,$(MAKE) --no-print-directory handoff-r1_2) ) || status=1; \
-	md5sum $(foreach level,$(LEVELS),$(call r12_results,$(level),r1_2)/6_final.odb $(call r12_results,$(level),r1_2)/6_final.gds) \
+	tail -n 3 build/logs/signoff_r1_3_ctp_top.log; \
+	( $(call timed,handoff-r1_3,$(MAKE) --no-print-directory handoff-r1_3) ) || status=1; \
+	md5sum $(foreach level,$(LEVELS),$(call r13_results,$(level),r1_3)/6_final.odb $(call r13_results,$(level),r1_3)/6_final.gds) \
 	  >> $(SIGNOFF_TIMES); \
 	echo "end $$(date -u +%FT%TZ) status $$status" >> $(SIGNOFF_TIMES); \
 	exit $$status

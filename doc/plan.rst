@@ -209,8 +209,10 @@ The base is aligned to the links in the ALIGN state, not set by software,
 because software cannot place it within 60 ns of the digitizers' time (the
 design review, R6). In each cycle a partition reports on ``stat_bin`` the
 bin of the newest hit that it accepted, since the newest bin belongs to the
-least-late hit. The top compares these reports with the bin time of the cycle in
-which the hits were presented. The first hit in ALIGN loads the base outright.
+least-late hit. Two hits are ranked by the sign of the difference of their
+bins, which does not depend on the partition's copy of the base, as that copy
+is not aligned in ALIGN. The top compares these reports with the bin time of the cycle in which the hits
+were presented. The first hit in ALIGN loads the base outright.
 After that the base is only moved forward, to the point where the least-late hit
 seen so far has lateness ALIGN.offset. ALIGN.cycles after the first hit the base
 runs freely and the state goes to RUN. The rules are given in the interface

@@ -50,10 +50,7 @@ ctp_top-r1_2: sram-views
 # PARTITION VIEWS OF RELEASE 1.2
 # One session for each corner, from the changed partition with its sign-off parasitics.
 ctp_top-abstract-r1_2:
-	signoff run signoff/ctp_quad_r1_2.toml --only parasitics -j 4 --out $(FLOW_BUILD)/signoff/ctp_quad_r1_2_views
-	$(MAKE) --no-print-directory ctp_top-abstract TOP_ABSTRACT=$(R12_VIEWS) \
-	  PARTITION_VIEW_ODB=$(call r12_results,ctp_quad,r1_2)/6_final.odb \
-	  PARTITION_SPEF_DIR=$(FLOW_BUILD)/signoff/ctp_quad_r1_2_views/parasitics
+	$(call release_views,r1_2)
 
 # BENCH OF RELEASE 1.2
 # The patched bench on the patched RTL, and the same bench on the release 1.1 RTL, where its AXI
@@ -91,39 +88,27 @@ own-checks-r1_2:
 # On the partition's GDS and on the top's, which holds the four copies. Release 1.2 must leave no
 # mark in either.
 antenna-strict-r1_2:
-	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(call r12_results,ctp_quad,r1_2)/6_final.gds \
-	  ANTENNA_TOP=ctp_quad ANTENNA_DIR=$(R12_DIR)/antenna_quad
-	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(call r12_results,ctp_top,r1_2)/6_final.gds \
-	  ANTENNA_DIR=$(R12_DIR)/antenna
-	$(call antenna_none,$(R12_DIR)/antenna_quad/ctp_quad_strict.lyrdb)
-	$(call antenna_none,$(R12_DIR)/antenna/ctp_top_strict.lyrdb)
+	$(call release_antenna,$(R12_DIR),r1_2)
 
 # HAND-OFF VIEWS
 R12_SIGNOFF = $(FLOW_BUILD)/signoff/release-1.2
 handoff-r1_2:
-	$(MAKE) --no-print-directory handoff HANDOFF=$(R12_DIR)/handoff HANDOFF_EXTRACTION=$(R12_SIGNOFF)/handoff \
-	  HANDOFF_SIGNOFF=$(R12_SIGNOFF) HANDOFF_ABSTRACT=$(R12_VIEWS) HANDOFF_FLAT=$(R12_DIR)/flat \
-	  HANDOFF_QUAD_FINAL=$(call r12_results,ctp_quad,r1_2) HANDOFF_TOP_FINAL=$(call r12_results,ctp_top,r1_2) \
-	  HANDOFF_QUAD_SYNTH=$(call r12_results,ctp_quad,r1_1_synth)/1_2_yosys.v \
-	  HANDOFF_TOP_SYNTH=$(call r12_results,ctp_top,r1_2_synth)/1_2_yosys.v \
-	  HANDOFF_CONFIGURATION_ctp_quad=signoff/ctp_quad_r1_2.toml HANDOFF_CONFIGURATION_ctp_top=signoff/ctp_top_r1_2.toml
+	$(call release_handoff,r1_2,$(R12_DIR),$(R12_SIGNOFF),r1_1_synth,r1_2_synth)
 
 # SIGN-OFF OF RELEASE 1.2
 # Each level's figures are recorded in one run, and the release bars, which compare with that
 # record, are applied in a second. The top's DRC with the kit's extra rule decks runs alone, as a
 # target of its own beside the rest.
-r12_signoff = signoff run signoff/$(1)_r1_2.toml -j $(SIGNOFF_JOBS) --record --out $(R12_SIGNOFF)/$(1)_record && \
-	signoff run signoff/$(1)_r1_2.toml -j $(SIGNOFF_JOBS) --release --out $(R12_SIGNOFF)/$(1)
 .PHONY: signoff-r1_2-ctp_quad signoff-r1_2-ctp_top drc-extra-r1_2
 # The benches run on the 1.2 sources, which a clean build has not written yet when the partition's
 # sign-off starts.
 signoff-r1_2-ctp_quad:
 	test -d $(R12_SOURCE)/rtl || $(MAKE) --no-print-directory release-1.2-source
-	$(call r12_signoff,ctp_quad)
+	$(call release_signoff,ctp_quad,r1_2,$(R12_SIGNOFF))
 
 signoff-r1_2-ctp_top:
 	test -d $(R12_SOURCE)/rtl || $(MAKE) --no-print-directory release-1.2-source
-	$(call r12_signoff,ctp_top)
+	$(call release_signoff,ctp_top,r1_2,$(R12_SIGNOFF))
 
 drc-extra-r1_2:
 	signoff run signoff/ctp_top_r1_2_extra.toml --only drc -j $(SIGNOFF_JOBS) --out $(R12_SIGNOFF)/ctp_top_extra_drc

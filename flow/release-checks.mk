@@ -4,6 +4,7 @@
 R11_CHECK_QUAD ?= r1_1
 R11_CHECK_TOP ?= r1_1
 R11_CHECK_SYNTH ?= r1_1_synth
+R11_CHECK_SOURCE ?= $(R11_SOURCE)
 R11_CHECK_VIEWS ?= $(R11_VIEWS)
 R11_CHECK_OUTPUT ?= $(R11_DIR)
 R11_CHECK_SIGNOFF ?= $(FLOW_BUILD)/signoff
@@ -54,9 +55,9 @@ own-checks-r1_1:
 R11_UTILIZATION_ODB = $(call r11_results,ctp_quad,$(R11_CHECK_SYNTH))/3_1_place_gp_skip_io.odb
 
 ctp_quad-r1_1-placement-start: sram-views
-	test -d $(R11_SOURCE)/rtl || $(MAKE) --no-print-directory release-1.1-source
+	test -d $(R11_CHECK_SOURCE)/rtl || $(MAKE) --no-print-directory release-1.1-source
 	$(call flow_make,ctp_quad,FLOW_VARIANT=$(R11_CHECK_SYNTH) \
-	  VERILOG_FILES="$$(LC_ALL=C ls $(foreach folder,$(R11_FOLDERS_ctp_quad),$(R11_SOURCE)/rtl/$(folder)/*.sv) | tr '\n' ' ')" \
+	  VERILOG_FILES="$$(LC_ALL=C ls $(foreach folder,$(R11_FOLDERS_ctp_quad),$(R11_CHECK_SOURCE)/rtl/$(folder)/*.sv) | tr '\n' ' ')" \
 	  floorplan)
 	$(call flow_make,ctp_quad,FLOW_VARIANT=$(R11_CHECK_SYNTH) do-3_1_place_gp_skip_io)
 

@@ -1,3 +1,37 @@
+# STEPS OF EVERY RELEASE
+# release_views: the partition views of release $(1) (r1_1, ...), one session for each corner, from
+# the changed partition with its sign-off parasitics.
+release_views = signoff run signoff/ctp_quad_$(1).toml --only parasitics -j 4 --out $(FLOW_BUILD)/signoff/ctp_quad_$(1)_views && \
+	$(MAKE) --no-print-directory ctp_top-abstract TOP_ABSTRACT=$(FLOW_BUILD)/ctp_top/abstract_$(1) \
+	  PARTITION_VIEW_ODB=$(FLOW_BUILD)/ctp_quad/results/ihp-sg13g2/ctp_quad/$(1)/6_final.odb \
+	  PARTITION_SPEF_DIR=$(FLOW_BUILD)/signoff/ctp_quad_$(1)_views/parasitics
+
+# release_signoff: level $(1) of release $(2), its figures recorded in one run and the release bars,
+# which compare with that record, applied in a second, both under the folder $(3).
+release_signoff = signoff run signoff/$(1)_$(2).toml -j $(SIGNOFF_JOBS) --record --out $(3)/$(1)_record && \
+	signoff run signoff/$(1)_$(2).toml -j $(SIGNOFF_JOBS) --release --out $(3)/$(1)
+
+# release_antenna: the strict antenna deck on the partition's GDS and on the top's, which holds the
+# four copies, for release $(2) into the folder $(1); fails on any mark.
+define release_antenna
+$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(FLOW_BUILD)/ctp_quad/results/ihp-sg13g2/ctp_quad/$(2)/6_final.gds \
+  ANTENNA_TOP=ctp_quad ANTENNA_DIR=$(1)/antenna_quad
+$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/$(2)/6_final.gds \
+  ANTENNA_DIR=$(1)/antenna
+$(call antenna_none,$(1)/antenna_quad/ctp_quad_strict.lyrdb)
+$(call antenna_none,$(1)/antenna/ctp_top_strict.lyrdb)
+endef
+
+# release_handoff: the hand-off views of release $(1) into the folder $(2), from sign-off's runs
+# under $(3), with the partition's netlist of the synthesis variant $(4) and the top's of $(5).
+release_handoff = $(MAKE) --no-print-directory handoff HANDOFF=$(2)/handoff HANDOFF_EXTRACTION=$(3)/handoff \
+	  HANDOFF_SIGNOFF=$(3) HANDOFF_ABSTRACT=$(FLOW_BUILD)/ctp_top/abstract_$(1) HANDOFF_FLAT=$(2)/flat \
+	  HANDOFF_QUAD_FINAL=$(FLOW_BUILD)/ctp_quad/results/ihp-sg13g2/ctp_quad/$(1) \
+	  HANDOFF_TOP_FINAL=$(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/$(1) \
+	  HANDOFF_QUAD_SYNTH=$(FLOW_BUILD)/ctp_quad/results/ihp-sg13g2/ctp_quad/$(4)/1_2_yosys.v \
+	  HANDOFF_TOP_SYNTH=$(FLOW_BUILD)/ctp_top/results/ihp-sg13g2/ctp_top/$(5)/1_2_yosys.v \
+	  HANDOFF_CONFIGURATION_ctp_quad=signoff/ctp_quad_$(1).toml HANDOFF_CONFIGURATION_ctp_top=signoff/ctp_top_$(1).toml
+
 # RELEASE 1.1
 # The readout change of release 1.1 is a functional ECO on the routed databases of release 1.0,
 # which the flow above still builds from the unchanged sources. The change to the RTL, model and
@@ -160,10 +194,7 @@ ctp_top-r1_1-eco2: sram-views
 # One session for each corner, from the changed partition with its sign-off parasitics.
 .PHONY: ctp_top-abstract-r1_1
 ctp_top-abstract-r1_1:
-	signoff run signoff/ctp_quad_r1_1.toml --only parasitics -j 4 --out $(FLOW_BUILD)/signoff/ctp_quad_r1_1_views
-	$(MAKE) --no-print-directory ctp_top-abstract TOP_ABSTRACT=$(R11_VIEWS) \
-	  PARTITION_VIEW_ODB=$(call r11_results,ctp_quad,r1_1)/6_final.odb \
-	  PARTITION_SPEF_DIR=$(FLOW_BUILD)/signoff/ctp_quad_r1_1_views/parasitics
+	$(call release_views,r1_1)
 
 # BENCH OF RELEASE 1.1
 # The patched bench on the patched RTL; the mutants of the change, each caught by a run; and the

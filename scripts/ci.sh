@@ -36,6 +36,9 @@ function_group() {
   step release_1_2_id_on_1_1 make --no-print-directory release-1.2-id-on-1.1
   step kit_drc_deep_fails make --no-print-directory kit-drc-deep-test
   step signoff_ctp_top_r1_2 signoff run signoff/ctp_top_r1_2.toml --only lock,design,bench -j 4 --out build/signoff/ci_ctp_top_r1_2
+  step release_1_3_sim make --no-print-directory release-1.3-sim
+  step release_1_3_straddle_on_1_2 make --no-print-directory release-1.3-straddle-on-1.2
+  step signoff_ctp_top_r1_3 signoff run signoff/ctp_top_r1_3.toml --only lock,design,bench -j 4 --out build/signoff/ci_ctp_top_r1_3
 }
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT

@@ -4,6 +4,7 @@ set start_path $::env(FROZEN_START)
 set final_path $::env(FROZEN_FINAL)
 set config $::env(FROZEN_CONFIG)
 set marker "# FROZEN TABLE"
+set change [expr {[info exists ::env(FROZEN_CHANGE)] ? $::env(FROZEN_CHANGE) : "readout change"}]
 
 # START CELLS
 set start_db [odb::dbDatabase_create]
@@ -71,7 +72,7 @@ puts $handle {[frozen]}
 puts $handle "start = \"$::env(FROZEN_START_NAME)\""
 puts $handle {keep = ["ports", "pins", "pin_order", "outline", "placement"]}
 puts $handle "except = \[[quoted [concat $removed $moved]]\]"
-puts $handle "reason = \"The readout change replaces the fan-in cones of the changed registers by those of the new\
+puts $handle "reason = \"The $change replaces the fan-in cones of the changed registers by those of the new\
 netlist. The [llength $removed] cells listed first drove only the old cones, or the removed registers, and\
 were removed; the [llength $moved] after them were resized by the timing rounds and legalized again.\""
 close $handle
