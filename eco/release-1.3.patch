@@ -177,10 +177,16 @@ diff -ruN a/tb/ctp_top_tb.sv b/tb/ctp_top_tb.sv
      // STATUS reads IDLE while a queued trigger's request has still to leave the top, and not
      // IDLE soon after the last has left. The reads are judged after the loop, because the
      // life pass of Verilator drops a store that a call follows in a loop body.
-@@ -4244,6 +4350,7 @@
+@@ -4243,7 +4349,12 @@
+           test_delayed();
          end
          "regreset": test_regreset();
-         "align": test_align();
+-        "align": test_align();
++        "align": begin
++          test_align();
++          fresh_start("straddle");
++          test_straddle();
++        end
 +        "straddle": test_straddle();
          // The phase cases follow only the second seed, to keep the runs within their time budget
          "resets": begin
@@ -188,12 +194,14 @@ diff -ruN a/tb/ctp_top_tb.sv b/tb/ctp_top_tb.sv
 diff -ruN a/tb/sim.mk b/tb/sim.mk
 --- a/tb/sim.mk
 +++ b/tb/sim.mk
-@@ -17,7 +17,7 @@
- # bursts, backpressure the delayed requests and resets with seed 2 the reset phase cases, each
- # after both resets.
- SIM_RUNS := test=workload test=ring test=wrap test=readout test=backpressure test=regreset test=align \
--  test=resets,seed=1 test=resets,seed=2 test=axi test=random,seed=1 test=random,seed=2
-+  test=straddle test=resets,seed=1 test=resets,seed=2 test=axi test=random,seed=1 test=random,seed=2
+@@ -14,8 +14,8 @@
+   tb/ctp_top_tb.sv
  
- # The request-queue probes name registers of the release 1.1 partition. Without the define the
- # bench also builds on the release 1.0 RTL.
+ # One run per entry, commas separating its plusargs. Ring also runs the slot sweep, readout the
+-# bursts, backpressure the delayed requests and resets with seed 2 the reset phase cases, each
+-# after both resets.
++# bursts, backpressure the delayed requests, align the hits that straddle the unaligned base and
++# resets with seed 2 the reset phase cases, each after both resets.
+ SIM_RUNS := test=workload test=ring test=wrap test=readout test=backpressure test=regreset test=align \
+   test=resets,seed=1 test=resets,seed=2 test=axi test=random,seed=1 test=random,seed=2
+ 

@@ -61,10 +61,9 @@ designs = {
 }
 
 # Releases 1.1 to 1.3 build from the patched copies of the sources that make writes under build/.
-# Their runs keep their names: readout also sends the bursts, and backpressure holds the delayed
-# requests. Release 1.3 adds the run of hits that straddle the unaligned time base.
+# Their runs keep their names: readout also sends the bursts, backpressure holds the delayed
+# requests, and in release 1.3 align also presents hits that straddle the unaligned time base.
 RELEASES = ["1.1", "1.2", "1.3"]
-RELEASE_RUNS = {"1.3": ["+test=straddle"]}
 
 
 def release(design, number):
@@ -72,8 +71,6 @@ def release(design, number):
     copy = json.loads(json.dumps(design))
     copy["files"] = [source + path for path in design["files"]]
     copy["bench"]["files"] = [source + path for path in design["bench"]["files"]]
-    after = copy["bench"]["plusargs"].index("+test=align") + 1
-    copy["bench"]["plusargs"][after:after] = RELEASE_RUNS.get(number, [])
     copy["model"] = source + design["model"]
     return copy
 

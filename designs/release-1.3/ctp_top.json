@@ -69,7 +69,6 @@
       "+test=backpressure",
       "+test=regreset",
       "+test=align",
-      "+test=straddle",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=axi",
