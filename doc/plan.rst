@@ -1422,3 +1422,32 @@ The top's DRC with the kit's extra rule decks has a configuration of its own
 the row ends lie in the base layers and are left to a base-layer release; its
 latch-up deck, which sign-off runs flat on one thread, did not finish. Both
 are open in ``signoff/pending`` (the README, Release 1.2).
+
+Release 1.3 alignment change
+----------------------------
+
+Each partition picks the newest hit of a cycle for ``stat_bin`` in two stages
+of three-way compares (``ctp_link_status``). From release 1.3 on, two hits are
+ordered by the sign of the difference of their latenesses, which is the
+difference of their bins (Time base and alignment). The stages, the registers
+between them and the latency stay as they were, so the time base sees every
+report in the same cycle as before. The change is in the partition alone: the
+top's RTL is release 1.2's.
+
+It is made as a functional ECO on the partition's signed-off 1.2 database,
+which ``make`` still builds, with the steps and settings of the release 1.1
+partition change (`Functional ECO`_). The variants are ``r1_3_synth``,
+``r1_3_fix``, ``r1_3_eco1`` and ``r1_3``. The changed registers are those of
+the compare, ``group_key_q`` and the reported bin, and no register is added or
+removed. No spare cell is added, and the spare clusters of release 1.1 stay
+where they are. The RTL and bench change is ``eco/release-1.3.patch`` on
+release 1.2's sources.
+
+The partition keeps its ports, pins and outline, so the top's 1.2 database
+takes the 1.3 partition unchanged: its final report and GDS steps run again
+with the 1.3 partition views and GDS (``make ctp_top-r1_3``), and no top cell
+or wire changes. Each level has a 1.3 configuration. The partition's
+``[frozen]`` table starts from its 1.2 database and lists under ``except`` the
+cells that the change removed and those that the timing rounds moved. The
+top's keeps ports, pins, pin order, outline, placement and base layers, and
+names every metal and cut layer under ``layers``.
