@@ -62,6 +62,27 @@ ctp_quad_r1_2,setup_slack_ns,0.101808
 ctp_quad_r1_2,synth_cells,23416
 ctp_quad_r1_2,timed_endpoints,28788
 ctp_quad_r1_2,wire_length_um,1.60238e+06
+ctp_quad_r1_3,bench_backpressure_recovery_cycles,267
+ctp_quad_r1_3,bench_columns_per_cycle,1
+ctp_quad_r1_3,bench_readout_entries_per_cycle,0.5
+ctp_quad_r1_3,bench_stored_hits_per_cycle,1
+ctp_quad_r1_3,bench_traffic_end_ns,79290.1
+ctp_quad_r1_3,bench_traffic_start_ns,1860.1
+ctp_quad_r1_3,bench_trigger_latency_cycles,6
+ctp_quad_r1_3,bench_workload_overwritten_events,0
+ctp_quad_r1_3,cell_area_um2,565407
+ctp_quad_r1_3,core_area_um2,1.19084e+06
+ctp_quad_r1_3,die_area_um2,1.2402e+06
+ctp_quad_r1_3,excepted_endpoints,9298
+ctp_quad_r1_3,exceptions,4
+ctp_quad_r1_3,hold_slack_ns,0.052628
+ctp_quad_r1_3,max_delays_ns,13
+ctp_quad_r1_3,period_ns,7.5
+ctp_quad_r1_3,power_mw,62.4353
+ctp_quad_r1_3,setup_slack_ns,0.09535
+ctp_quad_r1_3,synth_cells,23200
+ctp_quad_r1_3,timed_endpoints,28788
+ctp_quad_r1_3,wire_length_um,1.6242e+06
 ctp_top,bench_backpressure_recovery_cycles,267
 ctp_top,bench_columns_per_cycle,1
 ctp_top,bench_readout_entries_per_cycle,0.5
