@@ -9,7 +9,9 @@ holds the compare slices, the four event buffers and the centre logic. Every
 signal pin lies on the north or the south edge, and the strip is supplied
 through its TopMetal2 straps. Ports, registers and the event format are given
 in the interface note (*Ozonation-CTP interface*). Figures below name the run
-that made them (records in ``runs/``). The released design is release 1.2,
+that made them (records in ``runs/``). Release 1.3 mends the alignment
+inside the partition and is signed off in its development build
+(`Release 1.3`_). The released design is release 1.2,
 built by ``make signoff`` from a clean checkout of commit 02eb3c3 (run
 release-1.2, SIGNOFF PASS with ``--release`` at both levels, the locked
 limits compared). It is release 1.1 with the metal-only ID change of
@@ -26,6 +28,23 @@ release 1.0's figures under those runs' names; what release 1.1 changed for
 the chip (clock insertion delays, scan chain lengths, supply straps, views)
 is in `Release 1.1`_, and `Supply entry and IR drop`_ gives both releases'
 figures. Figures marked with other runs come from earlier builds.
+
+Release 1.3
+-----------
+
+Release 1.3 mends how each partition picks the newest hit of a cycle for the
+alignment of the time base (the interface, Time base and alignment). Nothing
+changes at the strip's pins or in its registers, and ``ID`` still reads
+``0x43545002``. The change was made as a functional ECO inside the partition,
+on its signed-off release 1.2 database. The partition's outline, pins, pin
+order and LEF are those of release 1.2, and the top's database is release
+1.2's unchanged, so the top's clock tree, supply straps and wires stay as
+they were. The partition's GDS and Liberty views are new: in the slow view,
+arcs of ``scan_en`` move by up to 0.050 ns and the others by up to 0.037 ns.
+Flat timing of the 1.3 pair meets every budget (run r1_3-alignment-eco).
+Both 1.3 levels pass sign-off in that build, but no release build of 1.3 from
+a clean checkout has been run, so release 1.2 stays the released design until
+one has (README, Release 1.3).
 
 Release 1.2
 -----------

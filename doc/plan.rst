@@ -1449,5 +1449,7 @@ with the 1.3 partition views and GDS (``make ctp_top-r1_3``), and no top cell
 or wire changes. Each level has a 1.3 configuration. The partition's
 ``[frozen]`` table starts from its 1.2 database and lists under ``except`` the
 cells that the change removed and those that the timing rounds moved. The
-top's keeps ports, pins, pin order, outline, placement and base layers, and
-names every metal and cut layer under ``layers``.
+top's starts from its 1.1 database, as release 1.2's does, since its 1.3
+database equals the 1.2 one and sign-off takes no start that equals the final
+layout. It keeps ports, pins, pin order, outline, placement and base layers,
+and names the layers that neither change touched under ``layers``.

@@ -325,6 +325,16 @@ known after global and detailed routing.
      - 0
      - 0
      - 1.1 and 1.2 databases byte-identical to release-1.2's
+   * - `r1_3-alignment-eco`_
+     - 0fced44 to this record's commit
+     - partition: functional ECO on release 1.2's database; top: the 1.2 database with the 1.3 partition
+     - GDS, partition sign-off PASS (``--record``, ``--release``), own checks, strict antenna deck; top ``--release`` see the record
+     - +0.095 / +0.173 (sign-off)
+     - 0.00
+     - +0.053 / +0.065 (sign-off)
+     - 0
+     - 0
+     - 1,531 cells added and 709 removed in the partition; the top database equals 1.2's
 
 .. _ctp_quad-d8-place: ctp_quad-d8-place.rst
 .. _ctp_quad-d4-place: ctp_quad-d4-place.rst
@@ -357,3 +367,4 @@ known after global and detailed routing.
 .. _r1_2-metal-eco: r1_2-metal-eco.rst
 .. _release-1.2: release-1.2.rst
 .. _release-1.2-rebuild: release-1.2-rebuild.rst
+.. _r1_3-alignment-eco: r1_3-alignment-eco.rst

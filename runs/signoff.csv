@@ -146,3 +146,24 @@ ctp_top_r1_2,setup_slack_ns,0.173201
 ctp_top_r1_2,synth_cells,16203
 ctp_top_r1_2,timed_endpoints,30352
 ctp_top_r1_2,wire_length_um,3.28033e+06
+ctp_top_r1_3,bench_backpressure_recovery_cycles,267
+ctp_top_r1_3,bench_columns_per_cycle,1
+ctp_top_r1_3,bench_readout_entries_per_cycle,0.5
+ctp_top_r1_3,bench_stored_hits_per_cycle,1
+ctp_top_r1_3,bench_traffic_end_ns,79290.1
+ctp_top_r1_3,bench_traffic_start_ns,1860.1
+ctp_top_r1_3,bench_trigger_latency_cycles,6
+ctp_top_r1_3,bench_workload_overwritten_events,0
+ctp_top_r1_3,cell_area_um2,608298
+ctp_top_r1_3,core_area_um2,7.44077e+06
+ctp_top_r1_3,die_area_um2,7.49723e+06
+ctp_top_r1_3,excepted_endpoints,9378
+ctp_top_r1_3,exceptions,4
+ctp_top_r1_3,hold_slack_ns,0.065027
+ctp_top_r1_3,max_delays_ns,35
+ctp_top_r1_3,period_ns,7.5
+ctp_top_r1_3,power_mw,279.242
+ctp_top_r1_3,setup_slack_ns,0.173201
+ctp_top_r1_3,synth_cells,16203
+ctp_top_r1_3,timed_endpoints,30352
+ctp_top_r1_3,wire_length_um,3.28033e+06

@@ -14,8 +14,10 @@ synth = "build/ctp_top/results/ihp-sg13g2/ctp_top/$variant/1_2_yosys.v"
 odb = "build/ctp_top/results/ihp-sg13g2/ctp_top/$final/6_final.odb"
 gds = "build/ctp_top/results/ihp-sg13g2/ctp_top/$final/6_final.gds"
 
-# 'layers' names the layers held unchanged: every metal and cut layer.
+# The 1.3 top database equals the 1.2 one byte for byte, which sign-off does not take as a start, so
+# the table starts from release 1.1's top, as release 1.2's does. 'layers' names the layers that
+# neither change touched: TopMetal1 and TopMetal2 with their cuts.
 [frozen]
-start = "build/ctp_top/results/ihp-sg13g2/ctp_top/r1_2/6_final.odb"
+start = "build/ctp_top/results/ihp-sg13g2/ctp_top/r1_1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
