@@ -134,8 +134,9 @@ Sign-off (``signoff run signoff/LEVEL_r1_3.toml``):
      - power 279.2 mW (1.2: 277.0), IR 0.897% VDD and 0.840% VSS
    * - top ``--release`` (-j 8), the ``[frozen]`` table from the 1.1
        database
-     - not finished at this commit: frozen, power, ir and LVS passed
-     - pending
+     - SIGNOFF PASS, 32 checks (DRC 931 s), ``levels`` and ``record``
+       among them
+     - setup +0.173 ns, hold +0.065 ns, power 279.2 mW, IR 0.897% VDD
 
 The off-grid boxes lie in the kit's SRAM view in the 1.2 GDS as well; the
 release-1.2 record names the same cell for the kit's deep-mode runner.

@@ -326,9 +326,9 @@ known after global and detailed routing.
      - 0
      - 1.1 and 1.2 databases byte-identical to release-1.2's
    * - `r1_3-alignment-eco`_
-     - 0fced44 to this record's commit
+     - 0fced44 on
      - partition: functional ECO on release 1.2's database; top: the 1.2 database with the 1.3 partition
-     - GDS, partition sign-off PASS (``--record``, ``--release``), own checks, strict antenna deck; top ``--release`` see the record
+     - GDS, sign-off ``--release`` PASS at both 1.3 levels, own checks, strict antenna deck
      - +0.095 / +0.173 (sign-off)
      - 0.00
      - +0.053 / +0.065 (sign-off)

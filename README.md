@@ -335,7 +335,7 @@ r1_3-alignment-eco):
 | level | verdict | setup | hold | static IR | frozen |
 |---|---|---|---|---|---|
 | ctp_quad | SIGNOFF PASS, 30 checks with `--record` (the kit's extra rule decks included), 31 with `--release` | +0.095 ns | +0.053 ns | 0.138% VSS, 0.125% VDD | pass, 709 removed start cells under `except` |
-| ctp_top | `--release` run not finished when this was written (below) | +0.173 ns | +0.065 ns | 0.897% VDD, 0.840% VSS (1.0% share) | pass from the 1.1 database, as at 1.2, nothing under `except` |
+| ctp_top | SIGNOFF PASS, 32 checks with `--release` (`levels` on the 1.3 partition's run, `record` against the figures below) | +0.173 ns | +0.065 ns | 0.897% VDD, 0.840% VSS (1.0% share) | pass from the 1.1 database, as at 1.2, nothing under `except` |
 
 The top's first `--record` run was started while the partition's was still
 running, with `levels` left out and a `[frozen]` table that started from the
@@ -348,9 +348,8 @@ Its power and IR figures left out the partitions. The table now starts from
 the 1.1 database, as release 1.2's does, and `--record --only
 levels,power,ir` wrote those figures again once the partition had passed.
 That run passed `levels`, `power` and `ir` (279.2 mW, against 277.0 mW at
-1.2). The top's `--release` run, started after both, had passed `frozen`,
-`power`, `ir` and `lvs`, and had DRC and the record compare still to run,
-when this was committed.
+1.2). The top's `--release` run, started after both, passed every check
+(SIGNOFF PASS, 32 checks, DRC on the kit's main deck in 931 s).
 
 Own checks on the 1.3 pair (`make own-checks-r1_3`, 852 s), all passing: scan
 shift of both levels, the top's chain order and its broken-chain test,
